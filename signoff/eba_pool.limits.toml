@@ -1,0 +1,30 @@
+# Zither-EBA pool partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# twice the planned 22,000 instances
+cells = 44000
+
+# the pool's share of the 2.5% static drop
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram7_128x64 = 5.0
+macro_mw.fakeram7_256x32 = 5.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
