@@ -1,0 +1,148 @@
+Zither-EBA design review
+========================
+
+The plan was reviewed against the requirements before design work began, by working concrete
+cases through it: area and pins against the floorplan, timing across boundaries and corners, the
+clock and power plans, and the design's own hazards. Each fault below was shown with a failing
+case, and the plan was fixed before the RTL. Rows DR-1 to DR-10 come from that review. Rows from
+R-11 on were found later, by the project's own work and by the protocol models, and had the same
+treatment. The fixes are part of the Zither-EBA specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - A message is steered to pool 2 and its beats are due at the macros in the two cycles in
+       which a release of another pool 2 slot reads them. If the read wins, the beats are lost
+       and the message's own release later returns old data with valid check bits. If the write
+       wins, the release misses its 7-cycle limit.
+     - Each pool has a write buffer of two encoded beats. Reads always win, buffered beats go in
+       at the next free cycle, the notice waits for the real write, and steering skips a pool
+       whose buffer holds a beat.
+     - ``workload`` with releases aimed at the pool just steered to, every payload checked,
+       ``latency``
+   * - DR-2
+     - high
+     - Steering takes the offered slot 17 of pool 0. The pool's next offer shows two cycles
+       later, so a message steered in between is also given slot 17, one message is overwritten
+       and its credit is lost for good.
+     - Each pool offers two free slots, and steering counts the slots it has taken from each
+       pool until the pool's offers catch up.
+     - ``one_pool``, with a check that no notice names a held slot
+   * - DR-3
+     - high
+     - At full rate arrivals and releases take every cycle of the per-peer table. A grant for a
+       newly weighted peer, or a register read, then waits until traffic stops, and
+       ``ahb_hreadyout`` stays low for thousands of cycles.
+     - A waiting grant or register access takes the table for one cycle by holding ingress, at
+       most once in 128 cycles, which keeps ingress at 2.016 cycles a message.
+     - ``regs`` (bounded wait, throughput within 2.02)
+   * - DR-4
+     - high
+     - With a watermark of 8 and 7 free slots, eviction never raises the free count, because
+       the evicted slot stays allocated, so the pool evicts all its held messages and then every
+       arrival. An arrival could also be evicted before its credit check and its notice.
+     - Eviction compares free plus evicted slots with the watermark. A slot becomes a candidate
+       only once its credit check has passed and its notice is queued.
+     - ``slow_matcher``, the message model
+   * - DR-5
+     - medium
+     - The link drops ``ing_valid`` between the two beats, which valid/ready allows. The second
+       beat misses its planned write cycle and collides with a read.
+     - Ingress collects both beats before steering and sends them to the pool on consecutive
+       cycles.
+     - ``gaps``
+   * - DR-6
+     - medium
+     - A duplicate release of slot 5 of pool 0 by peer A arrives after the slot was given to a
+       message of peer B. The pool sees a held slot and sends B's message to A's receive, with
+       B's credit.
+     - The release's peer is compared with the descriptor's before the slot's state changes,
+       and a mismatch is counted and dropped like a release of a free slot. A duplicate by the
+       same peer after reuse can't be detected, so releasing each notice once is a rule for the
+       matcher.
+     - ``rel_errors``
+   * - DR-7
+     - medium
+     - ``scan_en`` registered at the pool boundary arrives one cycle late, so the first shift
+       pulse captures in the pools and idle clock gates miss a pulse, and the chains slip out of
+       step.
+     - ``scan_en`` reaches every scan flop and clock gate unregistered through a buffer tree, is
+       held at 0 in ``func`` and is timed only in ``shift``.
+     - scan shift simulation through every chain, starting with idle clock gates
+   * - DR-8
+     - high
+     - About 280 mW on 0.07 mm2 is about 4 W/mm2. Point feeds on a 40 um bump grid give the top
+       alone 3% to 6% of static drop, against the 1.5% first planned for it.
+     - The 2.5% limit is split as 0.5% in the pool and 2.0% in the top. Each bump is fed as the
+       points under a 16 um pad, and the M8 and M9 mesh is sized from an early drop run.
+     - early drop run, ``signoff`` ir at both levels
+   * - DR-9
+     - medium
+     - An evicted message uses its descriptor three times. If steering ignores the descriptor
+       macros, every message can land in pools 0 and 1, which puts 1.5 accesses a cycle on one
+       single-port macro, and ingress falls to a message every three cycles.
+     - All three accesses are counted, the write holding register is two deep, and steering
+       prefers the pool pair whose descriptor macro has no write waiting.
+     - ``all_evicted`` (throughput within 2.02)
+   * - DR-10
+     - medium
+     - Latency was counted with the block otherwise idle, which the requirement doesn't allow.
+       Under load a release could lose cycles to writes and evictions.
+     - Latency is counted with ``egr_ready`` high under any ingress and eviction traffic.
+       Releases win the macros and egress, and release table updates win over arrivals, so the
+       worst cases are 7 and 6.
+     - ``latency``
+   * - R-11
+     - high
+     - An eviction grant reaches a pool's request register two cycles after a release of the
+       same slot, while the release's commit is still pending. Its lookup reads the old state,
+       held and listed, and the message leaves once as matched and again as evicted.
+     - The pool forwards the state that the committing request (R3) writes to the lookup of the
+       request in R1, so the grant sees the slot free and is cancelled.
+     - pipeline model (``COMMIT_FORWARD``), ``evict_race``
+   * - R-12
+     - high
+     - The plan checked the credit after steering. A message without credit then takes a slot
+       and has to free it again, and while it holds the slot a credited message can find none
+       free, against the rule that credited messages always find a slot.
+     - The credit check is made in ingress once both beats are in and the framing is good,
+       before steering, so a message without credit never takes a slot.
+     - message model (``CREDIT_BEFORE_STEERING``), ``nocredit_framing``, ``nocredit_full``
+   * - R-13
+     - high
+     - A release of free slot 0 by peer 0 is taken as steering gives slot 0 to a message of
+       peer 1. The release's descriptor read holds off the new descriptor's write and returns
+       the old peer, the pool sees the slot held, and the release frees peer 1's message. Peer
+       1's credit is then lost, and nothing is counted in ``REL_ERR``.
+     - While a descriptor write waits in the holding register, the peer check of a release of
+       that slot compares with the waiting entry instead of the macro's data.
+     - pipeline model (``DESC_FORWARD``), ``release_on_alloc``
+   * - R-14
+     - high
+     - An eviction grant names slot 0, read from the pool two or three cycles earlier. The
+       message in slot 0 is released meanwhile and the slot is given to a new message, which the
+       grant then evicts before its arrival notice is queued. The matcher gets an eviction notice
+       for a message it has not been told of.
+     - A grant commits only if the slot is held and listed when it reaches the pool, and is
+       cancelled otherwise.
+     - message model (``EVICT_NEEDS_LISTED``), ``evict_reused_slot``
+   * - R-15
+     - low
+     - The plan gave credit return as 5 cycles under load. A release that waits one cycle
+       behind an eviction grant gets its verdict, and so its credit update, one cycle later, and
+       its credit word is seen at 6.
+     - None needed: 6 is within the limit. The specification gives 5 unloaded and 6 worst.
+     - pipeline model (release waits at most one cycle), ``latency``
+
+Cases that were worked through and found sound: a release and an eviction of one slot in the
+same cycle (the pool takes them in one order), weight changes while a peer has messages in
+slots (the totals stay consistent), egress held not ready for a long time, and a message
+without credit while every slot is held (no sender then holds a credit).

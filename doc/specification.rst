@@ -1,0 +1,916 @@
+Zither-EBA specification
+========================
+
+Zither-EBA is the receive-side eager buffer allocator of one port of a two-port 200G NIC. It
+stores eager messages of up to 64 bytes from the link layer in four SRAM pools, tells the
+tag-matching engine (the matcher) where each one landed, sends a message to host DMA when the
+matcher releases it or to host overflow when it has waited too long, and hands the freed credits
+back to the senders through the transmit side. It is built in ASAP7 and closes at 900 MHz
+(1.111 ns) at the slow corner.
+
+The design has two levels. The partition ``eba_pool`` holds one pool and is placed four times,
+as ``u_pool0`` to ``u_pool3`` from west to east. The top level ``eba_top`` holds the pools, the
+shared tables, the control units and every outside interface. What is seen at the ports and
+registers of ``eba_top`` is given in the Zither-EBA interface specification. This document
+describes how the block produces it, and it is the reference for the RTL, the constraints and
+the layout scripts.
+
+Operation
+---------
+
+A message is two 256-bit beats, and its header sideband (peer, tag and length) comes with the
+first beat. Ingress collects both beats, because the link may leave gaps between them, and checks
+the framing. It then makes the credit check in the per-peer table. A message whose peer has an
+unspent credit raises that peer's ``outstanding`` count and goes on. A message without one is
+dropped at this point, before it is given a slot. Steering then picks a pool and one of the two
+free slots that the pool offers, and sends the two beats on consecutive cycles. The pool encodes
+and writes them, the top writes the slot descriptor, and once both are stored an arrival notice
+with the slot number goes to the matcher. When the notice is queued, the slot also becomes an
+eviction candidate of its pool. A slot number is 9 bits, with the pool in bits 8:7.
+
+The matcher answers every arrival notice with exactly one release of that slot. A release of a
+slot that holds its message reads both beats, corrects them and sends them to host DMA. At the
+same edge the slot becomes free and the peer's ``outstanding`` count falls by one. The credit
+then goes straight back to the peer in a credit word, unless the peer holds more than its cap,
+in which case its total falls by one and the credit joins the free count. A grant engine hands
+free credits to peers below their cap in round-robin order, up to 15 in one word.
+
+Each pool evicts its oldest candidate while its free and evicted slots together are fewer than
+the programmed watermark, or while that candidate has waited the programmed age limit or longer. Both
+beats go to host overflow and an eviction notice goes to the matcher. The evicted slot stays
+allocated until its release arrives, and that release sends nothing on egress but frees the slot
+and the credit as usual. A slot is therefore freed only by its release, and a slot number is
+never reused while a release for its old message may still be on its way. Counting evicted slots
+with the free ones keeps a slow matcher from draining a whole pool to host overflow.
+
+Each slot is free, held or evicted, and a held slot is also listed once its arrival notice is
+queued. Every change of a slot's state is made in its own pool, at one stage of the pool's
+request pipeline, so the pool decides the order when a release and an eviction of one slot meet.
+Before a release changes a state, the top compares the release's peer with the peer of the
+slot's descriptor. A release of a free slot, or one whose peer differs, is counted in
+``REL_ERR`` and dropped with no egress and no credit.
+
+Credits follow the slots. For each peer the per-peer table holds the total ``granted``, the
+count ``outstanding`` of its messages in slots, and the fair-share ``weight``. The cap is twice
+the weight, in slots. The totals and the free count always add up to 512, the number of slots.
+Every credited message holds a slot or is about to take one, so a credited message always finds
+a free slot. After a core reset every total and weight is 0 and all 512 credits are free, and
+the grant engine issues the first credits once software has written the weights. When software
+lowers a weight, the peer's excess comes back as its releases arrive. Credits that the peer
+holds unspent come back only as it spends them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``eba_ingress``
+     - top
+     - input register, framing check, credit check request, steering, beat broadcast to the pools
+   * - ``eba_desc``
+     - top
+     - slot descriptor table in two 256x34 macros (peer, tag, length, 3-bit arrival epoch), with
+       its write holding register
+   * - ``eba_release``
+     - top
+     - release register, scheduling of releases and eviction grants to the pools, peer check
+   * - ``eba_credit``
+     - top
+     - per-peer table and its one-cycle read-modify-write, grant engine, credit return
+   * - ``eba_egress``
+     - top
+     - 4:1 merge of the pools' beats, skid buffer, egress output register
+   * - ``eba_notice``
+     - top
+     - arrival and eviction notices and their FIFO
+   * - ``eba_regs``
+     - top
+     - AHB-Lite slave on ``fabric_clk``, registers on ``core_clk``, the crossing between them
+   * - ``eba_pool_store``
+     - pool
+     - eight 128x64 data macros in two banks, the 256x32 check macro, bank mux, write buffer
+   * - ``eba_ecc_encode``, ``eba_ecc_decode``
+     - pool
+     - (72,64) SEC-DED for each 64-bit word
+   * - ``eba_slot_alloc``
+     - pool
+     - slot states, free bitmap, offered slots, free and evicted counts, request lookup with
+       forwarding
+   * - ``eba_evict_list``
+     - pool
+     - age-ordered list of ``EVICT_ENTRIES`` candidates and the unlisted bitmap
+
+SRAMs, clock gates and synchronizers stand behind wrappers (``eba_sram_*``,
+``eba_regfile_128x64``, ``eba_clock_gate``, ``eba_sync``). The register map includes an
+error-injection register that flips one or two chosen bits of the next pool write, so that
+correction and detection can be tested from the ports.
+
+The eviction list holds slot indexes and the tick count at which each became a candidate, in
+that order. A release or an eviction removes its slot wherever it stands. A candidate that finds
+the list full waits in an unlisted bitmap and joins the tail as room appears, so age order is
+exact among listed entries only. ``EVICT_ENTRIES`` is the pool's sizing parameter, planned at 32
+and allowed from 16 to 48. It is set from the first synthesis to bring the pool nearest 22,000
+instances.
+
+Pipelines
+---------
+
+An edge En is the n-th rising edge of ``core_clk`` after E0, the edge that takes a transfer, as
+in the Zither-EBA interface specification, Latency and throughput. The tables give the unloaded
+case.
+
+Release
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Release to egress
+     - Release to credit
+   * - E0
+     - release register at the west end
+     - release register at the west end
+   * - E1
+     - pool request register R1 (``rd_valid``, ``rd_evict``, ``rd_index``)
+     - descriptor macro takes the slot address
+   * - E2
+     - payload and check macros take the beat 0 address, slot-state verdict registered in R2
+     - descriptor data and the peer check registered
+   * - E3
+     - beat 0 registered after the bank mux, peer check joins the request in R3, beat 1 address
+       taken
+     - verdict registered in the credit unit, per-peer table takes the read address
+   * - E4
+     - slot state written, corrected beat 0 in the pool's output register
+     - per-peer write, credit word register
+   * - E5
+     - beat 0 in the egress output register, beat 1 at the pool output
+     - credit word seen (5 cycles)
+   * - E6
+     - beat 0 taken (6 cycles)
+     -
+
+The credit path uses the peer stored in the descriptor. The peer check is made in the top in the
+cycle after E1 and reaches the pool by E3, before the pool commits the slot's new state. The
+egress unit drops the beats of a request that failed either check, which the pool marks with
+``rsp_keep`` low.
+
+Each pool takes one request every two cycles, because a request owns the pool's macros for both
+beats, and releases go ahead of eviction grants. A release taken at the edge at which an
+eviction grant enters R1 therefore waits one cycle in the release register, and every later step
+moves by one, so the first beat is taken at E7 and the credit word is seen at E6. Both are the
+limits. An eviction already passing through egress can't hold the release longer, because a
+release waiting for egress goes ahead of any eviction that has not started. The per-peer update
+of a release takes the table ahead of an arrival's, so arrivals do not delay credit return. Note
+that credit return under load is 6 cycles, not 5, because the credit update waits for the
+pool's verdict.
+
+Per-peer read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table's update takes one cycle: the registered read data, a bypass from the write of the
+previous cycle, the 10-bit add, the cap compare and the write data with its mask. The register
+file returns the old word when one address is read and written at the same edge. The bypass
+therefore replaces the half of the read word that the previous cycle's write mask selected with
+the written value, so back-to-back updates of one peer, and of the two peers that share a word,
+see each other. The table serves releases first, then arrivals, then grants and register
+accesses. A pending grant or register access takes one cycle by holding ingress, at most once in
+128 cycles. The free credit count is a register updated in the same cycle as the table, so it
+needs no bypass.
+
+Ingress
+~~~~~~~
+
+The edges below count from I0, the edge that takes the second beat of a message. The first beat
+has been registered at the north centre at its own edge, any number of cycles earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ingress
+   * - I0
+     - second beat taken, framing checked
+   * - I1
+     - per-peer table takes the arrival's read address (one cycle later if a release's update or
+       a held-ingress table access takes that cycle)
+   * - I2
+     - ``outstanding`` written and the credit verdict registered, steering picks the pool and
+       its offered slot
+   * - I3
+     - beat 0 registered at the pool input and the slot marked held, descriptor write placed in
+       the holding register
+   * - I4
+     - beat 1 registered at the pool input, beat 0 encoded into the write buffer
+   * - I5 and on
+     - each beat written at the pool's next cycle without a read, the descriptor at its macro's
+       next cycle without a read
+   * - after both
+     - ``st_wdone`` from the pool, arrival notice queued, ``wr_list`` sent to the pool
+
+Steering sends a pool a new message only once the pool has reported the previous one written,
+and it prefers the pool pair whose descriptor macro has no write waiting. The pool marks a slot
+listed from ``wr_list`` at most two cycles after the notice is queued. The notice needs a cycle
+in its output register, a cycle at the matcher and a cycle in the release register before a
+release of that slot can reach R1, so the slot is always listed before a release can look it up.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Level
+     - Size (um)
+     - Use
+   * - ``fakeram7_128x64``
+     - 8 a pool, 32
+     - pool
+     - 16.72 x 21.60
+     - payload: bank = slot index bit 6, row = {index[5:0], beat}, four macros across a beat
+   * - ``fakeram7_256x32``
+     - 1 a pool, 4
+     - pool
+     - 8.36 x 42.00
+     - check bits: row = {index[6:0], beat}, 8 bits for each 64-bit word
+   * - ``fakeram7_256x34``
+     - 2
+     - top
+     - 8.93 x 42.00
+     - descriptors: slot bit 8 picks the macro, row = slot[7:0]
+   * - ``fakeregfile_128x64``
+     - 1
+     - top
+     - 8.36 x 33.60
+     - per-peer table: word = peer[7:1], half = peer[0], each half holding ``granted`` (10),
+       ``outstanding`` (10) and ``weight`` (8)
+
+That makes 39 macros, 9 in each pool and 3 in the top. The withdrawn ``fakeram_256x64`` is
+removed from the kit's macro list by the project's technology set-up and appears in no netlist.
+The fakeram views are typical-only, so their instances get a 10% derate, and the project writes
+its own simulation models of all four macros.
+
+Rebanking
+~~~~~~~~~
+
+The architecture was first drawn on 256x64 payload macros, four across a beat. With 128x64
+macros four across hold only 64 slots, so each pool's data is two banks deep: bank 0 holds slots
+0 to 63 and bank 1 slots 64 to 127. A read drives its address to the bank that index bit 6
+selects and leaves the other idle. The two banks' 256-bit read data then pass a 2:1 mux whose
+select is registered with the request. The check bits stay in one 256x32 macro addressed by the
+whole index, so they need no mux.
+
+The bank select and the mux sit inside the read cycle (E2 to E3), ahead of ECC correction, for
+three reasons:
+
+* The release-to-egress limit of 7 cycles has no spare cycle. The unloaded path takes 6 and a
+  release behind an eviction grant takes the seventh, so a register stage for the mux would
+  break the limit.
+* Correcting both banks and muxing afterwards would need eight (72,64) decoders a pool instead
+  of four, and would put the mux into the correction cycle, which already holds the syndrome,
+  the correction and the error counts.
+* The read cycle has room. After the macro's 240 ps (218 ps typical with the 10% derate), about
+  700 ps remain for the wires to the lane, one level of mux and the capture register. The select
+  comes from a register loaded with the request, so its fan-out buffers work while the macro
+  reads.
+
+Each 64-bit lane places its mux and decoder between its bank 0 and bank 1 macros, which keeps
+those wires short.
+
+Port use
+~~~~~~~~
+
+Each pool's macros serve one access a cycle, since the check macro is shared by both banks, so a
+pool never reads and writes in one cycle. Reads take the macros first. Written beats wait in the
+pool's write buffer of two encoded beats (2 x 288 bits, 576 flops) and go in at the next cycle
+without a read. The arrival notice waits until both beats are really written.
+
+The two descriptor macros take one access a cycle each. A matched message needs two accesses
+(write, release read) and an evicted one three (write, eviction read, release read). At full rate
+with every message evicted and traffic balanced, each descriptor macro is busy 75% of the time.
+Reads win, a write waits in a holding register two deep, and steering balances the two macros.
+While a write waits, the peer check of a release of that slot compares with the waiting entry
+instead of the macro's data (see Protocol models).
+
+The per-peer table takes one read and one write a cycle. Arrivals and releases each need one
+read-modify-write per message, so at full rate the table is busy every cycle, and grants and
+register accesses take their cycle by holding ingress as described above.
+
+Pool interface
+--------------
+
+Every pool port but ``core_clk`` and ``scan_en`` is registered at the pool boundary: inputs go
+into a register before any logic and outputs come straight from a register. The budget outside
+the pool is 0.70 ns in each direction. The pool has no other clock, and it takes a registered
+copy of the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, the pool's only clock
+   * - ``rst_n``
+     - in
+     - 1
+     - registered copy of the core reset, synchronous, active low
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan enable and the pool's two chains
+   * - ``wr_valid``, ``wr_last``
+     - in
+     - 1, 1
+     - a write beat for this pool, 0 for beat 0 (which allocates the slot) and 1 for beat 1
+   * - ``wr_index``
+     - in
+     - 7
+     - slot index of the beat, ``st_offer0`` as steering saw it
+   * - ``wr_data``
+     - in
+     - 256
+     - beat payload
+   * - ``wr_flip``, ``wr_flip_word``, ``wr_flip_bit0``, ``wr_flip_bit1``
+     - in
+     - 2, 2, 7, 7
+     - error injection on beat 0: enables for two codeword bit positions in one 64-bit word
+   * - ``wr_list_valid``, ``wr_list_index``
+     - in
+     - 1, 7
+     - the slot's arrival notice is queued, so the slot becomes a candidate
+   * - ``rd_valid``, ``rd_evict``, ``rd_index``
+     - in
+     - 1, 1, 7
+     - a release (``rd_evict`` 0) or an eviction grant (1), at most one every two cycles
+   * - ``rd_peer_ok``
+     - in
+     - 1
+     - peer check of the release whose ``rd_valid`` came two cycles earlier
+   * - ``rsp_verdict_valid``, ``rsp_verdict``
+     - out
+     - 1, 2
+     - state the request saw (0 free, 1 held, 2 evicted), registered at E2
+   * - ``rsp_valid``, ``rsp_last``
+     - out
+     - 1, 1
+     - a read beat, beat 0 at E4 and beat 1 at E5, for every request
+   * - ``rsp_keep``, ``rsp_evict``
+     - out
+     - 1, 1
+     - the request passed its checks and the beat goes to egress, and whether it is an eviction
+   * - ``rsp_ecc_err``, ``rsp_corr_count``, ``rsp_uncorr_count``
+     - out
+     - 1, 3, 3
+     - a word of the beat was uncorrectable, and the words corrected and uncorrectable (0 to 4)
+   * - ``rsp_index``, ``rsp_data``
+     - out
+     - 7, 256
+     - slot index and corrected beat
+   * - ``st_offer0``, ``st_offer1``, ``st_offer_valid``
+     - out
+     - 7, 7, 2
+     - the two offered free slots, offer 0 first (bit 1 of the valid implies bit 0)
+   * - ``st_alloc_ack``
+     - out
+     - 1
+     - one pulse for each allocation, in the cycle the updated offers first show
+   * - ``st_free_count``, ``st_evicted_count``
+     - out
+     - 8, 8
+     - free slots (offered ones included) and evicted slots
+   * - ``st_wdone_valid``, ``st_wdone_index``
+     - out
+     - 1, 7
+     - both beats of the message in that slot are in the macros
+   * - ``st_evict_req``, ``st_evict_index``
+     - out
+     - 1, 7
+     - the pool wants to evict that slot, its oldest candidate
+   * - ``cfg_watermark``, ``cfg_age_limit``, ``cfg_time``
+     - in
+     - 8, 8, 8
+     - watermark, age limit in ticks, and the tick count, which advances every 256 cycles
+
+Requests
+~~~~~~~~
+
+A request is registered in R1 at E1. During the next cycle the pool drives the beat 0 address to
+the selected bank and the check macro, and looks up the slot's state. The verdict is registered
+in R2 at E2 and leaves on ``rsp_verdict``. At E3 the request moves to R3 together with
+``rd_peer_ok``, and the new state is decided from R3 and written at E4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - State seen
+     - Condition
+     - New state
+     - ``rsp_keep``
+   * - release
+     - held (listed or not)
+     - peer check passed
+     - free, removed from the list or the unlisted bitmap
+     - 1
+   * - release
+     - evicted
+     - peer check passed
+     - free, evicted count less one
+     - 0
+   * - release
+     - any
+     - otherwise
+     - unchanged
+     - 0
+   * - eviction
+     - held and listed
+     -
+     - evicted, removed from the list
+     - 1
+   * - eviction
+     - anything else
+     -
+     - unchanged (the grant is cancelled)
+     - 0
+
+The lookup of the request in R1 must see the change that the request in R3 is about to write,
+because requests are two cycles apart and the write lands only at E4. When R3 writes a new state
+to the slot that R1 looks up, the lookup takes that state instead of the array's. A request in R3
+that writes nothing is not forwarded, since the array is then already right. With requests two
+cycles apart R2 is empty whenever R1 holds a request. An eviction grant names the slot that
+``st_evict_index`` showed two or three cycles earlier, so its commit requires the slot to be held
+and listed. A grant whose slot was released in the meantime, or given to a new message that has
+no notice yet, is cancelled. The pool drops ``st_evict_req`` in the cycle after it registers a
+grant and raises it again only after that grant's commit, so one eviction per pool is outstanding.
+
+Allocation and writes
+~~~~~~~~~~~~~~~~~~~~~
+
+The pool keeps a queue of two offered free slots. An offered slot is still free in the bitmap
+but reserved. When the pool registers a beat 0, ``wr_index`` equals ``st_offer0`` as steering saw
+it. The pool marks the slot held, shifts offer 1 into offer 0, refills from the free bitmap (the
+lowest free index not already offered) and pulses ``st_alloc_ack`` when the new offers first show.
+Steering keeps its own count of slots taken from each pool (0 to 2) and uses the offer at that
+position, so no slot is given out twice.
+
+Each beat is registered at the pool input, encoded into four (72,64) codewords and placed in the
+write buffer. Injection flips codeword bits after encoding: positions 0 to 63 are data bits and
+64 to 71 the check bits of the chosen word. A buffered beat is written at the next cycle without
+a read, to row {index[5:0], beat} of its bank and row {index, beat} of the check macro. When both
+beats of a message are in the macros the pool pulses ``st_wdone_valid``.
+
+Candidates
+~~~~~~~~~~
+
+``wr_list`` appends the slot at the tail of the list with the current tick count, or puts it in
+the unlisted bitmap if the list is full. A ``wr_list`` for a slot that is no longer held is
+ignored. A commit that frees or evicts a slot removes it from the list, which closes up, or from
+the bitmap. The pool asks to evict entry 0 while the list is not empty, no eviction of the pool
+is outstanding, and either ``st_free_count + st_evicted_count < cfg_watermark`` or
+``cfg_age_limit`` is not zero and ``(cfg_time - stamp) mod 256 >= cfg_age_limit``.
+
+Floorplan
+---------
+
+The top is a strip of about 532 by 132 um, close to 4:1, with the link layer to the north and
+the host interface to the south. Its west end, about 70 um wide, holds the control units and the
+three top macros in a column with their pins facing east. The four pools follow in a row from
+west to east, each about 108 um square, with channels of 10 um that hold no cells. A north band
+of about 12 um holds the ingress registers and steering at its centre, and a south band of the
+same height holds the egress merge and skid buffer at its centre. The top routes its long buses
+over the pools on M6 and M7.
+
+Ingress enters at the north centre and egress leaves at the south centre, so no beat travels
+more than about 270 um in one cycle. The release path reaches ``u_pool3``, about 480 um from the
+west end, in one cycle, and its 0.70 ns outside the pool is sized for that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north, centre
+     - ``ing_*``, ``core_clk``
+   * - north, west end
+     - ``crd_*``
+   * - south, centre
+     - ``egr_*``
+   * - west
+     - ``rel_*``, ``ntf_*``, ``ahb_*``, ``fabric_clk``, resets, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+In each pool, bank 0 stands in a column of four macros on the west edge (mirrored, pins east)
+and bank 1 in a column on the east edge (pins west). Each column is 86.4 um tall. The 64-bit
+lanes run in rows level with the macros, with each lane's bank mux and decoder between its two
+macros. The check macro stands in the middle with its pins facing the lane logic. Write beats
+enter on the north edge and corrected beats leave on the south edge, and the pool's clock pin is
+at the middle of its north edge.
+
+Pools route signals on M1 to M5 and the top on M1 to M7. M8 and M9 carry power. A pool's grid is
+M1 and M2 rails with M5 straps, which are its supply pins. The top adds an M8 and M9 mesh across
+the die, with stacked vias down to the pool straps and to M5 straps over its own rows. The top
+is fed from bumps on a 40 um checkerboard, VDD and VSS alternating, and each bump is taken as the
+points on the M9 straps under a 16 um pad. The mesh is sized from an early drop run on the
+floorplan.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - 10 ns
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is signed off at SS (0.63 V,
+100 C) with 5% OCV, and hold also at FF. Paths between the clocks are bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups.
+
+The core clock is built as a balanced trunk from the north centre to the four pool clock pins
+and the top's regions. The top's tree allows for each pool's own insertion delay, which it takes
+from the pool's timing views, and core-clock skew over the whole hierarchy stays within 100 ps.
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each is synchronized into its own
+domain and then used as a synchronous reset, and the pools get a registered copy of the core
+reset. Every control register is reset directly, so no pipeline has to drain during a reset.
+The minimum lengths, and what each reset alone does at the ports, are given in the Zither-EBA
+interface specification, Resets. While a domain is in reset, or while the per-peer table is
+being cleared after a core reset (128 cycles), no port of that domain accepts or offers a
+transfer.
+
+Scan
+----
+
+Scan is full and is inserted after synthesis, with chains that never mix clocks. Each pool
+brings out two chains. The top has nine: eight on ``core_clk``, each passing through one pool
+chain and one stretch of top flops, and one on ``fabric_clk``. Clock gates take ``scan_en`` on
+their test enable. ``scan_en`` is never registered. It reaches every scan flop and clock gate at
+both levels through a buffer tree, is held at 0 by case analysis in ``func``, and is timed only
+in ``shift`` at 100 MHz.
+
+Budgets
+-------
+
+Figures marked as estimates rest on the typical-only SRAM views or on the assumed 0.13 um2 an
+instance, and the first synthesis and layout replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Figure
+   * - Instances
+     - 22,000 a pool and 15,000 in the top's own logic
+     - about 103,000 placed
+   * - Cell limits
+     - twice the estimate at each level
+     - 44,000 a pool, 30,000 at the top
+   * - Pool macro area
+     - 8 x 361.2 um2 + 351.1 um2 (LEF sizes)
+     - 3,241 um2
+   * - Pool cell area
+     - 22,000 x 0.13 um2
+     - about 2,860 um2 (estimate)
+   * - Pool core
+     - (3,241 + 2,860) / 0.52 utilization
+     - 11,730 um2, about 108 um square
+   * - Top strip
+     - 70 um west end + 4 x 108 um + 3 x 10 um channels, by 108 um + two 12 um bands
+     - 532 x 132 um, 0.070 mm2
+   * - Channels
+     - cell-free spacing between pool halos, buses run over the pools
+     - 10 um (limit 12 um)
+   * - Pool write buffer
+     - 2 beats of 288 bits
+     - 576 flops
+   * - Slot read cycle
+     - 1,111 ps - 240 ps macro read - 30 ps uncertainty - about 140 ps for capture setup, OCV
+       and local skew
+     - about 700 ps for wires and the bank mux (estimate)
+   * - Credit loop
+     - 240 ps table read + about 450 ps of logic + 50 ps setup + 30 ps uncertainty
+     - 770 ps, 340 ps to spare (estimate)
+   * - Throughput
+     - 64 B every 2 cycles at 900 MHz: 512 bit / 2.222 ns
+     - 230 Gb/s each way
+   * - Ingress with table holds
+     - one held cycle in 128: 129 cycles for 64 messages
+     - 2.016 cycles a message (limit 2.02)
+   * - Latency
+     - unloaded 6 and 5, one cycle more behind an eviction grant
+     - 7 to first egress beat, 6 to credit word
+   * - Power
+     - 36 pool macros x 5 mW + 3 top macros x 6 mW, with the logic
+     - about 280 mW, about 4 W/mm2 (estimate)
+   * - Static IR drop
+     - 2.5% shared between the levels, since their drops add
+     - 0.5% in the pool, 2.0% in the top
+
+The pool gets the smaller share because it is fed along all its M5 straps over about 108 um,
+which keeps its own drop small, while the top carries the whole current from point feeds. Each bump
+fed as the points under a 16 um pad, with the mesh sized from the early drop run, brings the
+top's drop within its 2.0%.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come before the RTL. The top-level
+testbench is written from this specification and the Zither-EBA interface specification, not
+from the RTL, and checks every egress beat, notice, credit word and register read against the
+model. The pools are tested where they stand, through the top. The testbench prints
+``FIGURE ingress_cycles_per_message`` and ``FIGURE egress_cycles_per_message`` (each at most
+2.02 over a steady window of at least 2,000 messages in the workload), and
+``FIGURE release_to_egress_cycles`` and ``FIGURE release_to_credit_cycles`` (the worst over the
+latency run, at most 7 and 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - What it covers
+   * - ``workload``
+     - sustained balanced traffic at full rate, matcher releasing at random
+     - throughput figures, activity for power
+   * - ``latency``
+     - full-rate ingress and evictions, releases at the highest rate
+     - worst latency figures, releases behind eviction grants
+   * - ``evict_race``
+     - releases and eviction grants of one slot two cycles apart, in both orders
+     - a message leaves once, as matched or as evicted (forwarding from R3)
+   * - ``evict_reused_slot``
+     - an eviction grant whose slot is released and given to a new message before the grant
+       reaches the pool
+     - the grant is cancelled, no eviction notice before its arrival notice
+   * - ``rel_errors``
+     - releases of free slots, with the wrong peer, and duplicates two cycles behind the first
+     - no egress, no credit, ``REL_ERR`` counts
+   * - ``release_on_alloc``
+     - a release of a free slot, or with another peer, taken as steering gives that slot to a
+       message of another peer
+     - the release is refused and the new message is kept
+   * - ``nocredit_framing``
+     - messages without credit and framing errors mixed with traffic
+     - no slot taken, no notice, ``NOCREDIT`` and ``FRAME_ERR`` count
+   * - ``nocredit_full``
+     - messages without credit while every slot but one is held, followed at once by a credited
+       message
+     - the credited message is stored without waiting
+   * - ``credit_back_to_back``
+     - updates of one peer, and of the two peers of one word, in consecutive cycles: release then
+       arrival, arrival then release, grant then grant, weight write then a release over the cap
+     - every credit word and total against the model
+   * - ``gaps``
+     - random idle cycles between and inside messages
+     - framing and stores with gapped beats
+   * - ``one_pool``
+     - three pools full, every message steered to one pool back to back
+     - offers and the taken count, no slot given twice
+   * - ``slow_matcher``
+     - slow releases against a low watermark
+     - evictions stop at the watermark, candidates and age order
+   * - ``ecc``
+     - single and double flips in data and check bits through ``INJECT``
+     - correction, ``egr_ecc_err``, counters
+   * - ``regs``
+     - register reads and weight changes during the workload
+     - bounded AHB wait, reclaim after a lowered weight, throughput within 2.02
+   * - ``resets``
+     - each reset alone and both together, in mid-traffic and at the minimum length, from a
+       random start state and in each cycle of a crossing
+     - port behaviour in and after reset, first access after each reset
+   * - ``all_evicted``
+     - sustained workload in which every message is evicted
+     - descriptor macro load, throughput within 2.02
+
+Other checks are a scan shift simulation through all chains (starting with idle clock gates),
+a short four-state simulation in which no control output is unknown after reset, flat timing
+across both levels, the early drop run on the floorplan and the sign-off IR drop at both levels,
+the project's scripts for skew, utilization, channel widths, SLVT share, hold buffers, the
+withdrawn macro and the scan chains, and the protocol models below.
+
+Protocol models
+---------------
+
+The release, eviction and credit protocol was model-checked before the release and credit RTL,
+with two Murphi models in ``model/`` that ``make model`` checks with Rumur. Both use one pool of
+two slots and two peers, the smallest size at which requests for one slot or one table word
+collide. Each has a switch for each mechanism that it found necessary. Set to 0, the switch removes
+the mechanism and the model must find its counterexample, so the checks are seen to fail.
+
+The message model has arrivals with their credit check, arrival notices, releases, eviction
+grants and their commits, eviction notices, credit words, grants and weight writes that lower a
+cap. Any message that its receiver does not expect in its state is an error. It checks that a
+slot holds one message and is reused only after its release, that a release delivers the message
+that its slot held and an eviction the same, that no eviction notice comes before its arrival
+notice, that each message leaves egress at most once, that the totals and the free count add up
+to the slots, and that from every state all messages can leave and all slots can be freed. The
+eviction list has one entry, so that the second candidate waits in the unlisted bitmap.
+
+The pipeline model steps one clock edge at a time. It holds the release register, the top's E1
+and E2 stages with the descriptor macro and its write holding register, the pool's R1 to R3
+with the slot-state array, the candidate list and the registered eviction request, the write
+buffer, the notice FIFO, and the credit unit with the per-peer word of both peers, its
+read-modify-write stage, the bypass, the free count and the credit word. It has only the stalls
+and bypasses named in this specification. It checks that a slot is never both matched and
+evicted, that no release frees a slot twice or frees a message that it was not sent for, that
+the per-peer counts always match the slots and the senders' credits, that back-to-back updates
+of one peer see each other, that a credited message always finds a slot, and that a release
+waits at most one cycle for its pool. The same liveness property as in the message model stands
+for deadlock.
+
+.. list-table:: Results of ``make model`` (Rumur 2025.02.02, two threads, variants on one thread)
+   :header-rows: 1
+
+   * - Model
+     - Switch at 0
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - messages
+     -
+     - 1,606,200
+     - 11,430,392
+     - 41.1
+     - no error
+   * - pipeline
+     -
+     - 826,064
+     - 2,128,844
+     - 59.7
+     - no error
+   * - messages
+     - ``CREDIT_BEFORE_STEERING``
+     - 1,239
+     - 3,953
+     - 0.0
+     - credited message finds no free slot
+   * - messages
+     - ``EVICT_NEEDS_LISTED``
+     - 2,512
+     - 10,958
+     - 0.1
+     - eviction takes a message before its arrival notice
+   * - pipeline
+     - ``COMMIT_FORWARD``
+     - 30,431
+     - 67,226
+     - 0.9
+     - message both matched and evicted
+   * - pipeline
+     - ``CREDIT_BYPASS``
+     - 121
+     - 120
+     - 0.0
+     - back-to-back updates of one peer see each other
+   * - pipeline
+     - ``DESC_FORWARD``
+     - 4,205
+     - 6,458
+     - 0.1
+     - errant release frees a slot
+
+Run times vary with the machine's load. Every cover point of both models is reached in these
+runs, and ``make model`` fails if one is not.
+
+Rules from the models
+~~~~~~~~~~~~~~~~~~~~~
+
+Each rule below is stated where it belongs in this specification. The table collects them with
+the counterexample that shows why, and the bench run that covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Without it
+     - Bench run
+   * - The credit check is made before steering, so a message without credit never takes a slot.
+     - Two messages of peer 0 without credit take both slots. Peer 0 is then granted two credits
+       and its credited message finds no free slot (``CREDIT_BEFORE_STEERING``).
+     - ``nocredit_full``
+   * - An eviction commits only a slot that is held and listed when the grant reaches the pool.
+     - The grant names slot 0, whose message is then released. Slot 0 is given to a new message,
+       and the grant evicts it before its arrival notice is queued (``EVICT_NEEDS_LISTED``).
+     - ``evict_reused_slot``
+   * - The lookup in R1 takes the state that the request in R3 writes to the same slot.
+     - A release of slot 0 enters R1 and an eviction grant of slot 0 follows two cycles later. The
+       eviction's lookup reads held and listed while the release's free is still pending, and the
+       message leaves as matched and again as evicted (``COMMIT_FORWARD``).
+     - ``evict_race``
+   * - The per-peer update bypasses the previous cycle's write, half by half.
+     - A register write lowers peer 0's weight to 0, and a grant to peer 0 takes the table in
+       the next cycle. The grant reads the old weight and gives two credits over the new cap of 0
+       (``CREDIT_BYPASS``).
+     - ``credit_back_to_back``
+   * - The peer check compares with a descriptor write of the slot that is still waiting, if
+       there is one.
+     - A release of free slot 0 with peer 0 is taken as steering gives slot 0 to a message of
+       peer 1. The release's descriptor read holds off the new descriptor's write and returns the
+       old peer, the lookup sees held, and the release frees peer 1's message
+       (``DESC_FORWARD``).
+     - ``release_on_alloc``
+   * - The slot state change and the per-peer update of a release take place at the same edge.
+     - (decision) ``outstanding`` would differ from the slots held for a cycle, and a credited
+       message could find no slot.
+     - ``workload``
+   * - The pool marks a slot listed at most two cycles after its notice is queued, and ignores a
+       ``wr_list`` for a slot that is not held.
+     - (decision) a release could look up a slot that is not yet a candidate.
+     - ``workload``
+   * - A release waits at most one cycle behind an eviction grant.
+     - (decision) credit return is 6 cycles under load, not 5.
+     - ``latency``
+
+Two further decisions were needed to write the models. A second release by the same peer after
+its slot was given to a new message of that peer can't be told from a legal one, and the
+Zither-EBA interface specification leaves its outcome undefined. The models therefore keep
+steering off a slot while an errant release of that slot by the new message's peer is on its
+way, and no other errant release is restricted. The liveness property asks that every message
+can leave and every slot can be freed, but not that every credit comes back, because credits
+held unspent by a peer whose weight was lowered return only when the peer spends them.
+
+The counterexample of ``COMMIT_FORWARD``, with edges counted from the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Request pipeline
+     - Slot 0
+   * - E0
+     - release of slot 0 taken
+     - held, listed
+   * - E1
+     - release in R1, lookup reads held and listed
+     - held, listed
+   * - E2
+     - release in R2, pool registers ``st_evict_req`` for slot 0
+     - held, listed
+   * - E3
+     - eviction grant in R1, release in R3, lookup reads held and listed
+     - held, listed
+   * - E4
+     - release commits and beat 0 goes to egress, eviction in R2 with the stale verdict
+     - free
+   * - E5
+     - eviction in R3
+     - free
+   * - E6
+     - error: the eviction commits and the message leaves again as evicted
+     -
+
+The counterexample of ``DESC_FORWARD``, with edges counted from the errant release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Release (slot 0, peer 0)
+     - Slot 0 and its descriptor
+   * - E0
+     - release taken
+     - free, descriptor peer 0 (old), a peer 1 message checked and steered to slot 0
+   * - E1
+     - descriptor read of slot 0 takes the macro, release in R1
+     - held by peer 1, descriptor write of peer 1 waits behind the read
+   * - E2
+     - peer check against the read data passes, lookup saw held
+     - held, descriptor written with peer 1
+   * - E3
+     - release in R3 with the peer check passed
+     - held
+   * - E4
+     - error: the release frees peer 1's message
+     -
+
+The models leave out the data beats and ECC, the egress merge and skid buffer (egress latency is
+checked only as far as the pool's response), all pools but one, the offer queue (steering takes
+the lowest free slot), framing errors, the watermark and age arithmetic (the eviction condition
+is a free input each cycle), resets and the register crossing, and the second descriptor macro.
+Weights are 0 or 1, so a cap is 0 or both slots. In the pipeline model the weights start at 1
+with one weight write allowed, the grant engine runs round robin on its own, a waiting table
+request holds ingress after one cycle (standing for once in 128), the matcher takes every notice
+in the cycle it is offered, and one errant release is allowed in each run. These limits keep
+each model within five minutes.
