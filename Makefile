@@ -1,0 +1,200 @@
+# Zither-EBA build: technology set-up, synthesis, layout, checks and sign-off.
+# The tools' own commands live in tools/tools.mk.
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+THREADS ?= 6
+PYTHON ?= python3
+
+include flow/platform.mk
+include tools/tools.mk
+-include tools/sim.mk
+
+.PHONY: all platform synth-pool floorplan-pool place-gp-pool place-pool timing-pool equivalence-pool early-pool \
+        check-floorplan-pool check-floorplan-pool-refuses layout-checks-pool picture-pool \
+        bench bench-pool bench-top model ci signoff clean
+
+all: place-pool
+
+platform: $(PLATFORM_STAMP)
+
+# Cells synthesis may not use: the platform's weak cells, flops without a scan
+# twin, latches, and the scan flops that the layout swaps in itself
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* SDF* DHL* DLL*
+
+# Cells the layout may not use. The platform's own list would replace a design
+# setting, so this one goes on the flow's command line. Scan flops and clock
+# gates stay free for sizing.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHL* DLL*
+
+# ---------------------------------------------------------------------------
+# eba_pool
+
+POOL_DIR    := build/eba_pool
+POOL_CONFIG := flow/eba_pool/config.mk
+POOL_SDC    := constraints/eba_pool.sdc
+POOL_SHIFT_SDC := constraints/eba_pool_shift.sdc
+
+# RTL of the pool, as the pool's design description lists it
+POOL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eba_pool.json"))["files"]))')
+
+POOL_SYNTH := $(POOL_DIR)/synth/eba_pool.v
+POOL_LIBS  := $(SLOW_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))
+POOL_LEFS  := $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(call macro_lefs,$(POOL_MACROS))
+
+synth-pool: $(POOL_SYNTH)
+
+$(POOL_SYNTH): $(POOL_FILES) $(POOL_SDC) tools/synth.tcl designs/eba_pool.json | $(PLATFORM_STAMP)
+	$(call run_synthesis,eba_pool,$(POOL_FILES),$(POOL_SDC),$(POOL_LIBS),$(POOL_LEFS),$(POOL_DIR)/synth)
+
+# layout, stage by stage; each stage starts from the last one's database
+POOL_WORK    := $(POOL_DIR)/orfs
+POOL_RESULTS := $(POOL_WORK)/results/asap7/eba_pool/base
+POOL_LOGS    := $(POOL_WORK)/logs/asap7/eba_pool/base
+POOL_REPORTS := $(POOL_WORK)/reports/asap7/eba_pool/base
+
+POOL_LAYOUT = $(call run_layout,$(POOL_CONFIG),$(POOL_WORK),'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' $(1))
+
+POOL_FLOORPLAN_SCRIPTS := flow/eba_pool/floorplan.tcl flow/eba_pool/pins.tcl flow/eba_pool/macros.tcl \
+                          flow/eba_pool/pdn.tcl flow/scripts/scan_swap.tcl
+POOL_PLACE_SCRIPTS     := flow/eba_pool/scan_stitch.tcl flow/scripts/scan_chains.tcl flow/eba_pool/global_place.tcl
+
+$(POOL_RESULTS)/1_synth.odb: $(POOL_SYNTH) $(POOL_SDC) $(POOL_CONFIG) flow/platform.mk
+	$(call POOL_LAYOUT,do-yosys do-1_synth)
+
+$(POOL_RESULTS)/2_floorplan.odb: $(POOL_RESULTS)/1_synth.odb $(POOL_FLOORPLAN_SCRIPTS)
+	$(call POOL_LAYOUT,do-floorplan)
+
+$(POOL_RESULTS)/3_3_place_gp.odb: $(POOL_RESULTS)/2_floorplan.odb $(POOL_PLACE_SCRIPTS)
+	$(call POOL_LAYOUT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(POOL_RESULTS)/3_place.odb: $(POOL_RESULTS)/3_3_place_gp.odb
+	$(call POOL_LAYOUT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# DEF and netlist of each saved stage, for the checks
+$(POOL_RESULTS)/%.def: $(POOL_RESULTS)/%.odb flow/scripts/write_def.tcl
+	STAGE_DB=$< STAGE_DEF=$@ STAGE_NETLIST=$(@:.def=.v) \
+	  $(call run_pnr_script,flow/scripts/write_def.tcl,$(POOL_LOGS)/$*_def.log)
+
+# timing of a stage, at both corners
+POOL_LAYOUT_LIBS = SLOW_LIBS='$(SLOW_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))' \
+                   FAST_LIBS='$(FAST_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))' PLATFORM_DIR=$(PLATFORM_COPY)
+
+$(POOL_REPORTS)/%_timing.txt: $(POOL_RESULTS)/%.odb $(POOL_SDC) flow/scripts/report_timing.tcl
+	$(POOL_LAYOUT_LIBS) STAGE_DB=$< STAGE_SDC=$(POOL_SDC) \
+	  $(call run_pnr_script,flow/scripts/report_timing.tcl,$@)
+
+$(POOL_REPORTS)/%_shift_timing.txt: $(POOL_RESULTS)/%.odb $(POOL_SHIFT_SDC) flow/scripts/report_timing.tcl
+	$(POOL_LAYOUT_LIBS) STAGE_DB=$< STAGE_SDC=$(POOL_SHIFT_SDC) \
+	  $(call run_pnr_script,flow/scripts/report_timing.tcl,$@)
+
+timing-pool: $(POOL_REPORTS)/3_place_timing.txt $(POOL_REPORTS)/3_place_shift_timing.txt
+	grep -A2 "== setup, slow corner" $(POOL_REPORTS)/3_place_timing.txt
+	grep -A1 "== hold" $(POOL_REPORTS)/3_place_timing.txt $(POOL_REPORTS)/3_place_shift_timing.txt
+
+floorplan-pool: $(POOL_RESULTS)/2_floorplan.def
+place-gp-pool: floorplan-pool $(POOL_RESULTS)/3_3_place_gp.def
+place-pool: place-gp-pool $(POOL_RESULTS)/3_place.def
+
+# equivalence of the placed netlist with the RTL
+POOL_EQ_DIR     := $(POOL_DIR)/equivalence
+POOL_EQ_NETLIST := $(POOL_RESULTS)/3_place.v
+
+equivalence-pool: $(POOL_EQ_DIR)/passed
+
+$(POOL_EQ_DIR)/passed: $(POOL_RESULTS)/3_place.def $(POOL_FILES) $(EQUIVALENCE_INPUTS)
+	rm -rf $(POOL_EQ_DIR) && mkdir -p $(POOL_EQ_DIR)/in
+	$(call write_reference,eba_pool,$(POOL_FILES),$(POOL_LIBS),$(POOL_EQ_DIR)/in/ref.v)
+	$(call strip_scan_outputs,$(POOL_EQ_NETLIST),$(POOL_EQ_DIR)/in/net.v)
+	cp -r $(POOL_DIR)/synth/stages $(POOL_EQ_DIR)/in/stages
+	$(call write_equivalence_job,eba_pool,$(POOL_LIBS),core_clk,$(POOL_EQ_DIR)/job.yaml)
+	$(call run_equivalence,$(POOL_EQ_DIR),job.yaml)
+	touch $@
+
+# floorplan and scan targets, held against the placed pool and its settings
+POOL_CHECK_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(call macro_lefs,$(POOL_MACROS))
+
+check-floorplan-pool: $(POOL_RESULTS)/3_place.def scripts/check_floorplan.tcl
+	CHECK_CONFIG=$(POOL_CONFIG) CHECK_DEF=$< CHECK_LEFS='$(POOL_CHECK_LEFS)' \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" \
+	  | tee $(POOL_REPORTS)/check_floorplan.txt
+
+# constraints, placement and supplies of the placed pool, in each mode
+layout-checks-pool: $(POOL_REPORTS)/check_layout_func.txt $(POOL_REPORTS)/check_layout_shift.txt
+
+$(POOL_REPORTS)/check_layout_%.txt: $(POOL_RESULTS)/3_place.def scripts/check_layout.tcl constraints/eba_pool.sdc constraints/eba_pool_shift.sdc
+	CHECK_LEFS='$(POOL_CHECK_LEFS)' CHECK_LIBS='$(POOL_LIBS)' CHECK_DEF=$< \
+	  CHECK_SDC=$(if $(filter func,$*),$(POOL_SDC),$(POOL_SHIFT_SDC)) \
+	  openroad -no_init -no_splash -exit scripts/check_layout.tcl > $@.log 2>&1 \
+	  || { grep "^FAIL\|passed," $@.log; exit 1; }
+	grep "^ok\|^FAIL\|passed," $@.log > $@
+	tail -1 $@
+
+# The same check on a copy of the settings with the top routing layer raised
+# and the macro halos narrowed, which it must refuse.
+check-floorplan-pool-refuses: $(POOL_RESULTS)/3_place.def scripts/check_floorplan.tcl
+	sed -e 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M7/' \
+	    -e 's/^export MACRO_ROWS_HALO_X .*/export MACRO_ROWS_HALO_X = 0.5/' $(POOL_CONFIG) > $(POOL_REPORTS)/config_broken.mk
+	! CHECK_CONFIG=$(POOL_REPORTS)/config_broken.mk CHECK_DEF=$< CHECK_LEFS='$(POOL_CHECK_LEFS)' \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(POOL_REPORTS)/check_floorplan_broken.txt 2>&1
+	grep "^FAIL\|passed," $(POOL_REPORTS)/check_floorplan_broken.txt
+
+# constraints and taps of the placed pool, in every mode and corner
+early-pool: $(POOL_RESULTS)/3_place.def
+	signoff run signoff/eba_pool.toml --early $<
+
+# picture of the placed pool
+picture-pool: $(POOL_RESULTS)/3_place.def flow/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(POOL_CHECK_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$(POOL_REPORTS)/3_place.png \
+	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(POOL_LOGS)/picture.log 2>&1
+
+# ---------------------------------------------------------------------------
+# the top level's flow
+
+-include flow/eba_top/top.mk
+
+# ---------------------------------------------------------------------------
+# testbench, models, continuous integration and sign-off
+
+# Mutants join these checks once the bench passes.
+BENCH_CHECKS := lock,design,bench
+
+bench: bench-pool bench-top
+
+bench-pool:
+	signoff run signoff/eba_pool.toml --only $(BENCH_CHECKS)
+
+bench-top:
+	signoff run signoff/eba_top.toml --only $(BENCH_CHECKS)
+
+model:
+	$(MAKE) -C model
+
+# What CI runs on every landing: the benches at both levels, the pool's layout
+# through detailed placement with its checks, equivalence with the RTL, and the
+# early sign-off run at both levels. Every step runs, and any that failed
+# fails the whole.
+CI_STEPS := bench-pool bench-top place-pool layout-checks-pool check-floorplan-pool \
+            check-floorplan-pool-refuses equivalence-pool early-pool early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff:
+	$(MAKE) place-pool
+	signoff run signoff/eba_pool.toml
+	signoff run signoff/eba_top.toml
+
+clean:
+	rm -rf build/eba_pool build/eba_top build/platform

@@ -1,0 +1,53 @@
+# eba_pool layout settings for OpenROAD-flow-scripts, by stage.
+# Paths count from the repository's root, where the flow runs.
+
+include flow/platform.mk
+
+export DESIGN_NAME     = eba_pool
+export DESIGN_NICKNAME = eba_pool
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(PLATFORM_COPY)
+export ASAP7_USE_VT    = $(FLOW_VT)
+
+# synthesis: the netlist of our own synthesis step
+export SYNTH_NETLIST_FILES = build/eba_pool/synth/eba_pool.v
+export SDC_FILE            = constraints/eba_pool.sdc
+
+# macros and corners
+export ADDITIONAL_LEFS = $(call macro_lefs,$(POOL_MACROS))
+export ADDITIONAL_LIBS = $(call macro_libs,$(POOL_MACROS))
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(SLOW_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))
+export FAST_LIB_FILES  = $(FAST_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))
+
+# The cells to leave out come on the flow's command line (LAYOUT_DONT_USE in
+# the Makefile), since the platform's own list would replace one given here.
+
+# floorplan: the first placement held 5,304 um2 of cells, taps and macros, so a
+# core of 100.98 x 101.01 um (1870 sites by 374 rows) is 52% full
+export DIE_AREA  = 0 0 103.14 103.17
+export CORE_AREA = 1.08 1.08 102.06 102.09
+export POST_FLOORPLAN_TCL = flow/eba_pool/floorplan.tcl
+export IO_CONSTRAINTS     = flow/eba_pool/pins.tcl
+
+# macros, keep-outs, taps and grid
+export MACRO_PLACEMENT_TCL = flow/eba_pool/macros.tcl
+export MACRO_PLACE_HALO    = 1.5 1.5
+export MACRO_ROWS_HALO_X   = 1.5
+export MACRO_ROWS_HALO_Y   = 1.5
+export PDN_TCL             = flow/eba_pool/pdn.tcl
+
+# routing layers: signals on M2 to M5, M1 for cell pins and rails
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# placement
+# Cells take 0.45 of the rows' area locally, which spreads them into the lane
+# rows between the macro columns. At the platform's 0.60 they bunched in the
+# west half and the worst setup slack was 20 ps lower.
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/eba_pool/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/eba_pool/global_place.tcl

@@ -1,0 +1,78 @@
+# eba_top layout settings, by stage of the flow
+
+TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+include $(PROJECT_DIR)/flow/platform.mk
+
+# design and platform
+export DESIGN_NAME     = eba_top
+export DESIGN_NICKNAME = eba_top
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(PROJECT_DIR)/$(PLATFORM_COPY)
+export ASAP7_USE_VT    = $(FLOW_VT)
+
+# views of the placed pool, as top.mk names them
+TOP_POOL_VIEWS ?= $(PROJECT_DIR)/build/eba_top/pool_abstract
+POOL_LEF       := $(TOP_POOL_VIEWS)/eba_pool.lef
+POOL_SLOW_LIB  := $(TOP_POOL_VIEWS)/eba_pool_slow.lib
+POOL_FAST_LIB  := $(TOP_POOL_VIEWS)/eba_pool_fast.lib
+
+# synthesis is done ahead of the flow
+TOP_NETLIST ?= $(PROJECT_DIR)/build/eba_top/synth/eba_top.v
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/eba_top.sdc
+
+# The constraints leave scan_en free in the flow, so that hold repair sees the shift paths too.
+export TOP_SCAN_EN_FREE = 1
+
+# corners: slow for setup, fast for hold, each with the macros' views
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(abspath $(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))) $(POOL_SLOW_LIB)
+export FAST_LIB_FILES  = $(abspath $(FAST_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))) $(POOL_FAST_LIB)
+export ADDITIONAL_LEFS = $(abspath $(call macro_lefs,$(TOP_MACROS))) $(POOL_LEF)
+
+# floorplan
+# The core holds the west end (memory column and control units), the four pools with channels
+# of 10 um between them, and the ingress and egress bands north and south of the pools. Their
+# sizes come from the first synthesis, as the plan's floorplan section derives them; the core
+# is rounded up to the site grid (0.054 by 0.27 um) and stands 1.08 um inside the die.
+export TOP_WEST_END   = 50
+export TOP_CHANNEL    = 10
+export TOP_BAND_NORTH = 14
+export TOP_BAND_SOUTH = 20
+POOL_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(POOL_LEF))
+CORE_SIZE := $(shell awk -v w=$(word 1,$(POOL_SIZE)) -v h=$(word 2,$(POOL_SIZE)) 'BEGIN { \
+  width = $(TOP_WEST_END) + 4 * w + 3 * $(TOP_CHANNEL); height = $(TOP_BAND_NORTH) + $(TOP_BAND_SOUTH) + h; \
+  printf "%.3f %.3f", int(width / 0.054 + 0.999) * 0.054, int(height / 0.27 + 0.999) * 0.27 }')
+CORE_TOP_RIGHT := $(shell awk 'BEGIN { printf "%.3f %.3f", 1.08 + $(word 1,$(CORE_SIZE)), 1.08 + $(word 2,$(CORE_SIZE)) }')
+DIE_TOP_RIGHT  := $(shell awk 'BEGIN { printf "%.3f %.3f", 2.16 + $(word 1,$(CORE_SIZE)), 2.16 + $(word 2,$(CORE_SIZE)) }')
+export CORE_AREA = 1.08 1.08 $(CORE_TOP_RIGHT)
+export DIE_AREA  = 0 0 $(DIE_TOP_RIGHT)
+
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+
+# Rows stop 5 um short of a macro's side, so no rows are left in the channels between pools,
+# and 2 um short of its top and bottom.
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 2
+
+# grid and routing layers: signals on M2 to M7, M8 and M9 for power
+export PDN_TCL           = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement, and the timing repair after it (stage 3_6)
+export PLACE_DENSITY                    = 0.60
+export POST_GLOBAL_PLACE_TCL            = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 20
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the flow's drop analysis (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layers.tcl

@@ -1,0 +1,33 @@
+# eba_top power grid: rails and M5 straps over the top's rows, an M8/M9 mesh over the whole die
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top grid, with its supply pins on the M9 straps
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# The stock via arrays above M6 stand closer than the cut spacing of V6 and V7 allows,
+# and those of V8 break the GDS, so every connection up there gets a cut pitch.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# pools
+# A pool's supply pins are its M5 straps; the M8 straps reach them by stacked vias.
+define_pdn_grid -macro -cells eba_pool -name pool -voltage_domains CORE
+add_pdn_connect -grid pool -layers {M5 M8} -cut_pitch {0.08 0.08}
+
+# memories
+# Their supply rails are on M4, under the top's M5 straps.
+define_pdn_grid -macro -cells {fakeram7_256x34 fakeregfile_128x64} -name memory -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memory -layers {M4 M5}

@@ -1,0 +1,103 @@
+# eba_top: synthesis, layout stages, their DEFs and timing, and the early sign-off run
+
+.PHONY: synth-top floorplan-top place-gp-top place-top timing-top early-top pool-views-top
+
+TOP_DIR       := build/eba_top
+TOP_CONFIG    := flow/eba_top/config.mk
+TOP_SDC       := constraints/eba_top.sdc
+TOP_SHIFT_SDC := constraints/eba_top_shift.sdc
+
+# RTL of the top with the pool's, as the top's design description lists it; the pool's
+# Liberty view takes the place of its RTL in synthesis.
+TOP_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eba_top.json"))["files"]))')
+
+# Views of the pool: our own abstract of its placed database until the pool's flow writes
+# its hand-off views. The folder holds eba_pool.lef and eba_pool_CORNER.lib for the slow,
+# typical and fast corners; the layout reads the slow and fast ones, sign-off all three.
+export TOP_POOL_VIEWS ?= $(TOP_DIR)/pool_abstract
+TOP_POOL_VIEW_FILES := $(addprefix $(TOP_POOL_VIEWS)/,eba_pool.lef eba_pool_slow.lib eba_pool_fast.lib)
+
+export TOP_NETLIST := $(TOP_DIR)/synth/eba_top.v
+TOP_LIBS := $(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(TOP_POOL_VIEWS)/eba_pool_slow.lib
+TOP_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(call macro_lefs,$(TOP_MACROS)) $(TOP_POOL_VIEWS)/eba_pool.lef
+
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_FILES) $(TOP_SDC) tools/synth.tcl designs/eba_top.json $(TOP_POOL_VIEW_FILES) | $(PLATFORM_STAMP)
+	$(call run_synthesis,eba_top,$(TOP_FILES),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(TOP_DIR)/synth)
+
+# first abstract of the pool, from its placed database, one corner a session
+POOL_VIEW_LIBS = SLOW_LIBS='$(SLOW_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))' \
+                 TYPICAL_LIBS='$(TYP_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))' \
+                 FAST_LIBS='$(FAST_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))' PLATFORM_DIR=$(PLATFORM_COPY)
+
+pool-views-top: $(addprefix $(TOP_DIR)/pool_abstract/eba_pool_,slow.lib typical.lib fast.lib)
+
+$(TOP_DIR)/pool_abstract/eba_pool_%.lib: $(POOL_RESULTS)/3_place.odb $(POOL_SDC) flow/eba_top/pool_views.tcl
+	mkdir -p $(@D)
+	$(POOL_VIEW_LIBS) VIEW_CORNER=$* VIEW_DB=$< VIEW_SDC=$(POOL_SDC) VIEW_DIR=$(@D) \
+	  $(call run_pnr_script,flow/eba_top/pool_views.tcl,$(@D)/$*.log)
+
+$(TOP_DIR)/pool_abstract/eba_pool.lef: $(TOP_DIR)/pool_abstract/eba_pool_slow.lib
+
+# layout, stage by stage; each stage starts from the last one's database
+TOP_WORK    := $(TOP_DIR)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/eba_top/base
+TOP_LOGS    := $(TOP_WORK)/logs/asap7/eba_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/eba_top/base
+
+# The platform's list of cells to leave out replaces one from the design's settings, so it
+# is given here. SDF and ICG stay free for sizing; the flops without a scan twin stay out.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHL* DLL*
+TOP_LAYOUT    = $(call run_layout,$(TOP_CONFIG),$(TOP_WORK),'DONT_USE_CELLS=$(TOP_DONT_USE)' $(1))
+
+TOP_FLOORPLAN_SCRIPTS := flow/eba_top/dont_use.tcl flow/eba_top/floorplan.tcl flow/eba_top/macros.tcl \
+                         flow/eba_top/pdn.tcl flow/scripts/scan_swap.tcl
+TOP_PLACE_SCRIPTS     := flow/eba_top/scan_stitch.tcl flow/scripts/scan_chains.tcl
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_POOL_VIEW_FILES) flow/platform.mk
+	$(call TOP_LAYOUT,do-yosys do-1_synth)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
+	$(call TOP_LAYOUT,do-floorplan)
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+	$(call TOP_LAYOUT,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# The placed database that the clock tree starts from is the one after the flow's own timing
+# repair of the placement (stage 3_6); 3_5_place_dp keeps the placement before it.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call TOP_LAYOUT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
+
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/3_place.odb ;
+
+# DEF and netlist of each saved stage, for the checks
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb flow/scripts/write_def.tcl
+	STAGE_DB=$< STAGE_DEF=$@ STAGE_NETLIST=$(@:.def=.v) \
+	  $(call run_pnr_script,flow/scripts/write_def.tcl,$(TOP_LOGS)/$*_def.log)
+
+# timing of a stage at both corners, against the functional constraints
+TOP_LAYOUT_LIBS = SLOW_LIBS='$(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(TOP_POOL_VIEWS)/eba_pool_slow.lib' \
+                  FAST_LIBS='$(FAST_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(TOP_POOL_VIEWS)/eba_pool_fast.lib' \
+                  PLATFORM_DIR=$(PLATFORM_COPY)
+
+$(TOP_REPORTS)/%_timing.txt: $(TOP_RESULTS)/%.odb $(TOP_SDC) flow/scripts/report_timing.tcl
+	$(TOP_LAYOUT_LIBS) STAGE_DB=$< STAGE_SDC=$(TOP_SDC) \
+	  $(call run_pnr_script,flow/scripts/report_timing.tcl,$@)
+
+$(TOP_REPORTS)/%_shift_timing.txt: $(TOP_RESULTS)/%.odb $(TOP_SHIFT_SDC) flow/scripts/report_timing.tcl
+	$(TOP_LAYOUT_LIBS) STAGE_DB=$< STAGE_SDC=$(TOP_SHIFT_SDC) \
+	  $(call run_pnr_script,flow/scripts/report_timing.tcl,$@)
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.def
+place-gp-top: $(TOP_RESULTS)/3_3_place_gp.def
+place-top: $(TOP_RESULTS)/3_5_place_dp.def $(TOP_RESULTS)/3_place.def
+
+timing-top: $(TOP_REPORTS)/3_5_place_dp_timing.txt $(TOP_REPORTS)/3_place_timing.txt $(TOP_REPORTS)/3_place_shift_timing.txt
+	grep -A3 "== setup" $(TOP_REPORTS)/3_5_place_dp_timing.txt $(TOP_REPORTS)/3_place_timing.txt
+	grep -A2 "== hold" $(TOP_REPORTS)/3_place_timing.txt $(TOP_REPORTS)/3_place_shift_timing.txt
+
+# constraints and taps of the placed top, in every mode and corner
+early-top: $(TOP_RESULTS)/3_place.def $(TOP_POOL_VIEWS)/eba_pool_typical.lib
+	signoff run signoff/eba_top.toml --early $<

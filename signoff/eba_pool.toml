@@ -1,0 +1,52 @@
+# Sign-off of the pool partition
+include = "signoff/eba_pool.limits.toml"
+design = "designs/eba_pool.json"
+
+[files]
+synth = "build/eba_pool/synth/eba_pool.v"
+def = "build/eba_pool/orfs/results/asap7/eba_pool/base/6_final.def"
+gds = "build/eba_pool/orfs/results/asap7/eba_pool/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eba_pool.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eba_pool_shift.sdc"]
+
+# the pool's memories
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+# The pool is tested where it stands, in the top's bench, which needs the
+# top's memories too.
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after the first placement"
+
+# port budgets: the top owns 700 ps of every path through a pool port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
