@@ -1,0 +1,231 @@
+// Eviction candidates of one pool in arrival order, and the eviction request.
+// Entry 0 is the oldest. A removal shifts every entry above the removed one down by one place,
+// and a new candidate goes into the first empty entry after that shift. Candidates that find the
+// list full wait in an unlisted bitmap and join the tail, one every other cycle at most, as room
+// appears.
+module eba_evict_list #(
+  parameter int ENTRIES = 32
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // new candidate
+  input  logic       list_valid,
+  input  logic [6:0] list_index,
+
+  // candidate released or evicted
+  input  logic       remove_valid,
+  input  logic [6:0] remove_index,
+
+  // eviction grant at lookup (E1) and its commit (E3)
+  input  logic       grant_valid,
+  input  logic       commit_valid,
+
+  // condition inputs
+  input  logic [7:0] free_count,
+  input  logic [7:0] evicted_count,
+  input  logic [7:0] watermark,
+  input  logic [7:0] age_limit,
+  input  logic [7:0] time_now,
+
+  output logic       evict_req,
+  output logic [6:0] evict_index
+);
+
+  logic [6:0]   entry_index [ENTRIES];
+  logic [7:0]   entry_stamp [ENTRIES];
+  logic [ENTRIES-1:0] entry_valid;
+  logic [127:0] unlisted;
+  logic [6:0]   pick;
+  logic         pick_found;
+
+  // removal and compaction
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] shift;
+  logic [ENTRIES-1:0] shifted_valid;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i] = entry_valid[i] && (entry_index[i] == remove_index);
+    end
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      shift[i] = 1'b0;
+      for (int k = 0; k <= i; k++) begin
+        shift[i] = shift[i] || match[k];
+      end
+      shift[i] = shift[i] && remove_valid;
+    end
+
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      shifted_valid[i] = shift[i] ? entry_valid[i+1] : entry_valid[i];
+    end
+    shifted_valid[ENTRIES-1] = entry_valid[ENTRIES-1] && !shift[ENTRIES-1];
+  end
+
+  // The first empty entry before the shift is found from the valid bits alone, so the append
+  // position waits only for whether a removal hits the list, not for the shift itself.
+  logic             removal_hit;
+  logic [ENTRIES:0] first_empty;
+
+  always_comb begin
+    removal_hit = remove_valid && (|match);
+    first_empty[0] = !entry_valid[0];
+    for (int i = 1; i < ENTRIES; i++) begin
+      first_empty[i] = entry_valid[i-1] && !entry_valid[i];
+    end
+    first_empty[ENTRIES] = entry_valid[ENTRIES-1];
+  end
+
+  // The unlisted pick was searched one cycle ago, so it is used only while its bit is still set
+  // and its slot is not being removed.
+  logic       room;
+  logic       append;
+  logic       refill;
+  logic       park;
+  logic [6:0] append_index;
+
+  assign room = !entry_valid[ENTRIES-1] || removal_hit;
+  assign refill = !list_valid && room && pick_found && unlisted[pick]
+                  && !(remove_valid && (remove_index == pick));
+  assign append = (list_valid && room) || refill;
+  assign park = list_valid && !room;
+  assign append_index = list_valid ? list_index : pick;
+
+  logic [ENTRIES-1:0] append_here;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      append_here[i] = append && (removal_hit ? first_empty[i+1] : first_empty[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= shifted_valid | append_here;
+    end
+  end
+
+  // the last entry has nothing above it and only loses its valid bit on a shift
+  logic [6:0] above_index [ENTRIES];
+  logic [7:0] above_stamp [ENTRIES];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      above_index[i] = entry_index[i+1];
+      above_stamp[i] = entry_stamp[i+1];
+    end
+    above_index[ENTRIES-1] = entry_index[ENTRIES-1];
+    above_stamp[ENTRIES-1] = entry_stamp[ENTRIES-1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (append_here[i]) begin
+        entry_index[i] <= append_index;
+        entry_stamp[i] <= time_now;
+      end else if (shift[i]) begin
+        entry_index[i] <= above_index[i];
+        entry_stamp[i] <= above_stamp[i];
+      end
+    end
+  end
+
+  // unlisted bitmap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unlisted <= '0;
+    end else begin
+      for (int i = 0; i < 128; i++) begin
+        if (park && (list_index == 7'(i))) begin
+          unlisted[i] <= 1'b1;
+        end else if (remove_valid && (remove_index == 7'(i))) begin
+          unlisted[i] <= 1'b0;
+        end else if (refill && (pick == 7'(i))) begin
+          unlisted[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // two-level search of the unlisted bitmap
+  logic [15:0] group_any;
+  logic [15:0] group_first;
+  logic [2:0]  group_low [16];
+  logic [6:0]  search_index;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |unlisted[8*g +: 8];
+      group_low[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (unlisted[8*g + b]) begin
+          group_low[g] = 3'(b);
+        end
+      end
+    end
+
+    for (int g = 0; g < 16; g++) begin
+      group_first[g] = group_any[g];
+      for (int h = 0; h < g; h++) begin
+        group_first[g] = group_first[g] && !group_any[h];
+      end
+    end
+
+    search_index = '0;
+    for (int g = 0; g < 16; g++) begin
+      search_index = search_index | ({7{group_first[g]}} & {4'(g), group_low[g]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick <= '0;
+      pick_found <= 1'b0;
+    end else begin
+      pick <= search_index;
+      pick_found <= |group_any;
+    end
+  end
+
+  // One eviction at a time: the request stays low from the grant until its commit.
+  logic outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 1'b0;
+    end else if (grant_valid) begin
+      outstanding <= 1'b1;
+    end else if (commit_valid) begin
+      outstanding <= 1'b0;
+    end
+  end
+
+  // eviction condition
+  logic [8:0] spare;
+  logic [7:0] age;
+  logic       below_watermark;
+  logic       too_old;
+  logic       condition;
+
+  assign spare = {1'b0, free_count} + {1'b0, evicted_count};
+  assign age = time_now - entry_stamp[0];
+  assign below_watermark = spare < {1'b0, watermark};
+  assign too_old = (age_limit != 8'd0) && (age >= age_limit);
+  assign condition = entry_valid[0] && !outstanding && !grant_valid && (below_watermark || too_old);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_req <= 1'b0;
+      evict_index <= '0;
+    end else begin
+      evict_req <= condition;
+      if (entry_valid[0]) begin
+        evict_index <= entry_index[0];
+      end
+    end
+  end
+
+endmodule
