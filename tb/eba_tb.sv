@@ -1,0 +1,2046 @@
+// Zither-EBA top-level testbench: drivers, port checks and the runs selected by +test=NAME
+`timescale 1ns/1ps
+
+module eba_tb;
+  import eba_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // clocks
+
+  localparam real FABRIC_PERIOD = 2.5;
+
+  real core_period = 1.111;
+  real core_high;
+  real core_low;
+  real reset_ns;
+  logic core_clk;
+  logic fabric_clk;
+
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
+    core_high = $rtoi(core_period * 500.0) / 1000.0;
+    core_low = core_period - core_high;
+    forever begin
+      #(core_low) core_clk = 1;
+      #(core_high) core_clk = 0;
+    end
+  end
+
+  initial begin
+    fabric_clk = 0;
+    #0.37;
+    forever begin
+      #(FABRIC_PERIOD / 2.0) fabric_clk = 1;
+      #(FABRIC_PERIOD / 2.0) fabric_clk = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // design under test
+
+  logic         core_rst_n;
+  logic         fabric_rst_n;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  wire  [8:0]   scan_out;
+
+  logic         ing_valid;
+  wire          ing_ready;
+  logic [255:0] ing_data;
+  logic         ing_last;
+  logic [7:0]   ing_peer;
+  logic [15:0]  ing_tag;
+  logic [6:0]   ing_len;
+
+  wire          crd_valid;
+  wire  [7:0]   crd_peer;
+  wire  [3:0]   crd_count;
+
+  wire          egr_valid;
+  logic         egr_ready;
+  wire  [255:0] egr_data;
+  wire          egr_last;
+  wire          egr_evict;
+  wire          egr_ecc_err;
+  wire  [8:0]   egr_slot;
+  wire  [7:0]   egr_peer;
+  wire  [15:0]  egr_tag;
+  wire  [6:0]   egr_len;
+  wire  [2:0]   egr_epoch;
+
+  logic         rel_valid;
+  wire          rel_ready;
+  logic [8:0]   rel_slot;
+  logic [7:0]   rel_peer;
+
+  wire          ntf_valid;
+  logic         ntf_ready;
+  wire          ntf_evicted;
+  wire  [8:0]   ntf_slot;
+  wire  [7:0]   ntf_peer;
+  wire  [15:0]  ntf_tag;
+  wire  [6:0]   ntf_len;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  eba_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_data      (ing_data),
+    .ing_last      (ing_last),
+    .ing_peer      (ing_peer),
+    .ing_tag       (ing_tag),
+    .ing_len       (ing_len),
+    .crd_valid     (crd_valid),
+    .crd_peer      (crd_peer),
+    .crd_count     (crd_count),
+    .egr_valid     (egr_valid),
+    .egr_ready     (egr_ready),
+    .egr_data      (egr_data),
+    .egr_last      (egr_last),
+    .egr_evict     (egr_evict),
+    .egr_ecc_err   (egr_ecc_err),
+    .egr_slot      (egr_slot),
+    .egr_peer      (egr_peer),
+    .egr_tag       (egr_tag),
+    .egr_len       (egr_len),
+    .egr_epoch     (egr_epoch),
+    .rel_valid     (rel_valid),
+    .rel_ready     (rel_ready),
+    .rel_slot      (rel_slot),
+    .rel_peer      (rel_peer),
+    .ntf_valid     (ntf_valid),
+    .ntf_ready     (ntf_ready),
+    .ntf_evicted   (ntf_evicted),
+    .ntf_slot      (ntf_slot),
+    .ntf_peer      (ntf_peer),
+    .ntf_tag       (ntf_tag),
+    .ntf_len       (ntf_len),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // run state
+
+  string test_name;
+  int seed;
+  eba_model model;
+  eba_random core_rng;
+  eba_random test_rng;
+  eba_random fabric_rng;
+  int bench_errors;
+  longint cyc;
+  longint fcyc;
+  longint watchdog_cycles;
+  bit finishing;
+  bit trace;
+  bit ahb_busy;
+  // outcomes of the reset sweep by reset: write OKAY, ERROR, cut; read OKAY, ERROR, cut
+  int sweep_outcome[3][6];
+  int ahb_wait_max_table;
+  int ahb_wait_max_other;
+
+  function automatic void bench_error(string text);
+    bench_errors++;
+    if (bench_errors <= 20) $display("%0t ERROR bench: %s", $time, text);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + (model == null ? 0 : model.errors);
+  endfunction
+
+  task automatic finish_run();
+    finishing = 1;
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", total_errors(), test_name);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core reset as seen at the core edges
+  //   0 before the first reset, 1 running, 2 first edges of a reset (transfers ignored),
+  //   3 reset or table clear (every core port quiet)
+
+  int core_phase;
+  bit core_low_seen;
+  longint core_assert_edge;
+  longint core_release_edge;
+  longint ready_deadline;
+  bit ing_ready_seen;
+  bit rel_ready_seen;
+  int core_resets;
+
+  // fabric reset as seen at the fabric edges, with the same phases
+  int fabric_phase;
+  bit fabric_low_seen;
+  longint fabric_assert_edge;
+  longint fabric_release_edge;
+
+  // ---------------------------------------------------------------------------
+  // sender (link layer)
+
+  typedef struct {
+    int peer;
+    int len;
+    bit first_last;
+    bit second_last;
+    bit single;
+    bit use_credit;
+  } special_t;
+
+  bit snd_on;
+  int snd_gap_pct;
+  int snd_len_min;
+  int snd_len_max;
+  int snd_peers[$];
+  int snd_balance[PEERS];
+  int snd_started;
+  int snd_limit;
+  int snd_next_tag;
+  special_t snd_special[$];
+  int snd_frame_burst;
+  bit junk_on;
+
+  bit cur_active;
+  bit cur_second;
+  bit cur_single;
+  bit cur_offering;
+  logic [255:0] cur_beat0;
+  logic [255:0] cur_beat1;
+  int cur_peer;
+  int cur_tag;
+  int cur_len;
+  bit cur_first_last;
+  bit cur_second_last;
+
+  // ---------------------------------------------------------------------------
+  // matcher
+
+  typedef struct {
+    int slot;
+    int peer;
+    int tag;
+    longint due;
+  } release_t;
+
+  int ntf_ready_pct;
+  int rel_delay_min;
+  int rel_delay_max;
+  int rel_long_pct;
+  int rel_long_min;
+  int rel_long_max;
+  bit matcher_hold;
+  bit [3:0] hold_pools;
+  int hold_peer;
+  release_t rel_queue[$];
+  release_t rel_held[$];
+  release_t rel_forced[$];
+  bit rel_offering;
+  release_t rel_cur;
+
+  // host
+  int egr_ready_pct;
+
+  // port history for the hold and order checks
+  bit prev_ntf_stall;
+  logic [42:0] prev_ntf_fields;
+  bit prev_egr_stall;
+  logic [299:0] prev_egr_fields;
+  bit prev_egr_first_taken;
+  bit prev_rel_taken;
+  longint last_activity;
+
+  // notices seen, for the runs that look at steering
+  int notices_seen;
+  int notice_pool_count[POOLS];
+  int eviction_notices;
+
+  // throughput windows: first beats taken at ingress and at egress
+  bit measure_on;
+  int ing_idle_cycles;
+  int ing_stall_cycles;
+  int rel_stall_cycles;
+  int rel_idle_cycles;
+  longint ing_first_cycles[$];
+  longint egr_first_cycles[$];
+
+  // ---------------------------------------------------------------------------
+  // start-up
+
+  initial begin
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+    scan_en = 0;
+    scan_in = 0;
+    ing_valid = 0;
+    ing_data = 0;
+    ing_last = 0;
+    ing_peer = 0;
+    ing_tag = 0;
+    ing_len = 0;
+    egr_ready = 0;
+    rel_valid = 0;
+    rel_slot = 0;
+    rel_peer = 0;
+    ntf_ready = 0;
+    ahb_hsel = 0;
+    ahb_haddr = 0;
+    ahb_htrans = 0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 0;
+    cyc = 0;
+    fcyc = 0;
+    bench_errors = 0;
+    finishing = 0;
+    core_phase = 0;
+    core_low_seen = 0;
+    core_assert_edge = NEVER;
+    core_release_edge = NEVER;
+    ready_deadline = NEVER;
+    ing_ready_seen = 0;
+    rel_ready_seen = 0;
+    core_resets = 0;
+    fabric_phase = 0;
+    fabric_low_seen = 0;
+    fabric_assert_edge = NEVER;
+    fabric_release_edge = NEVER;
+    snd_on = 0;
+    snd_gap_pct = 0;
+    snd_len_min = 1;
+    snd_len_max = 64;
+    snd_started = 0;
+    snd_limit = -1;
+    snd_next_tag = 1;
+    snd_frame_burst = 0;
+    junk_on = 1;
+    cur_active = 0;
+    cur_second = 0;
+    cur_single = 0;
+    cur_offering = 0;
+    for (int p = 0; p < PEERS; p++) snd_balance[p] = 0;
+    ntf_ready_pct = 100;
+    rel_delay_min = 0;
+    rel_delay_max = 4;
+    rel_long_pct = 0;
+    rel_long_min = 0;
+    rel_long_max = 0;
+    matcher_hold = 0;
+    hold_pools = 0;
+    hold_peer = -1;
+    rel_offering = 0;
+    egr_ready_pct = 100;
+    prev_ntf_stall = 0;
+    prev_egr_stall = 0;
+    prev_egr_first_taken = 0;
+    prev_rel_taken = 0;
+    last_activity = 0;
+    notices_seen = 0;
+    eviction_notices = 0;
+    foreach (notice_pool_count[i]) notice_pool_count[i] = 0;
+    measure_on = 0;
+    ahb_busy = 0;
+    ahb_wait_max_table = 0;
+    ahb_wait_max_other = 0;
+    watchdog_cycles = 200000;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    model = new();
+    core_rng = new(seed * 3 + 1);
+    test_rng = new(seed * 5 + 2);
+    fabric_rng = new(seed * 7 + 3);
+    reset_ns = 16.0 * core_period;
+    if (reset_ns < 8.0 * FABRIC_PERIOD) reset_ns = 8.0 * FABRIC_PERIOD;
+    $display("run %s seed %0d core period %0.3f ns, reset pulse %0.3f ns", test_name, seed, core_period, reset_ns);
+
+    run_test();
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // core side: monitors, model and drivers, once a core edge
+
+  always @(posedge core_clk) begin
+    cyc++;
+    if (!finishing) begin
+      track_core_reset();
+      if (core_phase == 1) begin
+        monitor_core();
+        // evictions need room at egress and in the notice queue: the liveness rule counts cycles with both idle
+        model.cycle(cyc, egr_valid !== 1'b1 && ntf_valid !== 1'b1);
+      end else if (core_phase == 3) begin
+        check_core_quiet();
+      end
+      if (core_phase == 1 || core_phase == 3) check_core_unknown();
+      if (total_errors() >= 10 && !finishing) finish_run();
+      if (cyc > watchdog_cycles) begin
+        bench_error($sformatf("watchdog: run still going after %0d core cycles", cyc));
+        finish_run();
+      end
+      drive_core();
+    end
+  end
+
+  function automatic void track_core_reset();
+    if (core_rst_n === 1'b0 && !core_low_seen) begin
+      core_low_seen = 1;
+      core_assert_edge = cyc;
+      core_release_edge = NEVER;
+      core_phase = 2;
+      core_resets++;
+      model.core_reset();
+      reset_core_drivers();
+    end else if (core_rst_n === 1'b1 && core_low_seen) begin
+      core_low_seen = 0;
+      core_release_edge = cyc;
+      model.core_reset_release(cyc);
+    end
+    // two synchronizer stages and the output register
+    if (core_phase == 2 && cyc >= core_assert_edge + 4) core_phase = 3;
+    // the table clear takes 128 cycles after the reset ends
+    if (core_phase == 3 && !core_low_seen && core_release_edge != NEVER && cyc > core_release_edge + 127) begin
+      core_phase = 1;
+      ready_deadline = core_release_edge + 128 + 24;
+      ing_ready_seen = 0;
+      rel_ready_seen = 0;
+      last_activity = cyc;
+    end
+  endfunction
+
+  function automatic void check_core_quiet();
+    if (ing_ready !== 1'b0 || rel_ready !== 1'b0 || egr_valid !== 1'b0 || ntf_valid !== 1'b0 || crd_valid !== 1'b0)
+      bench_error($sformatf("core port active during the reset or the table clear: ing_ready %b rel_ready %b egr_valid %b ntf_valid %b crd_valid %b",
+                            ing_ready, rel_ready, egr_valid, ntf_valid, crd_valid));
+  endfunction
+
+  function automatic void check_core_unknown();
+    if ($isunknown({ing_ready, rel_ready, egr_valid, ntf_valid, crd_valid}))
+      bench_error($sformatf("unknown control output: ing_ready %b rel_ready %b egr_valid %b ntf_valid %b crd_valid %b",
+                            ing_ready, rel_ready, egr_valid, ntf_valid, crd_valid));
+    if (egr_valid === 1'b1 && $isunknown({egr_last, egr_evict, egr_ecc_err, egr_slot, egr_peer, egr_tag, egr_len, egr_epoch}))
+      bench_error("unknown egress sideband while egr_valid is high");
+    if (ntf_valid === 1'b1 && $isunknown({ntf_evicted, ntf_slot, ntf_peer, ntf_tag, ntf_len}))
+      bench_error("unknown notice fields while ntf_valid is high");
+    if (crd_valid === 1'b1 && $isunknown({crd_peer, crd_count}))
+      bench_error("unknown credit word while crd_valid is high");
+  endfunction
+
+  function automatic void monitor_core();
+    bit rel_taken = rel_valid && rel_ready;
+    bit ntf_taken = ntf_valid && ntf_ready;
+    bit egr_taken = egr_valid && egr_ready;
+    bit ing_taken = ing_valid && ing_ready;
+    logic [42:0] ntf_fields = {ntf_evicted, ntf_slot, ntf_peer, ntf_tag, ntf_len};
+    logic [299:0] egr_fields = {egr_data, egr_last, egr_evict, egr_ecc_err, egr_slot, egr_peer, egr_tag, egr_len, egr_epoch};
+
+    if (ing_ready === 1'b1) ing_ready_seen = 1;
+    if (rel_ready === 1'b1) rel_ready_seen = 1;
+    if (cyc > ready_deadline && !(ing_ready_seen && rel_ready_seen)) begin
+      bench_error("ing_ready or rel_ready still low 24 cycles after the table clear");
+      ready_deadline = NEVER;
+    end
+
+    // credit words
+    if (crd_valid === 1'b1) begin
+      if (trace) $display("%0d crd peer %0d count %0d", cyc, crd_peer, crd_count);
+      model.credit_word(cyc, crd_peer, crd_count);
+      snd_balance[crd_peer] += crd_count;
+      last_activity = cyc;
+    end
+
+    // releases
+    if (prev_rel_taken && rel_ready === 1'b1) bench_error("rel_ready high in the cycle after a taken release");
+    if (rel_taken) begin
+      if (trace) $display("%0d rel slot %0d peer %0d", cyc, rel_slot, rel_peer);
+      void'(model.release_taken(cyc, rel_slot, rel_peer));
+      last_activity = cyc;
+    end
+    prev_rel_taken = rel_taken;
+
+    // notices
+    if (prev_ntf_stall && (ntf_valid !== 1'b1 || ntf_fields !== prev_ntf_fields))
+      bench_error("notice changed or withdrawn while ntf_ready was low");
+    if (ntf_taken) begin
+      if (trace) $display("%0d ntf evicted %0d slot %0d peer %0d tag %0d len %0d", cyc, ntf_evicted, ntf_slot, ntf_peer,
+                          ntf_tag, ntf_len);
+      model.notice(cyc, ntf_evicted, ntf_slot, ntf_peer, ntf_tag, ntf_len);
+      if (!ntf_evicted) begin
+        notices_seen++;
+        notice_pool_count[ntf_slot[8:7]]++;
+        matcher_notice(ntf_slot, ntf_peer, ntf_tag);
+      end else begin
+        eviction_notices++;
+      end
+      last_activity = cyc;
+    end
+    prev_ntf_stall = ntf_valid === 1'b1 && ntf_ready !== 1'b1;
+    prev_ntf_fields = ntf_fields;
+
+    // egress
+    if (prev_egr_stall && (egr_valid !== 1'b1 || egr_fields !== prev_egr_fields))
+      bench_error("egress beat changed or withdrawn while egr_ready was low");
+    if (prev_egr_first_taken && egr_valid !== 1'b1)
+      bench_error("second egress beat not offered in the cycle after the first");
+    if (egr_taken) begin
+      if (trace) $display("%0d egr last %0d evict %0d ecc_err %0d slot %0d peer %0d tag %0d len %0d epoch %0d", cyc,
+                          egr_last, egr_evict, egr_ecc_err, egr_slot, egr_peer, egr_tag, egr_len, egr_epoch);
+      model.egress_beat(cyc, egr_data, egr_last, egr_evict, egr_ecc_err, egr_slot, egr_peer, egr_tag, egr_len,
+                        egr_epoch);
+      if (!egr_last && measure_on) egr_first_cycles.push_back(cyc);
+      last_activity = cyc;
+    end
+    prev_egr_first_taken = egr_taken && !egr_last;
+    prev_egr_stall = egr_valid === 1'b1 && egr_ready !== 1'b1;
+    prev_egr_fields = egr_fields;
+
+    if (measure_on && snd_on) begin
+      if (ing_valid !== 1'b1) ing_idle_cycles++;
+      else if (ing_ready !== 1'b1) ing_stall_cycles++;
+      if (rel_valid !== 1'b1) rel_idle_cycles++;
+      else if (rel_ready !== 1'b1) rel_stall_cycles++;
+    end
+
+    // ingress
+    if (ing_taken) begin
+      if (trace) $display("%0d ing last %0d peer %0d tag %0d len %0d", cyc, ing_last, ing_peer, ing_tag, ing_len);
+      model.ingress_beat(cyc, ing_data, ing_last, ing_peer, ing_tag, ing_len);
+      if (measure_on && !cur_second) ing_first_cycles.push_back(cyc);
+      last_activity = cyc;
+    end
+
+    // no transfer for a long time while work is waiting
+    if ((model.busy() || ing_valid || rel_valid) && cyc - last_activity > 4000) begin
+      bench_error("no progress at any port for 4000 cycles while work is waiting");
+      last_activity = cyc;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // drivers
+
+  function automatic void reset_core_drivers();
+    special_t probe;
+    release_t release_probe;
+    cur_active = 0;
+    cur_offering = 0;
+    snd_on = 0;
+    snd_special.delete();
+    for (int p = 0; p < PEERS; p++) snd_balance[p] = 0;
+    rel_queue.delete();
+    rel_held.delete();
+    rel_forced.delete();
+    rel_offering = 0;
+    prev_ntf_stall = 0;
+    prev_egr_stall = 0;
+    prev_egr_first_taken = 0;
+    prev_rel_taken = 0;
+    matcher_hold = 0;
+    hold_pools = 0;
+    hold_peer = -1;
+    // a message and a release wait at the ports through the reset, so that each is taken in the
+    // first cycle the block accepts it: the message has no credit and the slot is free
+    probe.peer = 255;
+    probe.len = 64;
+    probe.first_last = 0;
+    probe.second_last = 1;
+    probe.single = 0;
+    probe.use_credit = 0;
+    snd_special.push_back(probe);
+    release_probe.slot = core_rng.range(0, SLOTS - 1);
+    release_probe.peer = core_rng.range(0, 255);
+    release_probe.tag = -1;
+    release_probe.due = cyc + 4;
+    rel_forced.push_back(release_probe);
+  endfunction
+
+  function automatic logic [255:0] junk256();
+    return junk_on ? core_rng.beat() : 256'b0;
+  endfunction
+
+  function automatic void drive_core();
+    bit offer_now;
+    // core phase 2: hold every handshake low for the first edges of a reset
+    if (core_phase == 2) begin
+      ing_valid <= 0;
+      rel_valid <= 0;
+      egr_ready <= 0;
+      ntf_ready <= 0;
+      return;
+    end
+    if (core_phase == 0) return;
+    drive_sender();
+    drive_matcher();
+    egr_ready <= egr_ready_pct >= 100 ? 1'b1 : core_rng.percent(egr_ready_pct);
+    ntf_ready <= ntf_ready_pct >= 100 ? 1'b1 : core_rng.percent(ntf_ready_pct);
+  endfunction
+
+  function automatic int pick_peer();
+    int count = snd_peers.size();
+    int start;
+    if (count == 0) return -1;
+    start = core_rng.range(0, count - 1);
+    for (int i = 0; i < count; i++) begin
+      int p = snd_peers[(start + i) % count];
+      if (snd_balance[p] > 0) return p;
+    end
+    return -1;
+  endfunction
+
+  function automatic void start_message();
+    special_t s;
+    int p;
+    if (snd_frame_burst > 0) begin
+      // a first beat with ing_last high, dropped alone
+      snd_frame_burst--;
+      cur_peer = core_rng.range(0, 255);
+      cur_len = core_rng.range(0, 127);
+      cur_first_last = 1;
+      cur_second_last = 1;
+      cur_single = 1;
+    end else if (snd_special.size() != 0) begin
+      s = snd_special.pop_front();
+      cur_peer = s.peer;
+      cur_len = s.len;
+      cur_first_last = s.first_last;
+      cur_second_last = s.second_last;
+      cur_single = s.single;
+      if (s.use_credit && snd_balance[s.peer] > 0) snd_balance[s.peer]--;
+    end else begin
+      if (!snd_on || (snd_limit >= 0 && snd_started >= snd_limit)) return;
+      p = pick_peer();
+      if (p < 0) return;
+      snd_balance[p]--;
+      snd_started++;
+      cur_peer = p;
+      cur_len = core_rng.range(snd_len_min, snd_len_max);
+      cur_first_last = 0;
+      cur_second_last = 1;
+      cur_single = 0;
+    end
+    cur_tag = snd_next_tag & 16'hffff;
+    snd_next_tag++;
+    cur_beat0 = core_rng.beat();
+    cur_beat1 = core_rng.beat();
+    cur_active = 1;
+    cur_second = 0;
+    cur_offering = 0;
+  endfunction
+
+  function automatic void drive_sender();
+    if (ing_valid === 1'b1 && ing_ready === 1'b1 && cur_offering) begin
+      cur_offering = 0;
+      if (!cur_second && !cur_single) cur_second = 1;
+      else cur_active = 0;
+    end
+    if (!cur_active) start_message();
+    if (cur_active && !cur_offering) begin
+      if (core_phase == 3 || snd_gap_pct == 0 || !core_rng.percent(snd_gap_pct)) cur_offering = 1;
+    end
+    ing_valid <= cur_offering;
+    if (cur_offering && !cur_second) begin
+      ing_data <= cur_beat0;
+      ing_last <= cur_first_last;
+      ing_peer <= cur_peer;
+      ing_tag <= cur_tag;
+      ing_len <= cur_len;
+    end else if (cur_offering) begin
+      // the header is read with the first beat only
+      ing_data <= cur_beat1;
+      ing_last <= cur_second_last;
+      ing_peer <= core_rng.range(0, 255);
+      ing_tag <= core_rng.range(0, 65535);
+      ing_len <= core_rng.range(0, 127);
+    end else if (junk_on) begin
+      ing_data <= junk256();
+      ing_last <= core_rng.range(0, 1);
+      ing_peer <= core_rng.range(0, 255);
+      ing_tag <= core_rng.range(0, 65535);
+      ing_len <= core_rng.range(0, 127);
+    end
+  endfunction
+
+  function automatic int release_delay();
+    if (rel_long_pct > 0 && core_rng.percent(rel_long_pct)) return core_rng.range(rel_long_min, rel_long_max);
+    return core_rng.range(rel_delay_min, rel_delay_max);
+  endfunction
+
+  function automatic void queue_release(release_t r);
+    int i = rel_queue.size();
+    while (i > 0 && rel_queue[i - 1].due > r.due) i--;
+    rel_queue.insert(i, r);
+  endfunction
+
+  function automatic void matcher_notice(int slot, int peer, int tag);
+    release_t r;
+    r.slot = slot;
+    r.peer = peer;
+    r.tag = tag;
+    r.due = 0;
+    if (matcher_hold || hold_pools[slot >> 7]) begin
+      rel_held.push_back(r);
+      return;
+    end
+    r.due = cyc + release_delay();
+    queue_release(r);
+  endfunction
+
+  function automatic void drive_matcher();
+    if (rel_valid === 1'b1 && rel_ready === 1'b1 && rel_offering) rel_offering = 0;
+    if (!rel_offering) begin
+      if (rel_forced.size() != 0 && rel_forced[0].due <= cyc) begin
+        rel_cur = rel_forced.pop_front();
+        rel_offering = 1;
+      end else begin
+        for (int i = 0; i < rel_queue.size(); i++) begin
+          if (rel_queue[i].due > cyc) break;
+          if (rel_queue[i].peer == hold_peer) continue;
+          rel_cur = rel_queue[i];
+          rel_queue.delete(i);
+          rel_offering = 1;
+          break;
+        end
+      end
+    end
+    rel_valid <= rel_offering;
+    if (rel_offering) begin
+      rel_slot <= rel_cur.slot;
+      rel_peer <= rel_cur.peer;
+    end else if (junk_on) begin
+      rel_slot <= core_rng.range(0, SLOTS - 1);
+      rel_peer <= core_rng.range(0, 255);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // fabric side: reset tracking and the AHB response checks
+
+  bit prev_hresp_first;
+
+  always @(posedge fabric_clk) begin
+    fcyc++;
+    if (!finishing) begin
+      if (fabric_rst_n === 1'b0 && !fabric_low_seen) begin
+        fabric_low_seen = 1;
+        fabric_assert_edge = fcyc;
+        fabric_release_edge = NEVER;
+        fabric_phase = 2;
+      end else if (fabric_rst_n === 1'b1 && fabric_low_seen) begin
+        fabric_low_seen = 0;
+        fabric_release_edge = fcyc;
+      end
+      if (fabric_phase == 2 && fcyc >= fabric_assert_edge + 3) fabric_phase = 3;
+      if (fabric_phase == 3 && !fabric_low_seen) fabric_phase = 1;
+      if (fabric_phase == 2) prev_hresp_first = 0;
+      if (fabric_phase == 3) begin
+        // the slave sits idle while the fabric reset is on
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          bench_error($sformatf("AHB slave not idle during the fabric reset: hreadyout %b hresp %b", ahb_hreadyout,
+                                ahb_hresp));
+        prev_hresp_first = 0;
+      end
+      if (fabric_phase == 1) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp}))
+          bench_error($sformatf("unknown AHB output: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+        // ERROR takes two cycles: hresp with hreadyout low, then with hreadyout high
+        if (prev_hresp_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
+          bench_error("ERROR response not completed in its second cycle");
+        if (!prev_hresp_first && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)
+          bench_error("ERROR response without its first cycle");
+        prev_hresp_first = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  function automatic int ahb_wait_limit(logic [11:0] addr);
+    real table_ns = (128.0 + 16.0) * core_period;
+    real other_ns = 16.0 * core_period;
+    // a crossing each way within 16 core cycles, plus the wait for a table cycle
+    if (addr >= REG_PEER_BASE && addr < REG_PEER_BASE + 12'h400) return $rtoi(table_ns / FABRIC_PERIOD) + 9;
+    return $rtoi(other_ns / FABRIC_PERIOD) + 9;
+  endfunction
+
+  function automatic bit is_peer_addr(logic [11:0] addr);
+    return addr >= REG_PEER_BASE && addr < REG_PEER_BASE + 12'h400;
+  endfunction
+
+  task automatic ahb_lock();
+    while (ahb_busy) @(posedge fabric_clk);
+    ahb_busy = 1;
+  endtask
+
+  // The test threads drive the bus 100 ps after a fabric edge, and read the slave's outputs at
+  // the edge itself, so that neither side races the other.
+  localparam real DRIVE_DELAY = 0.1;
+
+  logic        seen_hreadyout;
+  logic        seen_hresp;
+  logic [31:0] seen_hrdata;
+
+  task automatic fabric_edge();
+    @(posedge fabric_clk);
+    seen_hreadyout = ahb_hreadyout;
+    seen_hresp = ahb_hresp;
+    seen_hrdata = ahb_hrdata;
+    #(DRIVE_DELAY);
+  endtask
+
+  // one transfer; with align the address phase starts after the next fabric edge, else at once
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              output int waits, output bit aborted, input bit bounded = 1, input bit align = 1);
+    int limit = ahb_wait_limit(addr);
+    error = 0;
+    aborted = 0;
+    waits = 0;
+    rdata = 0;
+    if (align) fabric_edge();
+    if (fabric_rst_n !== 1'b1) begin
+      aborted = 1;
+      return;
+    end
+    if (align && seen_hreadyout !== 1'b1 && fabric_phase == 1) bench_error("hreadyout low with no transfer in progress");
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hwdata = fabric_rng.next32();
+    fabric_edge();
+    // the write data stays on the bus through the data phase, even if a reset cuts it short
+    ahb_hwdata = wdata;
+    if (fabric_rst_n !== 1'b1) begin
+      ahb_idle();
+      aborted = 1;
+      return;
+    end
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = fabric_rng.next32();
+    ahb_hwrite = fabric_rng.next32() & 1;
+    forever begin
+      fabric_edge();
+      if (fabric_rst_n !== 1'b1 || fabric_low_seen) begin
+        ahb_idle();
+        aborted = 1;
+        return;
+      end
+      if (seen_hreadyout === 1'b1) break;
+      waits++;
+      if (waits > 1000) begin
+        bench_error($sformatf("AHB access to 0x%03h never completed", addr));
+        ahb_idle();
+        aborted = 1;
+        return;
+      end
+    end
+    rdata = seen_hrdata;
+    error = seen_hresp;
+    if (trace) $display("%0d ahb %s 0x%03h data 0x%08h resp %0d waits %0d", cyc, write ? "write" : "read", addr,
+                        write ? wdata : rdata, error, waits);
+    if (bounded) begin
+      if (is_peer_addr(addr)) begin
+        if (waits > ahb_wait_max_table) ahb_wait_max_table = waits;
+      end else begin
+        if (waits > ahb_wait_max_other) ahb_wait_max_other = waits;
+      end
+      if (waits > limit)
+        bench_error($sformatf("AHB access to 0x%03h took %0d wait states, above the bound of %0d", addr, waits, limit));
+    end
+    ahb_hwdata = fabric_rng.next32();
+  endtask
+
+  function automatic void ahb_idle();
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+  endfunction
+
+  // register access with the model kept in step
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, output bit ok, input bit bounded = 1,
+                           input bit align = 1);
+    logic [31:0] rdata;
+    bit error, aborted;
+    int waits;
+    ahb_lock();
+    write_begin(addr, data);
+    ahb_transfer(1, addr, data, 3'd2, rdata, error, waits, aborted, bounded, align);
+    ok = !error && !aborted;
+    write_end(addr, data, ok);
+    ahb_busy = 0;
+  endtask
+
+  function automatic void write_begin(logic [11:0] addr, logic [31:0] data);
+    if (is_peer_addr(addr)) model.weight_write_begin((addr - REG_PEER_BASE) >> 2, data[7:0]);
+    else if (addr == REG_WATERMARK) model.watermark_write(data, 1, 0);
+    else if (addr == REG_AGE_LIMIT) model.age_write(data, 1, 0);
+  endfunction
+
+  function automatic void write_end(logic [11:0] addr, logic [31:0] data, bit ok);
+    int index = model.counter_index(addr);
+    if (is_peer_addr(addr)) model.weight_write_end((addr - REG_PEER_BASE) >> 2, ok);
+    else if (addr == REG_WATERMARK) model.watermark_write(data, 0, ok);
+    else if (addr == REG_AGE_LIMIT) model.age_write(data, 0, ok);
+    else if (addr == REG_INJECT && ok) model.inject_write(data);
+    else if (index >= 0 && ok) model.counter_clear(index);
+  endfunction
+
+  task automatic write_ok(input logic [11:0] addr, input logic [31:0] data);
+    bit ok;
+    reg_write(addr, data, ok);
+    if (!ok) bench_error($sformatf("write of 0x%08h to 0x%03h failed", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output bit ok, input bit bounded = 1);
+    bit error, aborted;
+    int waits;
+    ahb_lock();
+    ahb_transfer(0, addr, 0, 3'd2, data, error, waits, aborted, bounded);
+    ok = !error && !aborted;
+    ahb_busy = 0;
+  endtask
+
+  // read with the block idle: the exact value
+  task automatic read_expect(input logic [11:0] addr);
+    logic [31:0] data;
+    bit ok;
+    reg_read(addr, data, ok);
+    if (!ok) bench_error($sformatf("read of 0x%03h failed", addr));
+    else if (data !== model.quiet_value(addr))
+      bench_error($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", addr, data, model.quiet_value(addr)));
+  endtask
+
+  // read while traffic runs: a value the register held during the access
+  task automatic read_in_traffic(input logic [11:0] addr);
+    logic [31:0] data;
+    bit ok;
+    longint start;
+    int peer = is_peer_addr(addr) ? (addr - REG_PEER_BASE) >> 2 : -1;
+    ahb_lock();
+    model.watch_begin(peer);
+    repeat (20) @(posedge core_clk);
+    start = cyc;
+    ahb_busy = 0;
+    reg_read(addr, data, ok);
+    if (!ok) bench_error($sformatf("read of 0x%03h failed during traffic", addr));
+    else model.check_read_in_traffic(addr, data, start);
+    model.watch_begin(-1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  task automatic core_reset_pulse(real length_ns);
+    core_rst_n = 0;
+    #(length_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic fabric_reset_pulse(real length_ns);
+    fabric_rst_n = 0;
+    #(length_ns);
+    fabric_rst_n = 1;
+  endtask
+
+  task automatic both_reset_pulse(real length_ns);
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    #(length_ns);
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+  endtask
+
+  // the core has left its reset and the table clear: both readies seen
+  task automatic wait_core_ready();
+    int count = 0;
+    while (!(core_phase == 1 && ing_ready_seen && rel_ready_seen)) begin
+      @(posedge core_clk);
+      count++;
+      if (count > 2000) begin
+        bench_error("core never became ready after its reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_fabric_ready();
+    while (fabric_phase != 1 || fcyc < fabric_release_edge + 3) @(posedge fabric_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test helpers
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // start-up: both resets at their minimum length from the unknown power-up state
+  task automatic power_up();
+    wait_core(3);
+    #(core_period * 0.37);
+    both_reset_pulse(reset_ns);
+    wait_core_ready();
+    wait_fabric_ready();
+    // the probe message and release of the reset are taken by now
+    wait_core(8);
+    // the latency limits hold with egr_ready held high, whatever the other traffic
+    model.check_latency = egr_ready_pct >= 100;
+  endtask
+
+  task automatic set_weights(int peers[$], int weight_value);
+    foreach (peers[i]) write_ok(REG_PEER_BASE + 12'(peers[i] * 4), weight_value);
+  endtask
+
+  // weights written and every grant word seen
+  task automatic setup_peers(int peers[$], int weight_value);
+    int count = 0;
+    set_weights(peers, weight_value);
+    while (!grants_settled()) begin
+      @(posedge core_clk);
+      count++;
+      if (count > 5000) begin
+        bench_error("grant engine did not hand out the free credits");
+        break;
+      end
+    end
+    wait_core(16);
+  endtask
+
+  function automatic bit grants_settled();
+    if (model.free_credits == 0) return 1;
+    for (int p = 0; p < PEERS; p++) if (model.granted[p] < 2 * model.weight[p]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void clear_measure();
+    ing_idle_cycles = 0;
+    ing_stall_cycles = 0;
+    rel_idle_cycles = 0;
+    rel_stall_cycles = 0;
+    ing_first_cycles.delete();
+    egr_first_cycles.delete();
+  endfunction
+
+  function automatic real cycles_per_message(longint first_cycles[$], int from, int to);
+    if (first_cycles.size() <= to) return 99.0;
+    return real'(first_cycles[to] - first_cycles[from]) / real'(to - from);
+  endfunction
+
+  // sender idle, releases delivered, nothing in flight, the ports idle for a while
+  task automatic wait_quiet(int idle_cycles = 64);
+    int idle = 0;
+    int count = 0;
+    while (idle < idle_cycles) begin
+      @(posedge core_clk);
+      count++;
+      if (cur_active || snd_special.size() != 0 || snd_frame_burst != 0 || (snd_on && (snd_limit < 0 || snd_started < snd_limit))
+          || rel_offering || rel_queue.size() != 0 || rel_forced.size() != 0 || model.busy()
+          || egr_valid === 1'b1 || ntf_valid === 1'b1 || crd_valid === 1'b1)
+        idle = 0;
+      else
+        idle++;
+      if (count > 100000) begin
+        bench_error("block never became quiet");
+        finish_run();
+      end
+    end
+  endtask
+
+  // every held release delivered
+  function automatic void release_held_all(int delay_max);
+    release_t r;
+    while (rel_held.size() != 0) begin
+      r = rel_held.pop_front();
+      r.due = cyc + test_rng.range(0, delay_max);
+      queue_release(r);
+    end
+  endfunction
+
+  function automatic void force_release(int slot, int peer, longint due);
+    release_t r;
+    r.slot = slot;
+    r.peer = peer;
+    r.tag = -1;
+    r.due = due;
+    rel_forced.push_back(r);
+  endfunction
+
+  function automatic void send_special(int peer, int len, bit first_last, bit second_last, bit single, bit use_credit);
+    special_t s;
+    s.peer = peer;
+    s.len = len;
+    s.first_last = first_last;
+    s.second_last = second_last;
+    s.single = single;
+    s.use_credit = use_credit;
+    snd_special.push_back(s);
+  endfunction
+
+  // the block is idle: the model settles, and every register is read and compared
+  task automatic final_checks(int peers[$]);
+    logic [11:0] addresses[$] = '{REG_ID, REG_STATUS, REG_WATERMARK, REG_AGE_LIMIT, REG_INJECT, REG_FREE_CREDITS,
+                                  REG_POOL_FREE, REG_POOL_EVICTED, REG_REL_ERR, REG_NOCREDIT, REG_FRAME_ERR,
+                                  REG_ECC_CORR, REG_ECC_UNCORR, REG_EVICT_COUNT};
+    wait_quiet();
+    model.settle();
+    model.check_held_messages();
+    model.check_grants_done();
+    foreach (addresses[i]) read_expect(addresses[i]);
+    foreach (peers[i]) read_expect(REG_PEER_BASE + 12'(peers[i] * 4));
+    read_expect(REG_PEER_BASE + 12'(255 * 4));
+    $display("checked: %0d notices, %0d matched, %0d evicted, %0d grant words, REL_ERR %0d NOCREDIT %0d FRAME_ERR %0d ECC_CORR %0d ECC_UNCORR %0d EVICT %0d",
+             model.credited_messages, model.matched_messages, model.evicted_messages, model.grant_words,
+             model.counter[CNT_REL_ERR], model.counter[CNT_NOCREDIT], model.counter[CNT_FRAME_ERR],
+             model.counter[CNT_ECC_CORR], model.counter[CNT_ECC_UNCORR], model.counter[CNT_EVICT]);
+  endtask
+
+  // peers with traffic: even and odd neighbours share a word of the per-peer table
+  function automatic void choose_peers(int count, ref int peers[$]);
+    int base[$] = '{0, 1, 2, 3, 60, 61, 100, 101, 126, 127, 128, 129, 200, 201, 253, 254};
+    peers.delete();
+    for (int i = 0; i < count && i < base.size(); i++) peers.push_back(base[i]);
+  endfunction
+
+  task automatic run_traffic(int messages, int max_cycles);
+    int count = 0;
+    snd_started = 0;
+    snd_limit = messages;
+    snd_on = 1;
+    while (snd_started < messages || cur_active) begin
+      @(posedge core_clk);
+      count++;
+      if (count > max_cycles) begin
+        bench_error($sformatf("only %0d of %0d messages sent in %0d cycles", snd_started, messages, max_cycles));
+        break;
+      end
+    end
+    snd_on = 0;
+  endtask
+
+  task automatic throughput_figures(int window_from, int window_to, bit print_figures);
+    real ingress = cycles_per_message(ing_first_cycles, window_from, window_to);
+    real egress = cycles_per_message(egr_first_cycles, window_from, window_to);
+    if (print_figures) begin
+      $display("FIGURE ingress_cycles_per_message %0.4f", ingress);
+      $display("FIGURE egress_cycles_per_message %0.4f", egress);
+    end else begin
+      $display("ingress %0.4f, egress %0.4f cycles per message", ingress, egress);
+    end
+    $display("ingress: %0d cycles without a beat offered, %0d held by ing_ready; releases: %0d cycles without one offered, %0d held by rel_ready",
+             ing_idle_cycles, ing_stall_cycles, rel_idle_cycles, rel_stall_cycles);
+    if (ingress > 2.02) bench_error($sformatf("ingress takes %0.4f cycles per message, above 2.02", ingress));
+    if (egress > 2.02) bench_error($sformatf("egress sends %0.4f cycles per message, above 2.02", egress));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // runs
+
+  task automatic run_test();
+    watchdog_cycles = 200000;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "evict_race": test_evict_race();
+      "rel_errors": test_rel_errors();
+      "nocredit_framing": test_nocredit_framing();
+      "gaps": test_gaps();
+      "one_pool": test_one_pool();
+      "slow_matcher": test_slow_matcher();
+      "ecc": test_ecc();
+      "regs": test_regs();
+      "resets": test_resets();
+      "all_evicted": test_all_evicted();
+      default: bench_error($sformatf("unknown run %s", test_name));
+    endcase
+  endtask
+
+  // sustained balanced traffic at full rate
+  task automatic test_workload();
+    int peers[$];
+    choose_peers(16, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    junk_on = 0;
+    model.check_latency = 1;
+    rel_delay_min = 0;
+    rel_delay_max = 6;
+    clear_measure();
+    measure_on = 1;
+    run_traffic(2500, 20000);
+    wait_quiet();
+    measure_on = 0;
+    throughput_figures(200, 2200, 1);
+    final_checks(peers);
+  endtask
+
+  // full-rate ingress with evictions by age and by watermark, releases as fast as allowed
+  task automatic test_latency();
+    int peers[$];
+    choose_peers(16, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    model.check_latency = 1;
+    write_ok(REG_WATERMARK, 122);
+    write_ok(REG_AGE_LIMIT, 1);
+    rel_delay_min = 0;
+    rel_delay_max = 2;
+    rel_long_pct = 8;
+    rel_long_min = 150;
+    rel_long_max = 700;
+    run_traffic(3000, 30000);
+    wait_quiet();
+    $display("FIGURE release_to_egress_cycles %0d", model.max_egress_latency);
+    $display("FIGURE release_to_credit_cycles %0d", model.max_credit_latency);
+    $display("latency over %0d matched releases and %0d credit words, %0d evictions", model.egress_samples,
+             model.credit_samples, model.evicted_messages);
+    if (model.max_egress_latency > 7) bench_error("release to egress above 7 cycles");
+    if (model.max_credit_latency > 6) bench_error("release to credit above 6 cycles");
+    if (model.evicted_messages < 50) bench_error("the latency run saw fewer than 50 evictions");
+    if (model.egress_samples < 1000 || model.credit_samples < 1000) bench_error("too few latency samples");
+    final_checks(peers);
+  endtask
+
+  // releases that cross the eviction of their slot, each followed by a duplicate
+  task automatic test_evict_race();
+    int peers[$];
+    longint evict_seen;
+    longint target;
+    int base_notices;
+    int rel_err_expected;
+    int match_before, evict_before;
+    eba_message m;
+    choose_peers(4, peers);
+    power_up();
+    setup_peers(peers, 8);
+    snd_peers = peers;
+    model.check_latency = 1;
+    write_ok(REG_AGE_LIMIT, 1);
+    matcher_hold = 1;
+
+    // one message held over a tick boundary shows where in the tick evictions leave egress
+    base_notices = model.evicted_messages;
+    send_special(peers[0], 64, 0, 1, 0, 1);
+    while (model.evicted_messages == base_notices) @(posedge core_clk);
+    evict_seen = cyc;
+    release_held_all(0);
+    wait_quiet();
+    $display("eviction by age left egress at cycle %0d", evict_seen);
+
+    match_before = model.release_match_first;
+    evict_before = model.release_evict_first;
+    rel_err_expected = model.counter[CNT_REL_ERR] + 29;
+    // one message a tick, released near the predicted eviction, then released again two cycles later
+    for (int offset = -22; offset <= 6; offset++) begin
+      target = evict_seen + 256;
+      while (target - 200 < cyc) target += 256;
+      while (cyc < target - 200) @(posedge core_clk);
+      base_notices = notices_seen;
+      send_special(peers[(offset + 22) % 4], test_rng.range(1, 64), 0, 1, 0, 1);
+      while (notices_seen == base_notices) @(posedge core_clk);
+      if (rel_held.size() != 1) begin
+        bench_error("evict_race expected one held message");
+        break;
+      end
+      force_release(rel_held[0].slot, rel_held[0].peer, target + offset);
+      force_release(rel_held[0].slot, rel_held[0].peer, target + offset + 1);
+      void'(rel_held.pop_front());
+      while (cyc < target + 40) @(posedge core_clk);
+    end
+    wait_quiet();
+    $display("races: %0d releases came first, %0d evictions came first", model.release_match_first - match_before,
+             model.release_evict_first - evict_before);
+    if (model.release_match_first == match_before || model.release_evict_first == evict_before)
+      bench_error("the sweep did not reach both orders of release and eviction");
+    if (model.counter[CNT_REL_ERR] != rel_err_expected)
+      bench_error($sformatf("model counted %0d protocol errors, expected %0d from the duplicates",
+                            model.counter[CNT_REL_ERR], rel_err_expected));
+    final_checks(peers);
+  endtask
+
+  // releases of free slots and with wrong peers: no egress, no credit, REL_ERR exact
+  task automatic test_rel_errors();
+    int peers[$];
+    release_t held[$];
+    int base;
+    choose_peers(4, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    base = model.counter[CNT_REL_ERR];
+
+    // slots never used
+    force_release(0, 255, cyc + 1);
+    force_release(127, peers[0], cyc + 1);
+    force_release(128, peers[1], cyc + 1);
+    force_release(383, 0, cyc + 1);
+    force_release(511, peers[2], cyc + 1);
+    for (int i = 0; i < 10; i++) force_release(test_rng.range(0, 511), test_rng.range(0, 255), cyc + 1);
+    wait_quiet();
+
+    // twenty messages evicted while the matcher holds them
+    matcher_hold = 1;
+    write_ok(REG_WATERMARK, 255);
+    run_traffic(20, 2000);
+    while (model.evicted_messages < 20) @(posedge core_clk);
+    wait_quiet();
+    write_ok(REG_WATERMARK, 0);
+    // twenty more held in their slots
+    run_traffic(20, 2000);
+    wait_quiet();
+    if (rel_held.size() != 40) bench_error($sformatf("expected 40 held messages, have %0d", rel_held.size()));
+
+    // wrong peers: the pair neighbour, another active peer and a peer with no traffic
+    held = rel_held;
+    foreach (held[i]) begin
+      case (i % 3)
+        0: force_release(held[i].slot, held[i].peer ^ 1, cyc + 1);
+        1: force_release(held[i].slot, (held[i].peer + 100) & 255, cyc + 1);
+        default: force_release(held[i].slot, 255, cyc + 1);
+      endcase
+    end
+    wait_quiet();
+    if (model.credit_samples != 0) bench_error("a wrong-peer release returned a credit");
+
+    // the right releases, then the same again on the now free slots
+    release_held_all(0);
+    wait_quiet();
+    foreach (held[i]) force_release(held[i].slot, held[i].peer, cyc + 1);
+    wait_quiet();
+    for (int i = 0; i < 4; i++) force_release(i * 128 + test_rng.range(0, 127), i, cyc + 1);
+    wait_quiet();
+    if (model.counter[CNT_REL_ERR] != base + 99)
+      bench_error($sformatf("model counted %0d protocol errors, expected %0d", model.counter[CNT_REL_ERR], base + 99));
+    matcher_hold = 0;
+    run_traffic(200, 3000);
+    final_checks(peers);
+  endtask
+
+  // messages without credit and framing errors between normal traffic
+  task automatic test_nocredit_framing();
+    int peers[$];
+    int a, b;
+    int base;
+    choose_peers(8, peers);
+    power_up();
+    // peers[0] and peers[1] get four credits' weight, the others none yet
+    a = peers[0];
+    b = peers[1];
+    write_ok(REG_PEER_BASE + 12'(a * 4), 4);
+    write_ok(REG_PEER_BASE + 12'(b * 4), 4);
+    wait_core(200);
+    if (snd_balance[a] != 8 || snd_balance[b] != 8) bench_error("peers did not receive their 8 credits");
+
+    // a peer with no weight
+    base = model.counter[CNT_NOCREDIT];
+    for (int i = 0; i < 5; i++) send_special(77, test_rng.range(1, 64), 0, 1, 0, 0);
+    wait_quiet();
+    if (model.counter[CNT_NOCREDIT] != base + 5) bench_error("model did not drop the messages of a peer without weight");
+
+    // peer a spends its credits on held messages, then sends three more
+    matcher_hold = 1;
+    for (int i = 0; i < 8; i++) send_special(a, test_rng.range(1, 64), 0, 1, 0, 1);
+    wait_quiet();
+    base = model.counter[CNT_NOCREDIT];
+    for (int i = 0; i < 3; i++) send_special(a, 64, 0, 1, 0, 0);
+    wait_quiet();
+    if (model.counter[CNT_NOCREDIT] != base + 3) bench_error("model did not drop the messages beyond the credits");
+
+    // framing errors, each followed by a good message of peer b
+    send_special(b, 10, 1, 1, 1, 0);
+    send_special(b, 20, 0, 1, 0, 1);
+    send_special(b, 30, 0, 0, 0, 0);
+    send_special(b, 40, 0, 1, 0, 1);
+    send_special(b, 0, 0, 1, 0, 0);
+    send_special(b, 50, 0, 1, 0, 1);
+    send_special(b, 65, 0, 1, 0, 0);
+    send_special(b, 64, 0, 1, 0, 1);
+    send_special(b, 127, 0, 1, 0, 0);
+    send_special(b, 1, 0, 1, 0, 1);
+    send_special(a, 100, 0, 1, 0, 0);
+    send_special(a, 5, 1, 1, 1, 0);
+    send_special(a, 5, 1, 1, 1, 0);
+    send_special(b, 33, 0, 0, 0, 0);
+    send_special(b, 34, 0, 1, 0, 1);
+    wait_quiet();
+
+    // the held credits come back and traffic goes on
+    matcher_hold = 0;
+    release_held_all(20);
+    wait_quiet();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    snd_gap_pct = 10;
+    run_traffic(500, 6000);
+    final_checks(peers);
+
+    // FRAME_ERR saturates at 0xFFFF, and a write clears it
+    snd_gap_pct = 0;
+    snd_frame_burst = 65540 - model.counter[CNT_FRAME_ERR];
+    wait_quiet();
+    read_expect(REG_FRAME_ERR);
+    write_ok(REG_FRAME_ERR, 32'h1234);
+    read_expect(REG_FRAME_ERR);
+    send_special(peers[3], 0, 0, 1, 0, 0);
+    wait_quiet();
+    read_expect(REG_FRAME_ERR);
+  endtask
+
+  // gaps between beats, back-pressure on egress and notices, a few evictions by age
+  task automatic test_gaps();
+    int peers[$];
+    choose_peers(16, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    write_ok(REG_AGE_LIMIT, 2);
+    snd_gap_pct = 35;
+    egr_ready_pct = 75;
+    model.check_latency = 0;
+    ntf_ready_pct = 55;
+    rel_delay_min = 0;
+    rel_delay_max = 30;
+    rel_long_pct = 4;
+    rel_long_min = 600;
+    rel_long_max = 900;
+    run_traffic(1500, 40000);
+    egr_ready_pct = 100;
+    ntf_ready_pct = 100;
+    wait_quiet();
+    if (model.evicted_messages == 0) bench_error("the gaps run saw no eviction");
+    final_checks(peers);
+  endtask
+
+  // three pools full of held messages, so every message goes to the fourth back to back
+  task automatic test_one_pool();
+    int peers[$];
+    int count = 0;
+    int pool0_before;
+    choose_peers(16, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    hold_pools = 4'b1110;
+    rel_delay_min = 0;
+    rel_delay_max = 3;
+    snd_limit = -1;
+    snd_started = 0;
+    snd_on = 1;
+    while (!(model.held_in_pool(1) == 128 && model.held_in_pool(2) == 128 && model.held_in_pool(3) == 128)) begin
+      @(posedge core_clk);
+      count++;
+      if (count > 30000) begin
+        bench_error("pools 1 to 3 never filled");
+        break;
+      end
+    end
+    pool0_before = notice_pool_count[0];
+    foreach (notice_pool_count[i]) notice_pool_count[i] = 0;
+    notice_pool_count[0] = 0;
+    run_traffic(1200, 20000);
+    wait_quiet();
+    $display("after the fill: %0d notices in pool 0, %0d in the others", notice_pool_count[0],
+             notice_pool_count[1] + notice_pool_count[2] + notice_pool_count[3]);
+    if (notice_pool_count[1] + notice_pool_count[2] + notice_pool_count[3] != 0)
+      bench_error("a notice named a slot of a full pool");
+    if (notice_pool_count[0] < 1200) bench_error("fewer messages than sent reached pool 0");
+    hold_pools = 0;
+    release_held_all(400);
+    final_checks(peers);
+  endtask
+
+  // slow matcher against a low watermark
+  function automatic bit all_held_evicted();
+    for (int i = 0; i < POOLS; i++) if (model.pool_evicted[i] != model.held_in_pool(i)) return 0;
+    return 1;
+  endfunction
+
+  task automatic test_slow_matcher();
+    int peers[$];
+    int count;
+    choose_peers(16, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    write_ok(REG_WATERMARK, 8);
+    matcher_hold = 1;
+    ntf_ready_pct = 25;
+
+    // every credit spent: all 512 slots hold messages, and each pool evicts down to the watermark
+    run_traffic(512, 20000);
+    wait_quiet(400);
+    for (int i = 0; i < POOLS; i++) begin
+      if (model.free_in_pool(i) + model.pool_evicted[i] != 8)
+        bench_error($sformatf("pool %0d stopped with %0d free and %0d evicted slots, watermark 8", i,
+                              model.free_in_pool(i), model.pool_evicted[i]));
+    end
+    read_expect(REG_POOL_FREE);
+    read_expect(REG_POOL_EVICTED);
+    read_expect(REG_EVICT_COUNT);
+
+    // an age limit then evicts every held message, also those beyond the ordered candidate list
+    write_ok(REG_AGE_LIMIT, 1);
+    count = 0;
+    while (!all_held_evicted() && count < 8000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (!all_held_evicted()) bench_error("held messages left unevicted 8000 cycles after AGE_LIMIT 1");
+    wait_quiet(64);
+    read_expect(REG_POOL_EVICTED);
+    read_expect(REG_EVICT_COUNT);
+    $display("all 512 held messages evicted %0d cycles after AGE_LIMIT 1", count);
+    write_ok(REG_AGE_LIMIT, 0);
+
+    // the slow matcher works through the backlog while traffic goes on at the watermark
+    matcher_hold = 0;
+    rel_delay_min = 0;
+    rel_delay_max = 300;
+    release_held_all(3000);
+    run_traffic(1500, 40000);
+    ntf_ready_pct = 100;
+    wait_quiet();
+    final_checks(peers);
+  endtask
+
+  // single and double errors injected in each word, data and check bits
+  task automatic test_ecc();
+    int peers[$];
+    int bit0, bit1;
+    bit double_error;
+    logic [31:0] value;
+    int evicted_before;
+    int injections = 0;
+    choose_peers(2, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    rel_delay_min = 2;
+    rel_delay_max = 10;
+    // kinds: 0 data bit, 1 check bit, 2 two data bits, 3 data and check bit, 4 two check bits,
+    // 5 and 6 a single and a double error in a message that is evicted
+    for (int kind = 0; kind < 7; kind++) begin
+      for (int word = 0; word < 4; word++) begin
+        if (kind >= 5 && word != 0 && word != 3) continue;
+        double_error = kind == 2 || kind == 3 || kind == 4 || kind == 6;
+        case (kind)
+          0: begin bit0 = test_rng.range(0, 63); bit1 = test_rng.range(0, 127); end
+          1: begin bit0 = test_rng.range(64, 71); bit1 = test_rng.range(0, 127); end
+          2: begin bit0 = test_rng.range(0, 63); bit1 = (bit0 + test_rng.range(1, 63)) % 64; end
+          3: begin bit0 = test_rng.range(0, 63); bit1 = test_rng.range(64, 71); end
+          4: begin bit0 = test_rng.range(64, 71); bit1 = 64 + (bit0 - 64 + test_rng.range(1, 7)) % 8; end
+          5: begin bit0 = word * 16 + 5; bit1 = test_rng.range(0, 127); end
+          default: begin bit0 = 63 - word; bit1 = 71 - word; end
+        endcase
+        // a single error carries a random second position, which must be ignored
+        value = {14'b0, 7'(bit1), 7'(bit0), 2'(word), double_error, 1'b1};
+        if (kind >= 5) matcher_hold = 1;
+        write_ok(REG_INJECT, value);
+        read_expect(REG_STATUS);
+        read_expect(REG_INJECT);
+        evicted_before = model.evicted_messages;
+        send_special(peers[word % 2], test_rng.range(1, 64), 0, 1, 0, 1);
+        wait_quiet(8);
+        read_expect(REG_INJECT);
+        read_expect(REG_STATUS);
+        if (kind >= 5) begin
+          write_ok(REG_WATERMARK, 255);
+          while (model.evicted_messages == evicted_before) @(posedge core_clk);
+          write_ok(REG_WATERMARK, 0);
+          matcher_hold = 0;
+          release_held_all(4);
+          wait_quiet(16);
+        end
+        // a clean message after each
+        send_special(peers[(word + 1) % 2], 64, 0, 1, 0, 1);
+        wait_quiet(16);
+        injections++;
+      end
+    end
+    read_expect(REG_ECC_CORR);
+    read_expect(REG_ECC_UNCORR);
+    $display("%0d injections: ECC_CORR %0d, ECC_UNCORR %0d", injections, model.counter[CNT_ECC_CORR],
+             model.counter[CNT_ECC_UNCORR]);
+    write_ok(REG_ECC_CORR, 0);
+    write_ok(REG_ECC_UNCORR, 0);
+    read_expect(REG_ECC_CORR);
+    read_expect(REG_ECC_UNCORR);
+    run_traffic(300, 4000);
+    final_checks(peers);
+  endtask
+
+  // register access and weight changes during the workload
+  task automatic test_regs();
+    int peers[$];
+    int active[$];
+    int idle_peer;
+    int raise_peer, lower_peer;
+    logic [31:0] data;
+    bit ok, error, aborted;
+    int waits;
+    logic [11:0] unlisted[$] = '{12'h038, 12'h03C, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
+    logic [11:0] all_regs[$] = '{REG_ID, REG_STATUS, REG_WATERMARK, REG_AGE_LIMIT, REG_INJECT, REG_FREE_CREDITS,
+                                 REG_POOL_FREE, REG_POOL_EVICTED, REG_REL_ERR, REG_NOCREDIT, REG_FRAME_ERR,
+                                 REG_ECC_CORR, REG_ECC_UNCORR, REG_EVICT_COUNT};
+    choose_peers(13, peers);
+    power_up();
+
+    // reset values
+    foreach (all_regs[i]) read_expect(all_regs[i]);
+    for (int p = 0; p < PEERS; p += 51) read_expect(REG_PEER_BASE + 12'(p * 4));
+    read_expect(REG_PEER_BASE + 12'h3FC);
+    foreach (unlisted[i]) read_expect(unlisted[i]);
+
+    // read-only and unlisted addresses ignore writes
+    write_ok(REG_ID, 32'h1234_5678);
+    write_ok(REG_STATUS, 32'hffff_ffff);
+    write_ok(REG_FREE_CREDITS, 32'h0);
+    write_ok(REG_POOL_FREE, 32'h0);
+    write_ok(REG_POOL_EVICTED, 32'hffff_ffff);
+    foreach (unlisted[i]) write_ok(unlisted[i], 32'hffff_ffff);
+    foreach (all_regs[i]) if (all_regs[i] != REG_WATERMARK && all_regs[i] != REG_AGE_LIMIT && all_regs[i] != REG_INJECT)
+      read_expect(all_regs[i]);
+    foreach (unlisted[i]) read_expect(unlisted[i]);
+
+    // field widths
+    write_ok(REG_WATERMARK, 32'hffff_ff00);
+    read_expect(REG_WATERMARK);
+    write_ok(REG_AGE_LIMIT, 32'hffff_ff00);
+    read_expect(REG_AGE_LIMIT);
+    write_ok(REG_INJECT, 32'hfffc_0000);
+    read_expect(REG_INJECT);
+    write_ok(REG_INJECT, 32'h0003_fffe);
+    read_expect(REG_INJECT);
+    read_expect(REG_STATUS);
+    write_ok(REG_INJECT, 0);
+    write_ok(REG_PEER_BASE + 12'h1FC, 32'hffff_ff00);
+    read_expect(REG_PEER_BASE + 12'h1FC);
+
+    // sizes other than a word get ERROR and change nothing
+    write_ok(REG_WATERMARK, 32'h0000_0011);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_lock();
+      ahb_transfer(1, REG_WATERMARK, 32'h0000_00ee, 3'(size), data, error, waits, aborted);
+      ahb_busy = 0;
+      if (!error) bench_error($sformatf("write with hsize %0d was not answered with ERROR", size));
+      ahb_lock();
+      ahb_transfer(0, REG_ID, 0, 3'(size), data, error, waits, aborted);
+      ahb_busy = 0;
+      if (!error) bench_error($sformatf("read with hsize %0d was not answered with ERROR", size));
+      ahb_lock();
+      ahb_transfer(1, REG_PEER_BASE + 12'h010, 32'h0000_0033, 3'(size), data, error, waits, aborted);
+      ahb_busy = 0;
+      if (!error) bench_error($sformatf("table write with hsize %0d was not answered with ERROR", size));
+    end
+    read_expect(REG_WATERMARK);
+    read_expect(REG_PEER_BASE + 12'h010);
+    write_ok(REG_WATERMARK, 0);
+    write_ok(REG_AGE_LIMIT, 0);
+
+    // twelve peers with traffic, one raised from idle later
+    idle_peer = peers[12];
+    for (int i = 0; i < 12; i++) active.push_back(peers[i]);
+    setup_peers(active, 16);
+    snd_peers = active;
+    raise_peer = active[3];
+    lower_peer = active[6];
+    rel_delay_min = 0;
+    rel_delay_max = 6;
+    clear_measure();
+    measure_on = 1;
+    fork
+      run_traffic(3200, 30000);
+      begin
+        // reads through the whole run, and three weight changes at set points
+        int changes = 0;
+        while (snd_started < 3200) begin
+          if (changes == 0 && snd_started > 500) begin
+            write_ok(REG_PEER_BASE + 12'(idle_peer * 4), 40);
+            changes++;
+          end else if (changes == 1 && snd_started > 1100) begin
+            hold_peer = raise_peer;
+            write_ok(REG_PEER_BASE + 12'(raise_peer * 4), 23);
+            wait_core(20);
+            hold_peer = -1;
+            changes++;
+          end else if (changes == 2 && snd_started > 1700) begin
+            hold_peer = lower_peer;
+            write_ok(REG_PEER_BASE + 12'(lower_peer * 4), 8);
+            wait_core(20);
+            hold_peer = -1;
+            changes++;
+          end else begin
+            case (test_rng.range(0, 9))
+              0: read_in_traffic(REG_FREE_CREDITS);
+              1: read_in_traffic(REG_ID);
+              2: read_in_traffic(REG_REL_ERR);
+              3: read_in_traffic(REG_STATUS);
+              4: read_in_traffic(REG_WATERMARK);
+              5: read_in_traffic(REG_PEER_BASE + 12'(idle_peer * 4));
+              default: read_in_traffic(REG_PEER_BASE + 12'(active[test_rng.range(0, 11)] * 4));
+            endcase
+          end
+        end
+        if (changes != 3) bench_error("weight changes not all made during the traffic");
+      end
+    join
+    wait_quiet();
+    measure_on = 0;
+    throughput_figures(600, 2600, 1);
+    $display("AHB wait states: at most %0d for the per-peer table (bound %0d), %0d for other registers (bound %0d)",
+             ahb_wait_max_table, ahb_wait_limit(REG_PEER_BASE), ahb_wait_max_other, ahb_wait_limit(REG_ID));
+    if (model.granted[idle_peer] != 80) bench_error("raised idle peer did not receive its 80 credits");
+    if (model.granted[raise_peer] != 46) bench_error("raised peer did not reach its new cap of 46");
+    if (model.granted[lower_peer] != 16) bench_error("lowered peer's credits were not taken back to 16");
+    active.push_back(idle_peer);
+    final_checks(active);
+
+    // each counter cleared by a write, then counting again before any other access
+    write_ok(REG_REL_ERR, 32'hffff_ffff);
+    force_release(5, 255, cyc + 1);
+    force_release(300, active[0], cyc + 1);
+    wait_quiet();
+    read_expect(REG_REL_ERR);
+    write_ok(REG_NOCREDIT, 32'h0);
+    send_special(77, 20, 0, 1, 0, 0);
+    wait_quiet();
+    read_expect(REG_NOCREDIT);
+    write_ok(REG_FRAME_ERR, 32'h1);
+    send_special(active[1], 20, 1, 1, 1, 0);
+    send_special(active[1], 20, 0, 0, 0, 0);
+    send_special(active[1], 0, 0, 1, 0, 0);
+    wait_quiet();
+    read_expect(REG_FRAME_ERR);
+    test_grant_order();
+  endtask
+
+  // Round robin: three peers below their cap wait while one peer holds nearly every credit. The
+  // big peer's weight then falls to zero and its releases free one credit at a time.
+  task automatic test_grant_order();
+    int waiting[$] = '{10, 75, 140, 205};
+    int big = 201;
+    int count = 0;
+    write_ok(REG_PEER_BASE + 12'(big * 4), 255);
+    wait_core(200);
+    set_weights(waiting, 8);
+    wait_core(200);
+    // the big peer spends 40 credits on held messages
+    snd_peers = '{big};
+    matcher_hold = 1;
+    run_traffic(40, 2000);
+    wait_quiet();
+    model.start_grant_order_check();
+    write_ok(REG_PEER_BASE + 12'(big * 4), 0);
+    wait_core(20);
+    matcher_hold = 0;
+    release_held_all(200);
+    wait_quiet();
+    model.grant_order_check = 0;
+    $display("round robin: %0d grant words checked for fairness", model.grant_order_words);
+    if (model.grant_order_words < 20) bench_error("too few grant words in the round-robin check");
+    waiting.push_back(big);
+    final_checks(waiting);
+  endtask
+
+  // sustained workload in which every message is evicted
+  task automatic test_all_evicted();
+    int peers[$];
+    choose_peers(16, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    junk_on = 0;
+    write_ok(REG_WATERMARK, 255);
+    rel_delay_min = 200;
+    rel_delay_max = 240;
+    clear_measure();
+    measure_on = 1;
+    run_traffic(2500, 20000);
+    wait_quiet();
+    measure_on = 0;
+    throughput_figures(200, 2200, 1);
+    $display("%0d of %0d messages evicted", model.evicted_messages, model.credited_messages);
+    if (model.evicted_messages * 100 < model.credited_messages * 99) bench_error("not every message was evicted");
+    final_checks(peers);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  // one register access with a reset landing some time after its address phase
+  task automatic access_with_reset(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                   input int which, input real delay_ns, output bit error, output bit aborted,
+                                   output logic [31:0] rdata);
+    int waits;
+    ahb_lock();
+    fork
+      ahb_transfer(write, addr, wdata, 3'd2, rdata, error, waits, aborted, 0);
+      begin
+        @(posedge fabric_clk);
+        #(delay_ns);
+        case (which)
+          0: core_reset_pulse(reset_ns);
+          1: fabric_reset_pulse(reset_ns);
+          default: both_reset_pulse(reset_ns);
+        endcase
+      end
+    join
+    ahb_busy = 0;
+  endtask
+
+  task automatic test_resets();
+    int peers[$];
+    logic [31:0] data;
+    bit ok, error, aborted;
+    int span_cycles;
+    int waits;
+    real start_ns;
+    choose_peers(8, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    snd_gap_pct = 10;
+    egr_ready_pct = 90;
+    model.check_latency = 0;
+    rel_delay_min = 0;
+    rel_delay_max = 20;
+    write_ok(REG_AGE_LIMIT, 3);
+
+    // core reset alone, in mid-traffic, with a register read crossing its start
+    snd_limit = -1;
+    snd_on = 1;
+    wait_core(900);
+    fork
+      begin
+        wait_core(12);
+        #(test_rng.range(0, 999) * core_period / 1000.0);
+        core_reset_pulse(reset_ns);
+        first_access_after_core_reset();
+      end
+      begin
+        reg_read(REG_AGE_LIMIT, data, ok, 0);
+        if (ok && data != 3 && data != 0) bench_error($sformatf("AGE_LIMIT read 0x%08h across a core reset", data));
+      end
+    join
+    read_expect(REG_STATUS);
+    read_expect(REG_NOCREDIT);
+    read_expect(REG_REL_ERR);
+    setup_peers(peers, 16);
+    write_ok(REG_AGE_LIMIT, 3);
+    snd_limit = -1;
+    snd_on = 1;
+    wait_core(900);
+
+    // fabric reset alone, in mid-traffic: the core keeps its registers and its traffic
+    fork
+      begin
+        wait_core(test_rng.range(0, 40));
+        fabric_reset_pulse(reset_ns);
+      end
+      begin
+        while (!fabric_low_seen && fabric_rst_n === 1'b1) begin
+          reg_read(REG_AGE_LIMIT, data, ok, 0);
+          if (ok && data != 3) bench_error($sformatf("AGE_LIMIT read 0x%08h across a fabric reset", data));
+        end
+      end
+    join
+    first_access_after_fabric_reset();
+    read_in_traffic(REG_AGE_LIMIT);
+    read_in_traffic(REG_PEER_BASE + 12'(peers[2] * 4));
+    wait_core(900);
+
+    // both resets together, in mid-traffic
+    #(test_rng.range(0, 999) * core_period / 1000.0);
+    both_reset_pulse(reset_ns);
+    first_access_after_fabric_reset(1);
+    wait_core_ready();
+    read_expect(REG_STATUS);
+    read_expect(REG_AGE_LIMIT);
+    read_expect(REG_NOCREDIT);
+    read_expect(REG_REL_ERR);
+    setup_peers(peers, 16);
+
+    // a long core reset: accesses inside it get ERROR, and STATUS shows the table clear after it
+    fork
+      core_reset_pulse(300.0);
+      begin
+        #(60.0);
+        reg_read(REG_ID, data, ok);
+        if (ok) bench_error("read during a core reset was not answered with ERROR");
+        reg_write(REG_WATERMARK, 32'h44, ok);
+        if (ok) bench_error("write during a core reset was not answered with ERROR");
+        reg_read(REG_PEER_BASE + 12'h008, data, ok);
+        if (ok) bench_error("table read during a core reset was not answered with ERROR");
+      end
+    join
+    while (core_phase != 3) @(posedge core_clk);
+    start_ns = $realtime;
+    reg_read(REG_STATUS, data, ok, 0);
+    if (ok && data[0] && $realtime - start_ns < 120.0 * core_period)
+      bench_error("STATUS shows ready during the table clear");
+    wait_core_ready();
+    read_expect(REG_WATERMARK);
+    read_expect(REG_STATUS);
+
+    // a long fabric reset: a transfer during it is ignored
+    write_ok(REG_WATERMARK, 32'h12);
+    fork
+      fabric_reset_pulse(100.0);
+      begin
+        #(30.0);
+        fabric_edge();
+        ahb_hsel = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = REG_WATERMARK;
+        ahb_hwrite = 1;
+        ahb_hsize = 3'd2;
+        fabric_edge();
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = 32'h99;
+        fabric_edge();
+      end
+    join
+    wait_fabric_ready();
+    read_expect(REG_WATERMARK);
+
+    // resets landing in each core cycle of an access that crosses the clocks
+    ahb_lock();
+    ahb_transfer(1, REG_WATERMARK, 32'h11, 3'd2, data, error, waits, aborted);
+    ahb_busy = 0;
+    model.watermark = 32'h11;
+    model.watermark_hi = 32'h11;
+    span_cycles = $rtoi((waits + 3) * FABRIC_PERIOD / core_period) + 2;
+    $display("an idle register write takes %0d wait states; resets swept over %0d core cycles", waits, span_cycles);
+    for (int which = 0; which < 3; which++) begin
+      for (int k = 0; k <= span_cycles; k++) begin
+        reset_sweep_step(which, k, 1);
+        reset_sweep_step(which, k, 0);
+      end
+      $display("reset %s across an access: writes %0d done, %0d refused, %0d cut; reads %0d done, %0d refused, %0d cut",
+               which == 0 ? "core" : which == 1 ? "fabric" : "both", sweep_outcome[which][0], sweep_outcome[which][1],
+               sweep_outcome[which][2], sweep_outcome[which][3], sweep_outcome[which][4], sweep_outcome[which][5]);
+    end
+    setup_peers(peers, 16);
+    run_traffic(300, 5000);
+    final_checks(peers);
+  endtask
+
+  // a register write in the first fabric cycle after the core reset input rises: either ERROR
+  // and no effect, or done
+  task automatic first_access_after_core_reset();
+    logic [31:0] data;
+    bit ok, read_ok;
+    if (ahb_busy) $display("note: the bus was still busy when the core reset ended");
+    reg_write(REG_WATERMARK, 32'h21, ok, 0, 0);
+    wait_core_ready();
+    reg_read(REG_WATERMARK, data, read_ok);
+    if (!read_ok || data != (ok ? 32'h21 : 32'h0))
+      bench_error($sformatf("WATERMARK 0x%08h after a write (response %s) in the first cycle after a core reset", data,
+                            ok ? "OKAY" : "ERROR"));
+    model.watermark = data;
+    model.watermark_hi = data;
+    write_ok(REG_WATERMARK, 0);
+  endtask
+
+  // first accesses after a fabric reset: in the first fabric cycle after the input rises, and
+  // once the synchronizer has let the slave go; only the latter must be carried out
+  task automatic first_access_after_fabric_reset(input bit core_too = 0);
+    logic [31:0] data;
+    bit error, aborted;
+    int waits;
+    while (fabric_rst_n !== 1'b1) @(posedge fabric_clk);
+    ahb_lock();
+    ahb_transfer(0, REG_ID, 0, 3'd2, data, error, waits, aborted, 0, 0);
+    if (!error && !aborted && data !== ID_VALUE)
+      $display("note: read of ID in the first fabric cycle after the reset was ignored (0x%08h)", data);
+    // from the third edge after the rise the synchronized reset has let the slave go
+    while (fcyc < fabric_release_edge + 1) @(posedge fabric_clk);
+    ahb_transfer(0, REG_ID, 0, 3'd2, data, error, waits, aborted);
+    ahb_busy = 0;
+    // with the core reset too, the slave may still see the core in reset and answer ERROR
+    if (aborted || (error && !core_too) || (!error && data !== ID_VALUE))
+      bench_error($sformatf("read of ID after the fabric reset gave 0x%08h (error %0d)", data, error));
+  endtask
+
+  // which: 0 core, 1 fabric, 2 both; write: a write of WATERMARK, else a read
+  task automatic reset_sweep_step(int which, int k, bit write);
+    logic [31:0] data, after, later;
+    bit error, aborted, ok;
+    logic [31:0] old_value = model.watermark;
+    logic [31:0] new_value = 32'h5a;
+    // a write of WATERMARK, or a read of ID, whose value no reset changes
+    access_with_reset(write, write ? REG_WATERMARK : REG_ID, new_value, which, k * core_period + 0.13, error,
+                      aborted, data);
+    if (write) sweep_outcome[which][error ? 1 : aborted ? 2 : 0]++;
+    else sweep_outcome[which][error ? 4 : aborted ? 5 : 3]++;
+    if (which != 1) wait_core_ready();
+    wait_fabric_ready();
+    reg_read(REG_WATERMARK, after, ok);
+    if (!ok) bench_error($sformatf("read after reset %0d step %0d failed", which, k));
+    if (which == 1) begin
+      // the core kept its registers: the write happened in full or not at all
+      if (write && after != old_value && after != new_value)
+        bench_error($sformatf("WATERMARK 0x%08h after a write crossed by a fabric reset %0d core cycles after its address phase",
+                              after, k));
+      if (!write && after != old_value)
+        bench_error($sformatf("WATERMARK 0x%08h after a read crossed by a fabric reset", after));
+      if (!write && !error && !aborted && data != ID_VALUE)
+        bench_error($sformatf("read of ID crossed by a fabric reset returned 0x%08h", data));
+    end else begin
+      if (write && after != 0 && after != new_value)
+        bench_error($sformatf("WATERMARK 0x%08h after a write crossed by a reset (%0d) %0d core cycles after its address phase",
+                              after, which, k));
+      if (write && error && !aborted && after == new_value)
+        bench_error("write answered with ERROR took effect");
+      if (!write && !error && !aborted && data != ID_VALUE)
+        bench_error($sformatf("read of ID crossed by a reset (%0d) %0d core cycles after its address phase returned 0x%08h",
+                              which, k, data));
+    end
+    wait_core(60);
+    reg_read(REG_WATERMARK, later, ok);
+    if (later != after) bench_error($sformatf("WATERMARK changed from 0x%08h to 0x%08h after the reset", after, later));
+    model.watermark = after;
+    model.watermark_hi = after;
+    if (after != 32'h11) write_ok(REG_WATERMARK, 32'h11);
+  endtask
+
+endmodule

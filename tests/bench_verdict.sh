@@ -1,0 +1,14 @@
+#!/bin/sh
+# Verdict of one bench log: its last line of our own is BENCH PASS, and no failure was printed.
+# Lines that start with "- " are the simulator's own closing report.
+log="$1"
+last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
+if grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' -e ' ERROR ' "$log"; then
+  echo "FAIL $log"
+  exit 1
+fi
+if [ "$last" != "BENCH PASS" ]; then
+  echo "FAIL $log (last line: $last)"
+  exit 1
+fi
+echo "PASS $log"
