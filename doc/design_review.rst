@@ -141,6 +141,19 @@ treatment. The fixes are part of the Zither-EBA specification.
        its credit word is seen at 6.
      - None needed: 6 is within the limit. The specification gives 5 unloaded and 6 worst.
      - pipeline model (release waits at most one cycle), ``latency``
+   * - R-16
+     - medium
+     - Every message is evicted at full rate. Each pool had one eviction outstanding, and asked
+       for the next only about six cycles after a grant, and every request read both beats,
+       also a release of an evicted slot. With the pool's macros busy six cycles in eight, a
+       pool's message waited long for its write, all four pools were often still writing when
+       steering needed one, and ingress fell to 2.06 cycles a message and egress to 2.06.
+     - A request reads its second beat only if its verdict leaves it something to send, which
+       gives that cycle to the write buffer. A grant marks its list entry at R1 and the pool
+       asks at once for its oldest unmarked entry, counting grants on their way with the spare
+       slots. The release unit ignores a request that names the slot it granted in the last
+       three cycles.
+     - ``all_evicted`` (2.001 and 2.005), ``slow_matcher``, ``evict_race``
 
 Cases that were worked through and found sound: a release and an eviction of one slot in the
 same cycle (the pool takes them in one order), weight changes while a peer has messages in

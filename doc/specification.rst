@@ -156,9 +156,12 @@ Release
      -
 
 The credit path uses the peer stored in the descriptor. The peer check is made in the top in the
-cycle after E1 and reaches the pool by E3, before the pool commits the slot's new state. The
-egress unit drops the beats of a request that failed either check, which the pool marks with
-``rsp_keep`` low.
+cycle after E1 and reaches the pool by E3, before the pool commits the slot's new state. Each
+pool gets its own copy of the check result, so that the four long nets can be buffered apart.
+The egress unit drops the beats of a request that failed either check, which the pool marks with
+``rsp_keep`` low. The release unit also registers at E3 which pool the request's beats come
+from, and the egress merge takes its select at E4 and E5 from that register, not from the pools'
+response signals.
 
 Each pool takes one request every two cycles, because a request owns the pool's macros for both
 beats, and releases go ahead of eviction grants. A release taken at the edge at which an
@@ -292,6 +295,15 @@ pool never reads and writes in one cycle. Reads take the macros first. Written b
 pool's write buffer of two encoded beats (2 x 288 bits, 576 flops) and go in at the next cycle
 without a read. The arrival notice waits until both beats are really written.
 
+A request reads its second beat only if its verdict leaves it something to send. A release of a
+free or evicted slot, or an eviction grant whose slot is not held and listed, reads beat 0 (its
+verdict is not known in time) but not beat 1, and that cycle goes to the write buffer. Both of
+its response beats still leave the pool, with ``rsp_keep`` low. With every message evicted, each
+pool's macros are then busy five cycles in eight (two writes, two eviction reads and one read of
+the release), not six. Because steering gives a pool its next message only once the last one is
+written, this cycle shortens the wait between messages of a pool, which ingress at full rate
+needs.
+
 The two descriptor macros take one access a cycle each. A matched message needs two accesses
 (write, release read) and an evicted one three (write, eviction read, release read). At full rate
 with every message evicted and traffic balanced, each descriptor macro is busy 75% of the time.
@@ -397,7 +409,7 @@ copy of the core reset.
    * - ``st_evict_req``, ``st_evict_index``
      - out
      - 1, 7
-     - the pool wants to evict that slot, its oldest candidate
+     - the pool wants to evict that slot, its oldest candidate without a grant
    * - ``cfg_watermark``, ``cfg_age_limit``, ``cfg_time``
      - in
      - 8, 8, 8
@@ -452,8 +464,15 @@ that writes nothing is not forwarded, since the array is then already right. Wit
 cycles apart R2 is empty whenever R1 holds a request. An eviction grant names the slot that
 ``st_evict_index`` showed two or three cycles earlier, so its commit requires the slot to be held
 and listed. A grant whose slot was released in the meantime, or given to a new message that has
-no notice yet, is cancelled. The pool drops ``st_evict_req`` in the cycle after it registers a
-grant and raises it again only after that grant's commit, so one eviction per pool is outstanding.
+no notice yet, is cancelled.
+
+A grant marks its list entry when it reaches R1, and the request names the oldest entry without a
+mark, so a pool asks for its next eviction while the last one is still on its way and can be
+granted every two cycles. A marked entry leaves the list at its commit, or earlier at the
+release of its slot, so only the oldest entries, at most two, carry a mark. The pool's request
+takes three cycles to show the mark, so the release unit ignores a request that still names the
+slot that it granted in the last three cycles. No slot is granted twice, and the pool's
+forwarding would cancel a second grant in any case.
 
 Allocation and writes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -477,9 +496,11 @@ Candidates
 ``wr_list`` appends the slot at the tail of the list with the current tick count, or puts it in
 the unlisted bitmap if the list is full. A ``wr_list`` for a slot that is no longer held is
 ignored. A commit that frees or evicts a slot removes it from the list, which closes up, or from
-the bitmap. The pool asks to evict entry 0 while the list is not empty, no eviction of the pool
-is outstanding, and either ``st_free_count + st_evicted_count < cfg_watermark`` or
-``cfg_age_limit`` is not zero and ``(cfg_time - stamp) mod 256 >= cfg_age_limit``.
+the bitmap. The pool asks to evict its oldest entry without a grant while it has one, and
+either the free slots, the evicted slots and the grants between R1 and their commit together are
+fewer than ``cfg_watermark``, or ``cfg_age_limit`` is not zero and
+``(cfg_time - stamp) mod 256 >= cfg_age_limit`` for that entry. Counting the grants on their way
+keeps the pool from evicting past the watermark.
 
 Floorplan
 ---------

@@ -1,7 +1,8 @@
 // Slot descriptor table: two 256x34 macros, slot bit 8 picking the macro and bits 7:0 the row.
 // A read takes its macro in the cycle it is issued and its data is registered a cycle later
 // (E2). Arrival writes wait in a two-entry holding FIFO for each macro and go in at the next
-// cycle without a read; each macro reports its writes done in order.
+// cycle without a read; each macro reports its writes done in order. A read of a slot whose
+// write is still waiting returns the waiting descriptor, which is the newest one.
 module eba_desc (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,7 +28,10 @@ module eba_desc (
 );
 
   logic [1:0][33:0] macro_read_data;
+  logic [1:0]       waiting_hit;
+  logic [1:0][33:0] waiting_data;
   logic             read_macro;
+  logic [7:0]       read_row;
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     // holding FIFO
@@ -76,6 +80,23 @@ module eba_desc (
       .read_data  (macro_read_data[m])
     );
 
+    // Waiting write of the row read in the cycle before. An entry popped in this cycle is still
+    // newer than what the macro returned.
+    always_comb begin
+      logic [1:0] entry_valid;
+
+      entry_valid[hold_read_pointer] = hold_count != 2'd0;
+      entry_valid[!hold_read_pointer] = hold_count == 2'd2;
+      waiting_hit[m] = 1'b0;
+      waiting_data[m] = hold_data[hold_read_pointer];
+      for (int e = 0; e < 2; e++) begin
+        if (entry_valid[e] && (hold_row[e] == read_row) && !waiting_hit[m]) begin
+          waiting_hit[m] = 1'b1;
+          waiting_data[m] = hold_data[e];
+        end
+      end
+    end
+
     // write done
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -89,10 +110,15 @@ module eba_desc (
   // read data registered at E2
   always_ff @(posedge clk) begin
     read_macro <= read_slot[8];
+    read_row <= read_slot[7:0];
   end
 
   always_ff @(posedge clk) begin
-    {read_peer, read_tag, read_len, read_epoch} <= macro_read_data[read_macro];
+    if (waiting_hit[read_macro]) begin
+      {read_peer, read_tag, read_len, read_epoch} <= waiting_data[read_macro];
+    end else begin
+      {read_peer, read_tag, read_len, read_epoch} <= macro_read_data[read_macro];
+    end
   end
 
 endmodule

@@ -11,8 +11,6 @@ module eba_egress #(
   input  logic                 scan_en,
 
   // pool responses
-  input  logic [3:0]           rsp_valid,
-  input  logic [3:0]           rsp_last,
   input  logic [3:0]           rsp_keep,
   input  logic [3:0]           rsp_evict,
   input  logic [3:0]           rsp_ecc_err,
@@ -23,6 +21,7 @@ module eba_egress #(
 
   // sideband of the request whose first beat arrives in the next cycle
   input  logic                 side_valid,
+  input  logic [3:0]           side_source,
   input  logic                 side_evict,
   input  logic                 side_keep,
   input  logic [7:0]           side_peer,
@@ -55,7 +54,10 @@ module eba_egress #(
   localparam int BEAT_BITS = 263;
   localparam int SIDE_BITS = 44;
 
-  // sideband at E4
+  // Sideband at E4. The one-hot pool of the first beat at E4 and of the second at E5 come from
+  // registers, because every request sends both beats at fixed edges after its sideband.
+  logic [3:0]  first_source;
+  logic [3:0]  second_source;
   logic        next_valid;
   logic        next_keep;
   logic [7:0]  next_peer;
@@ -66,8 +68,12 @@ module eba_egress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
+      first_source <= '0;
+      second_source <= '0;
     end else begin
       next_valid <= side_valid;
+      first_source <= side_source;
+      second_source <= first_source;
     end
   end
 
@@ -109,8 +115,8 @@ module eba_egress #(
       logic is_second;
       logic [BEAT_BITS-1:0] beat;
 
-      is_first = rsp_valid[p] && !rsp_last[p];
-      is_second = rsp_valid[p] && rsp_last[p];
+      is_first = first_source[p];
+      is_second = second_source[p];
       beat = {rsp_uncorr_count[p], rsp_corr_count[p], rsp_ecc_err[p], rsp_data[p]};
       first_valid = first_valid || is_first;
       first_keep = first_keep || (is_first && rsp_keep[p]);

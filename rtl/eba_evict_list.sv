@@ -2,7 +2,8 @@
 // Entry 0 is the oldest. A removal shifts every entry above the removed one down by one place,
 // and a new candidate goes into the first empty entry after that shift. Candidates that find the
 // list full wait in an unlisted bitmap and join the tail, one every other cycle at most, as room
-// appears.
+// appears. An entry is marked when its grant reaches the lookup stage, and the request names the
+// oldest unmarked entry, so the next eviction is asked for while the last one is still in flight.
 module eba_evict_list #(
   parameter int ENTRIES = 32
 ) (
@@ -19,6 +20,7 @@ module eba_evict_list #(
 
   // eviction grant at lookup (E1) and its commit (E3)
   input  logic       grant_valid,
+  input  logic [6:0] grant_index,
   input  logic       commit_valid,
 
   // condition inputs
@@ -133,6 +135,34 @@ module eba_evict_list #(
     end
   end
 
+  // Granted marks move with their entries. Grants go to the oldest unmarked entry and a granted
+  // entry leaves at its commit, so marks sit on the oldest entries only, at most one or two of
+  // them, and only the first SEARCH entries carry one.
+  localparam int SEARCH = 3;
+
+  logic [SEARCH-1:0] entry_granted;
+  logic [SEARCH:0]   marked;
+  logic [SEARCH-1:0] marked_next;
+
+  always_comb begin
+    for (int i = 0; i < SEARCH; i++) begin
+      marked[i] = entry_granted[i]
+                  || (grant_valid && entry_valid[i] && (entry_index[i] == grant_index));
+    end
+    marked[SEARCH] = 1'b0;
+    for (int i = 0; i < SEARCH; i++) begin
+      marked_next[i] = shift[i] ? marked[i+1] : marked[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_granted <= '0;
+    end else begin
+      entry_granted <= marked_next & ~append_here[SEARCH-1:0];
+    end
+  end
+
   // unlisted bitmap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,16 +220,34 @@ module eba_evict_list #(
     end
   end
 
-  // One eviction at a time: the request stays low from the grant until its commit.
-  logic outstanding;
+  // Grants in flight, from the lookup stage to the commit. They count with the spare slots, so
+  // the watermark is not overshot while a grant is on its way.
+  logic [1:0] outstanding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 1'b0;
-    end else if (grant_valid) begin
-      outstanding <= 1'b1;
-    end else if (commit_valid) begin
-      outstanding <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 2'(grant_valid) - 2'(commit_valid);
+    end
+  end
+
+  // oldest entry without a grant
+  logic [SEARCH-1:0] open;
+  logic              open_found;
+  logic [6:0]        open_index;
+  logic [7:0]        open_stamp;
+
+  always_comb begin
+    open = entry_valid[SEARCH-1:0] & ~entry_granted[SEARCH-1:0];
+    open_found = |open;
+    open_index = '0;
+    open_stamp = '0;
+    for (int i = SEARCH - 1; i >= 0; i--) begin
+      if (open[i]) begin
+        open_index = entry_index[i];
+        open_stamp = entry_stamp[i];
+      end
     end
   end
 
@@ -210,11 +258,11 @@ module eba_evict_list #(
   logic       too_old;
   logic       condition;
 
-  assign spare = {1'b0, free_count} + {1'b0, evicted_count};
-  assign age = time_now - entry_stamp[0];
+  assign spare = {1'b0, free_count} + {1'b0, evicted_count} + 9'(outstanding);
+  assign age = time_now - open_stamp;
   assign below_watermark = spare < {1'b0, watermark};
   assign too_old = (age_limit != 8'd0) && (age >= age_limit);
-  assign condition = entry_valid[0] && !outstanding && !grant_valid && (below_watermark || too_old);
+  assign condition = open_found && (below_watermark || too_old);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -222,8 +270,8 @@ module eba_evict_list #(
       evict_index <= '0;
     end else begin
       evict_req <= condition;
-      if (entry_valid[0]) begin
-        evict_index <= entry_index[0];
+      if (open_found) begin
+        evict_index <= open_index;
       end
     end
   end

@@ -269,14 +269,31 @@ module eba_notice (
                                                                       : ring[ring_head];
   end
 
-  // room reserved for evictions in flight
-  logic [3:0] evictions_next;
-  logic [4:0] used_take;
-  logic [4:0] used_hold;
+  // Room reserved for evictions in flight. The grant, the push and the notice taken at the port
+  // all come late in the cycle, so the counts and the room compares are made ahead from
+  // registers and these three only pick among them.
+  logic       take;
+  logic [4:0] base;
+  logic [3:0] below;
+  logic [1:0] added;
 
-  assign evictions_next = evictions_due + 4'(evict_grant) - 4'(evict_done);
-  assign used_hold = 5'(occupancy) + 5'(push) + 5'(evictions_next);
-  assign used_take = used_hold - 5'(ntf_valid);
+  assign take = ntf_valid && ntf_ready;
+  assign base = 5'(occupancy) + 5'(evictions_due) - 5'(evict_done);
+  assign added = 2'(evict_grant) + 2'(push);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      below[k] = base < 5'(CAPACITY + 1 - k);
+    end
+  end
+
+  logic       room_next;
+  logic [3:0] occupancy_up;
+  logic [3:0] occupancy_down;
+
+  assign room_next = take ? below[added] : below[added + 2'd1];
+  assign occupancy_up = occupancy + 4'd1;
+  assign occupancy_down = occupancy - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,9 +301,13 @@ module eba_notice (
       evictions_due <= '0;
       notice_room <= 1'b0;
     end else begin
-      occupancy <= occupancy + 4'(push) - 4'(ntf_valid && ntf_ready);
-      evictions_due <= evictions_next;
-      notice_room <= ntf_ready ? (used_take < 5'(CAPACITY)) : (used_hold < 5'(CAPACITY));
+      if (push && !take) begin
+        occupancy <= occupancy_up;
+      end else if (take && !push) begin
+        occupancy <= occupancy_down;
+      end
+      evictions_due <= evictions_due + 4'(evict_grant) - 4'(evict_done);
+      notice_room <= room_next;
     end
   end
 

@@ -140,6 +140,7 @@ module eba_pool #(
   logic       verdict_evict;
   logic [6:0] verdict_index;
   logic [1:0] verdict_state;
+  logic       verdict_read;
   logic       commit_valid;
   logic       commit_evict;
   logic [6:0] commit_index;
@@ -161,6 +162,7 @@ module eba_pool #(
       verdict_evict <= 1'b0;
       verdict_index <= '0;
       verdict_state <= '0;
+      verdict_read <= 1'b0;
       rsp_verdict <= '0;
       commit_valid <= 1'b0;
       commit_evict <= 1'b0;
@@ -178,6 +180,7 @@ module eba_pool #(
       verdict_evict <= lookup_evict;
       verdict_index <= lookup_index;
       verdict_state <= lookup_state;
+      verdict_read <= lookup_valid && (lookup_evict ? (&lookup_state) : lookup_state[0]);
       rsp_verdict <= {lookup_state[1] && !lookup_state[0], lookup_state[0]};
       commit_valid <= verdict_valid;
       commit_evict <= verdict_evict;
@@ -229,6 +232,7 @@ module eba_pool #(
     .remove_valid  (commit_change),
     .remove_index  (commit_index),
     .grant_valid   (lookup_valid && lookup_evict),
+    .grant_index   (lookup_index),
     .commit_valid  (commit_valid && commit_evict),
     .free_count    (st_free_count),
     .evicted_count (st_evicted_count),
@@ -240,10 +244,16 @@ module eba_pool #(
   );
 
   // macros and write buffer
+  logic         second_read;
   logic [255:0] raw_data;
   logic [31:0]  raw_check;
   logic         write_done;
   logic [6:0]   write_done_index;
+
+  // The second beat is read only if the verdict leaves the request something to keep. A release
+  // of a free or evicted slot, or a grant whose slot is not listed, leaves the cycle to the write
+  // buffer, and its second response beat goes out with rsp_keep low as usual.
+  assign second_read = verdict_valid && verdict_read;
 
   eba_pool_store u_store (
     .clk              (core_clk),
@@ -257,7 +267,7 @@ module eba_pool #(
     .flip_word        (flip_word),
     .flip_bit0        (flip_bit0),
     .flip_bit1        (flip_bit1),
-    .read_valid       (lookup_valid || verdict_valid),
+    .read_valid       (lookup_valid || second_read),
     .read_last        (!lookup_valid),
     .read_index       (lookup_valid ? lookup_index : verdict_index),
     .raw_data         (raw_data),

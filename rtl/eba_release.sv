@@ -22,7 +22,7 @@ module eba_release #(
   output logic [3:0]       rd_valid,
   output logic [3:0]       rd_evict,
   output logic [3:0][6:0]  rd_index,
-  output logic             rd_peer_ok,
+  output logic [3:0]       rd_peer_ok,
 
   // pool status and responses
   input  logic [3:0]       st_evict_req,
@@ -50,8 +50,9 @@ module eba_release #(
   output logic [7:0]       credit_peer,
   output logic             credit_legal,
 
-  // egress sideband at E3
+  // egress sideband at E3, with the pool whose first beat comes next
   output logic             side_valid,
+  output logic [3:0]       side_source,
   output logic             side_evict,
   output logic             side_keep,
   output logic [7:0]       side_peer,
@@ -77,8 +78,8 @@ module eba_release #(
   localparam logic [1:0] VERDICT_HELD = 2'd1;
   localparam logic [1:0] VERDICT_EVICTED = 2'd2;
 
-  // The pool drops its eviction request two cycles after a grant, so the registered copy of a
-  // granted pool's request is ignored for this many cycles to avoid a second grant.
+  // A pool names its next candidate three cycles after a grant at the latest, so for this many
+  // cycles a registered request that still names the granted slot is ignored.
   localparam int GRANT_HOLD = 3;
 
   localparam int COUNT_BITS = $clog2(MESSAGES + 1);
@@ -125,6 +126,7 @@ module eba_release #(
   // issue decision
   logic [3:0] pool_busy;
   logic [3:0][1:0] grant_hold;
+  logic [3:0][6:0] granted_index;
   logic [1:0] round_robin;
   logic       room_release;
   logic       room_evict;
@@ -141,7 +143,8 @@ module eba_release #(
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      evict_eligible[p] = request_valid[p] && (grant_hold[p] == 2'd0) && !pool_busy[p];
+      evict_eligible[p] = request_valid[p] && !pool_busy[p]
+                          && ((grant_hold[p] == 2'd0) || (request_index[p] != granted_index[p]));
     end
   end
 
@@ -154,7 +157,8 @@ module eba_release #(
   // Every read delays a pool's buffered write, and with it the pool's next message. We follow each
   // pool's write buffer from the launches and our own reads (a beat enters it two and three cycles
   // after its launch is seen and is written in the first cycle without a read), and prefer an
-  // eviction that reads while the buffer is empty. This only steers the choice of pool.
+  // eviction that reads while the buffer is empty. This only steers the choice of pool, so a
+  // request that reads its first beat only is still counted as reading two.
   logic [3:0][1:0] buffered;
   logic [3:0][1:0] incoming;
   logic [3:0]      read_now;
@@ -259,6 +263,14 @@ module eba_release #(
 
   // pool spacing, grant hold and round robin
   always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rd_evict[p]) begin
+        granted_index[p] <= request_index[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pool_busy <= '0;
       grant_hold <= '0;
@@ -326,7 +338,14 @@ module eba_release #(
   assign verdict = rsp_verdict_valid[stage2_slot[8:7]] ? rsp_verdict[stage2_slot[8:7]] : 2'd0;
 
   assign peer_match = desc_peer == stage2_peer;
-  assign rd_peer_ok = peer_match;
+
+  // Each pool gets its own copy of the check, gated with the pool of the request, so that each
+  // long net to a pool has a driver of its own.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      rd_peer_ok[p] = peer_match && (stage2_slot[8:7] == 2'(p));
+    end
+  end
 
   // A release keeps its beats exactly when the pool's verdict is held and the peers match. An
   // eviction may still be cancelled inside the pool, which the egress reports later.
@@ -344,10 +363,14 @@ module eba_release #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_valid <= 1'b0;
+      side_source <= '0;
       credit_legal <= 1'b0;
       release_error <= 1'b0;
     end else begin
       side_valid <= stage2_valid;
+      for (int p = 0; p < 4; p++) begin
+        side_source[p] <= stage2_valid && (stage2_slot[8:7] == 2'(p));
+      end
       credit_legal <= stage2_valid && legal;
       release_error <= stage2_valid && !stage2_evict && !legal;
     end

@@ -103,7 +103,7 @@ module eba_top (
   logic [3:0]             rd_valid;
   logic [3:0]             rd_evict;
   logic [3:0][6:0]        rd_index;
-  logic                   rd_peer_ok;
+  logic [3:0]             rd_peer_ok;
   logic [3:0]             rsp_verdict_valid;
   logic [3:0][1:0]        rsp_verdict;
   logic [3:0]             rsp_valid;
@@ -162,7 +162,7 @@ module eba_top (
     .rd_valid          (rd_valid[0]),
     .rd_evict          (rd_evict[0]),
     .rd_index          (rd_index[0]),
-    .rd_peer_ok        (rd_peer_ok),
+    .rd_peer_ok        (rd_peer_ok[0]),
     .rsp_verdict_valid (rsp_verdict_valid[0]),
     .rsp_verdict       (rsp_verdict[0]),
     .rsp_valid         (rsp_valid[0]),
@@ -208,7 +208,7 @@ module eba_top (
     .rd_valid          (rd_valid[1]),
     .rd_evict          (rd_evict[1]),
     .rd_index          (rd_index[1]),
-    .rd_peer_ok        (rd_peer_ok),
+    .rd_peer_ok        (rd_peer_ok[1]),
     .rsp_verdict_valid (rsp_verdict_valid[1]),
     .rsp_verdict       (rsp_verdict[1]),
     .rsp_valid         (rsp_valid[1]),
@@ -254,7 +254,7 @@ module eba_top (
     .rd_valid          (rd_valid[2]),
     .rd_evict          (rd_evict[2]),
     .rd_index          (rd_index[2]),
-    .rd_peer_ok        (rd_peer_ok),
+    .rd_peer_ok        (rd_peer_ok[2]),
     .rsp_verdict_valid (rsp_verdict_valid[2]),
     .rsp_verdict       (rsp_verdict[2]),
     .rsp_valid         (rsp_valid[2]),
@@ -300,7 +300,7 @@ module eba_top (
     .rd_valid          (rd_valid[3]),
     .rd_evict          (rd_evict[3]),
     .rd_index          (rd_index[3]),
-    .rd_peer_ok        (rd_peer_ok),
+    .rd_peer_ok        (rd_peer_ok[3]),
     .rsp_verdict_valid (rsp_verdict_valid[3]),
     .rsp_verdict       (rsp_verdict[3]),
     .rsp_valid         (rsp_valid[3]),
@@ -358,6 +358,7 @@ module eba_top (
   logic [7:0]       credit_read_peer;
   logic             credit_legal;
   logic             side_valid;
+  logic [3:0]       side_source;
   logic             side_evict;
   logic             side_keep;
   logic [7:0]       side_peer;
@@ -484,6 +485,7 @@ module eba_top (
     .credit_peer    (credit_read_peer),
     .credit_legal   (credit_legal),
     .side_valid     (side_valid),
+    .side_source    (side_source),
     .side_evict     (side_evict),
     .side_keep      (side_keep),
     .side_peer      (side_peer),
@@ -532,8 +534,6 @@ module eba_top (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
-    .rsp_valid        (rsp_valid),
-    .rsp_last         (rsp_last),
     .rsp_keep         (rsp_keep),
     .rsp_evict        (rsp_evict),
     .rsp_ecc_err      (rsp_ecc_err),
@@ -542,6 +542,7 @@ module eba_top (
     .rsp_index        (rsp_index),
     .rsp_data         (rsp_data),
     .side_valid       (side_valid),
+    .side_source      (side_source),
     .side_evict       (side_evict),
     .side_keep        (side_keep),
     .side_peer        (side_peer),
