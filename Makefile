@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/sim.mk
 
 .PHONY: all platform synth-pool floorplan-pool place-gp-pool place-pool timing-pool equivalence-pool early-pool \
+        cts-pool grt-pool route-pool final-pool views-pool \
         check-floorplan-pool check-floorplan-pool-refuses layout-checks-pool picture-pool \
         bench bench-pool bench-top model ci signoff clean
 
@@ -57,7 +58,14 @@ POOL_RESULTS := $(POOL_WORK)/results/asap7/eba_pool/base
 POOL_LOGS    := $(POOL_WORK)/logs/asap7/eba_pool/base
 POOL_REPORTS := $(POOL_WORK)/reports/asap7/eba_pool/base
 
-POOL_LAYOUT = $(call run_layout,$(POOL_CONFIG),$(POOL_WORK),'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' $(1))
+# Skew limit and slew aim of the pool's clock tree, ps. With the tool's own
+# aim of 37.5 ps at the slow corner, sign-off read up to 63 ps at the typical
+# corner on the extracted tree, against a limit of 60.
+POOL_TREE_SKEW := 40
+POOL_TREE_SLEW := 30
+
+POOL_LAYOUT = $(call run_layout,$(POOL_CONFIG),$(POOL_WORK),'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' \
+                $(call layout_tree_args,$(POOL_TREE_SKEW),$(POOL_TREE_SLEW)) $(1))
 
 POOL_FLOORPLAN_SCRIPTS := flow/eba_pool/floorplan.tcl flow/eba_pool/pins.tcl flow/eba_pool/macros.tcl \
                           flow/eba_pool/pdn.tcl flow/scripts/scan_swap.tcl
@@ -74,6 +82,61 @@ $(POOL_RESULTS)/3_3_place_gp.odb: $(POOL_RESULTS)/2_floorplan.odb $(POOL_PLACE_S
 
 $(POOL_RESULTS)/3_place.odb: $(POOL_RESULTS)/3_3_place_gp.odb
 	$(call POOL_LAYOUT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+POOL_CTS_SCRIPTS := flow/eba_pool/wire_rc.tcl flow/eba_pool/cts_pre.tcl flow/eba_pool/cts_post.tcl
+
+$(POOL_RESULTS)/4_cts.odb: $(POOL_RESULTS)/3_place.odb $(POOL_CTS_SCRIPTS) $(POOL_SDC)
+	$(call POOL_LAYOUT,do-cts)
+
+$(POOL_RESULTS)/5_1_grt.odb: $(POOL_RESULTS)/4_cts.odb
+	$(call POOL_LAYOUT,do-5_1_grt)
+
+$(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/5_1_grt.odb
+	$(call POOL_LAYOUT,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# final database, DEF, netlist and GDS
+$(POOL_RESULTS)/6_final.def: $(POOL_RESULTS)/5_route.odb
+	$(call POOL_LAYOUT,do-finish)
+
+$(POOL_RESULTS)/6_final.gds: $(POOL_RESULTS)/6_final.def
+	$(call POOL_LAYOUT,do-gds)
+
+# Hand-off views for the top: abstract, Liberty and SPEF at each corner (each
+# corner in a session of its own), netlist, constraints, layout and pin order
+POOL_VIEWS        := $(POOL_DIR)/views
+POOL_VIEW_CORNERS := slow typical fast
+POOL_VIEW_FILES   := $(addprefix $(POOL_VIEWS)/eba_pool,.lef .v .sdc .def .gds _pins.txt \
+                       $(foreach corner,$(POOL_VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+POOL_CORNER_LIBS_slow    = $(SLOW_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))
+POOL_CORNER_LIBS_typical = $(TYP_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))
+POOL_CORNER_LIBS_fast    = $(FAST_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))
+
+views-pool: $(POOL_VIEW_FILES)
+
+$(POOL_VIEWS)/eba_pool_%.lib: $(POOL_RESULTS)/6_final.def $(POOL_SDC) flow/scripts/write_views.tcl
+	mkdir -p $(@D)
+	VIEW_DESIGN=eba_pool VIEW_CORNER=$* VIEW_LIBS='$(POOL_CORNER_LIBS_$*)' VIEW_DB=$(POOL_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(POOL_SDC) VIEW_RULES=$(PLATFORM_COPY)/rcx_patterns.rules VIEW_DIR=$(@D) \
+	  $(call run_pnr_script,flow/scripts/write_views.tcl,$(@D)/eba_pool_$*.log)
+
+$(POOL_VIEWS)/eba_pool_%.spef: $(POOL_VIEWS)/eba_pool_%.lib ;
+$(POOL_VIEWS)/eba_pool.lef: $(POOL_VIEWS)/eba_pool_slow.lib ;
+
+$(POOL_VIEWS)/eba_pool.v: $(POOL_RESULTS)/6_final.def
+	mkdir -p $(@D) && cp $(POOL_RESULTS)/6_final.v $@
+
+$(POOL_VIEWS)/eba_pool.def: $(POOL_RESULTS)/6_final.def
+	mkdir -p $(@D) && cp $< $@
+
+$(POOL_VIEWS)/eba_pool.gds: $(POOL_RESULTS)/6_final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(POOL_VIEWS)/eba_pool.sdc: $(POOL_SDC)
+	mkdir -p $(@D) && cp $< $@
+
+$(POOL_VIEWS)/eba_pool_pins.txt: $(POOL_RESULTS)/6_final.def scripts/pin_order.py
+	mkdir -p $(@D) && $(PYTHON) scripts/pin_order.py $< $@
 
 # DEF and netlist of each saved stage, for the checks
 $(POOL_RESULTS)/%.def: $(POOL_RESULTS)/%.odb flow/scripts/write_def.tcl
@@ -99,6 +162,10 @@ timing-pool: $(POOL_REPORTS)/3_place_timing.txt $(POOL_REPORTS)/3_place_shift_ti
 floorplan-pool: $(POOL_RESULTS)/2_floorplan.def
 place-gp-pool: floorplan-pool $(POOL_RESULTS)/3_3_place_gp.def
 place-pool: place-gp-pool $(POOL_RESULTS)/3_place.def
+cts-pool: $(POOL_RESULTS)/4_cts.def
+grt-pool: $(POOL_RESULTS)/5_1_grt.def
+route-pool: $(POOL_RESULTS)/5_route.def
+final-pool: $(POOL_RESULTS)/6_final.def $(POOL_RESULTS)/6_final.gds
 
 # equivalence of the placed netlist with the RTL
 POOL_EQ_DIR     := $(POOL_DIR)/equivalence
@@ -192,7 +259,7 @@ ci:
 	test $$failed -eq 0
 
 signoff:
-	$(MAKE) place-pool
+	$(MAKE) final-pool views-pool
 	signoff run signoff/eba_pool.toml
 	signoff run signoff/eba_top.toml
 

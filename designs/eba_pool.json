@@ -45,7 +45,7 @@
       "tb/eba_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_pool[0].u_pool",
+    "instance": "dut.u_pool0",
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -23,10 +23,11 @@ export FAST_LIB_FILES  = $(FAST_CELL_LIBS) $(call macro_libs,$(POOL_MACROS))
 # The cells to leave out come on the flow's command line (LAYOUT_DONT_USE in
 # the Makefile), since the platform's own list would replace one given here.
 
-# floorplan: the first placement held 5,304 um2 of cells, taps and macros, so a
-# core of 100.98 x 101.01 um (1870 sites by 374 rows) is 52% full
-export DIE_AREA  = 0 0 103.14 103.17
-export CORE_AREA = 1.08 1.08 102.06 102.09
+# floorplan: the placement of the current RTL holds 5,508 um2 of cells, taps
+# and macros, so a core of 102.924 x 102.87 um (1906 sites by 381 rows) is 52%
+# full
+export DIE_AREA  = 0 0 105.084 105.03
+export CORE_AREA = 1.08 1.08 104.004 103.95
 export POST_FLOORPLAN_TCL = flow/eba_pool/floorplan.tcl
 export IO_CONSTRAINTS     = flow/eba_pool/pins.tcl
 
@@ -51,3 +52,20 @@ export IO_PLACER_V           = M5
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/eba_pool/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/eba_pool/global_place.tcl
+
+# clock tree
+# The memories stay off core_clk while the tree is built and join the register
+# tree after it (cts_pre.tcl, cts_post.tcl). The skew limit goes with the tree
+# builder's options (POOL_TREE_SKEW in the Makefile).
+export LAYER_PARASITICS_FILE = flow/eba_pool/wire_rc.tcl
+export PRE_CTS_TCL           = flow/eba_pool/cts_pre.tcl
+export POST_CTS_TCL          = flow/eba_pool/cts_post.tcl
+
+# Port budgets follow the tree, so the repair waits until cts_post.tcl has read
+# the constraints again. SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POOL_LAYOUT_SDC        = constraints/eba_pool.sdc
+
+# repair after the tree and at global routing, in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10

@@ -7,7 +7,6 @@ set dbu [$block getDbUnitsPerMicron]
 lassign [core_box] core_llx core_lly core_urx core_ury
 set row [lindex [$block getRows] 0]
 set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
-set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
 
 # macros by master; bank and lane from the instance name
 set data_macros {}
@@ -24,7 +23,6 @@ if {[llength $data_macros] != 8 || [llength $check_macros] != 1} {
 
 set data_master [[lindex $data_macros 0] getMaster]
 set data_width [expr {[$data_master getWidth] / double($dbu)}]
-set data_height [expr {[$data_master getHeight] / double($dbu)}]
 lassign [column_extent] column_bottom column_top
 
 # Bank 0 stands on the west edge, mirrored so that its pins face east, and
@@ -41,7 +39,7 @@ foreach inst $data_macros {
   if {![regexp {bank\D*([0-9]+)} $name -> bank] || ![regexp {lane\D*([0-9]+)} $name -> lane]} {
     utl::error FLW 911 "no bank and lane in the macro name $name"
   }
-  set y [expr {$column_bottom + $lane * $data_height}]
+  set y [expr {$column_bottom + $lane * [lane_pitch]}]
   place_macro -macro_name $name -location [list $bank_x($bank) $y] -orientation $bank_orient($bank) -exact
 }
 
@@ -51,7 +49,7 @@ set check_master [$check getMaster]
 set check_width [expr {[$check_master getWidth] / double($dbu)}]
 set check_height [expr {[$check_master getHeight] / double($dbu)}]
 set check_x [snap [expr {($core_llx + $core_urx - $check_width) / 2}] $core_llx $site_width]
-set check_y [snap [expr {($core_lly + $core_ury - $check_height) / 2}] $core_lly $row_height]
+set check_y [snap_to_tracks [expr {($core_lly + $core_ury - $check_height) / 2}] $check_master]
 place_macro -macro_name [$check getName] -location [list $check_x $check_y] -orientation R0 -exact
 
 # fixed, and logged

@@ -7,10 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M1 and M2 rails, and M5 straps that are the pool's supply pins
+# The straps stand 2.7 um apart. At 5.4 um the memories' M4 supply bars met
+# too few of them, and sign-off read 0.53% of static drop inside a memory
+# against the pool's 0.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

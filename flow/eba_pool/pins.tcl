@@ -10,9 +10,10 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set middle [expr {$die_width / 2}]
 
 # The clock pin stands at the middle of the north edge, where the top's trunk
-# arrives.
-set track [[[ord::get_db_tech] findLayer M5] getPitch]
-set clock_x [expr {round($middle * $dbu / $track) * $track / double($dbu)}]
+# arrives, on the M5 track nearest it. Off the tracks, the tree's wider root
+# wire could not enter it.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count track
+set clock_x [expr {($origin + round(($middle * $dbu - $origin) / $track) * $track) / double($dbu)}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.2}
 
 # stretches of the north and south edges: over each macro column, and between them
