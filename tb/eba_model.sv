@@ -471,6 +471,11 @@ package eba_model_pkg;
       try_retire(m);
     endfunction
 
+    // the bench waited past any notice: unsure arrivals without one were dropped
+    function void drop_unsure();
+      while (arrivals.size() != 0 && arrivals[0].maybe) drop_uncredited(arrivals[0]);
+    endfunction
+
     function void drop_uncredited(eba_message m);
       void'(arrivals.pop_front());
       maybe_count[m.peer]--;

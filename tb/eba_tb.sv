@@ -169,6 +169,20 @@ module eba_tb;
   int ahb_wait_max_table;
   int ahb_wait_max_other;
 
+  // last transfers seen, for the directed phases that time one event against another
+  longint last_second_cyc;
+  int last_second_tag;
+  longint last_rel_cyc;
+  longint last_notice_cyc;
+  int last_notice_slot;
+  int last_notice_tag;
+  // grant and credit words of two watched peers in consecutive cycles
+  int watch_word_peer[2];
+  longint prev_word_cyc;
+  int prev_word_peer;
+  int words_back_to_back_same;
+  int words_back_to_back_pair;
+
   function automatic void bench_error(string text);
     bench_errors++;
     if (bench_errors <= 20) $display("%0t ERROR bench: %s", $time, text);
@@ -375,6 +389,17 @@ module eba_tb;
     ahb_busy = 0;
     ahb_wait_max_table = 0;
     ahb_wait_max_other = 0;
+    last_second_cyc = NEVER;
+    last_second_tag = -1;
+    last_rel_cyc = NEVER;
+    last_notice_cyc = NEVER;
+    last_notice_slot = -1;
+    last_notice_tag = -1;
+    watch_word_peer = '{-1, -1};
+    prev_word_cyc = NEVER;
+    prev_word_peer = -1;
+    words_back_to_back_same = 0;
+    words_back_to_back_pair = 0;
     watchdog_cycles = 200000;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -480,6 +505,12 @@ module eba_tb;
       if (trace) $display("%0d crd peer %0d count %0d", cyc, crd_peer, crd_count);
       model.credit_word(cyc, crd_peer, crd_count);
       snd_balance[crd_peer] += crd_count;
+      if (crd_peer == watch_word_peer[0] || crd_peer == watch_word_peer[1]) begin
+        if (prev_word_cyc == cyc - 1 && prev_word_peer == crd_peer) words_back_to_back_same++;
+        else if (prev_word_cyc == cyc - 1 && prev_word_peer >= 0) words_back_to_back_pair++;
+        prev_word_cyc = cyc;
+        prev_word_peer = crd_peer;
+      end
       last_activity = cyc;
     end
 
@@ -488,6 +519,7 @@ module eba_tb;
     if (rel_taken) begin
       if (trace) $display("%0d rel slot %0d peer %0d", cyc, rel_slot, rel_peer);
       void'(model.release_taken(cyc, rel_slot, rel_peer));
+      last_rel_cyc = cyc;
       last_activity = cyc;
     end
     prev_rel_taken = rel_taken;
@@ -500,6 +532,9 @@ module eba_tb;
                           ntf_tag, ntf_len);
       model.notice(cyc, ntf_evicted, ntf_slot, ntf_peer, ntf_tag, ntf_len);
       if (!ntf_evicted) begin
+        last_notice_cyc = cyc;
+        last_notice_slot = ntf_slot;
+        last_notice_tag = ntf_tag;
         notices_seen++;
         notice_pool_count[ntf_slot[8:7]]++;
         matcher_notice(ntf_slot, ntf_peer, ntf_tag);
@@ -539,6 +574,10 @@ module eba_tb;
     if (ing_taken) begin
       if (trace) $display("%0d ing last %0d peer %0d tag %0d len %0d", cyc, ing_last, ing_peer, ing_tag, ing_len);
       model.ingress_beat(cyc, ing_data, ing_last, ing_peer, ing_tag, ing_len);
+      if (cur_second) begin
+        last_second_cyc = cyc;
+        last_second_tag = cur_tag;
+      end
       if (measure_on && !cur_second) ing_first_cycles.push_back(cyc);
       last_activity = cyc;
     end
@@ -1293,6 +1332,7 @@ module eba_tb;
       bench_error($sformatf("model counted %0d protocol errors, expected %0d from the duplicates",
                             model.counter[CNT_REL_ERR], rel_err_expected));
     final_checks(peers);
+    phase_evict_reused_slot(evict_seen);
   endtask
 
   // releases of free slots and with wrong peers: no egress, no credit, REL_ERR exact
@@ -1351,6 +1391,7 @@ module eba_tb;
     matcher_hold = 0;
     run_traffic(200, 3000);
     final_checks(peers);
+    phase_release_on_alloc(peers);
   endtask
 
   // messages without credit and framing errors between normal traffic
@@ -1410,6 +1451,8 @@ module eba_tb;
     snd_gap_pct = 10;
     run_traffic(500, 6000);
     final_checks(peers);
+    snd_gap_pct = 0;
+    phase_nocredit_full();
 
     // FRAME_ERR saturates at 0xFFFF, and a write clears it
     snd_gap_pct = 0;
@@ -1749,6 +1792,7 @@ module eba_tb;
     send_special(active[1], 0, 0, 1, 0, 0);
     wait_quiet();
     read_expect(REG_FRAME_ERR);
+    phase_credit_back_to_back(idle_peer, 40);
     test_grant_order();
   endtask
 
@@ -2041,6 +2085,463 @@ module eba_tb;
     model.watermark = after;
     model.watermark_hi = after;
     if (after != 32'h11) write_ok(REG_WATERMARK, 32'h11);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // directed phases from the protocol models
+
+  // a held message of one peer (any peer for -1), taken out of the matcher's hold list
+  function automatic bit take_held(int peer, output release_t r);
+    for (int i = 0; i < rel_held.size(); i++) begin
+      if (peer < 0 || rel_held[i].peer == peer) begin
+        r = rel_held[i];
+        rel_held.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int free_slot_count();
+    int count = 0;
+    for (int s = 0; s < SLOTS; s++) if (model.slot_owner[s] == null) count++;
+    return count;
+  endfunction
+
+  function automatic int first_free_slot();
+    for (int s = 0; s < SLOTS; s++) if (model.slot_owner[s] == null) return s;
+    return -1;
+  endfunction
+
+  function automatic int unspent(int peer);
+    return model.granted[peer] - model.outstanding[peer];
+  endfunction
+
+  // with the block quiet the model's totals are exact: the sender's balances follow them
+  function automatic void resync_balances();
+    for (int p = 0; p < PEERS; p++) snd_balance[p] = unspent(p);
+  endfunction
+
+  function automatic int peer_with_credit(int peers[$]);
+    foreach (peers[i]) if (unspent(peers[i]) > 0) return peers[i];
+    return -1;
+  endfunction
+
+  function automatic int next_tag();
+    return (snd_next_tag + snd_special.size()) & 16'hffff;
+  endfunction
+
+  task automatic wait_notice(int tag, int limit = 400);
+    int count = 0;
+    while (last_notice_tag != tag && count < limit) begin
+      @(posedge core_clk);
+      count++;
+    end
+  endtask
+
+  task automatic wait_granted(int peer, int total);
+    int count = 0;
+    while (model.granted[peer] != total && count < 2000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (model.granted[peer] != total)
+      bench_error($sformatf("peer %0d holds %0d credits, expected %0d", peer, model.granted[peer], total));
+  endtask
+
+  // held messages and unspent credits of one peer brought to a set number of unspent credits
+  task automatic set_unspent(int peer, int target);
+    release_t r;
+    while (unspent(peer) > target) begin
+      for (int i = unspent(peer); i > target; i--) send_special(peer, test_rng.range(1, 64), 0, 1, 0, 1);
+      wait_quiet(8);
+    end
+    while (unspent(peer) < target) begin
+      if (!take_held(peer, r)) begin
+        bench_error($sformatf("peer %0d has no held message to release", peer));
+        return;
+      end
+      force_release(r.slot, r.peer, cyc + 1);
+      wait_quiet(8);
+    end
+    resync_balances();
+  endtask
+
+  // release_on_alloc: every slot is held, and each round one held message of the old peer is
+  // released. Its credit goes to the free count and on to the new peer, whose message must take
+  // that slot, while a release of the slot with the old peer or an idle peer is taken around it.
+  task automatic phase_release_on_alloc(int peers[$]);
+    int old_peer = 40;
+    int new_peer = 43;
+    int offsets[int];
+    int rel_err_before, nocredit_before, slot, errant_peer, tag, offset;
+    longint start, second_cyc;
+    release_t r;
+    int all_peers[$];
+    write_ok(REG_PEER_BASE + 12'(old_peer * 4), 255);
+    wait_granted(old_peer, model.free_credits + model.granted[old_peer]);
+    write_ok(REG_PEER_BASE + 12'(new_peer * 4), 16);
+    resync_balances();
+    snd_peers = peers;
+    snd_peers.push_back(old_peer);
+    matcher_hold = 1;
+    run_traffic(free_slot_count(), 6000);
+    wait_quiet();
+    if (free_slot_count() != 0) bench_error($sformatf("release_on_alloc: %0d slots free after the fill", free_slot_count()));
+    write_ok(REG_PEER_BASE + 12'(old_peer * 4), 0);
+    rel_err_before = model.counter[CNT_REL_ERR];
+    nocredit_before = model.counter[CNT_NOCREDIT];
+    for (int i = 0; i < 28; i++) begin
+      if (!take_held(old_peer, r)) begin
+        bench_error("release_on_alloc: no held message of the old peer left");
+        break;
+      end
+      slot = r.slot;
+      force_release(slot, old_peer, cyc + 1);
+      start = cyc;
+      while (snd_balance[new_peer] == 0 && cyc - start < 300) @(posedge core_clk);
+      if (snd_balance[new_peer] == 0) begin
+        bench_error("release_on_alloc: the reclaimed credit never reached the new peer");
+        break;
+      end
+      wait_quiet(8);
+      errant_peer = i % 2 == 0 ? old_peer : 255;
+      start = cyc;
+      force_release(slot, errant_peer, start + 1 + i / 2);
+      while (cyc < start + 5) @(posedge core_clk);
+      tag = next_tag();
+      send_special(new_peer, test_rng.range(1, 64), 0, 1, 0, 1);
+      wait_notice(tag);
+      second_cyc = last_second_cyc;
+      wait_quiet(8);
+      offset = int'(last_rel_cyc - second_cyc);
+      if (offsets.exists(offset)) offsets[offset]++;
+      else offsets[offset] = 1;
+      if (last_notice_tag != tag) bench_error($sformatf("release_on_alloc: message tag %0d got no arrival notice", tag));
+      else if (last_notice_slot != slot)
+        bench_error($sformatf("release_on_alloc: message steered to slot %0d while slot %0d was the only free one",
+                              last_notice_slot, slot));
+      if (model.counter[CNT_REL_ERR] != rel_err_before + i + 1)
+        bench_error($sformatf("release_on_alloc: %0d protocol errors counted, expected %0d",
+                              model.counter[CNT_REL_ERR] - rel_err_before, i + 1));
+    end
+    if (model.counter[CNT_NOCREDIT] != nocredit_before) bench_error("release_on_alloc: a credited message was dropped");
+    read_expect(REG_REL_ERR);
+    read_expect(REG_PEER_BASE + 12'(new_peer * 4));
+    read_expect(REG_PEER_BASE + 12'(old_peer * 4));
+    $write("release_on_alloc: errant release taken at these cycles from the message's second beat:");
+    foreach (offsets[k]) $write(" %0d (%0dx)", k, offsets[k]);
+    $display("");
+    matcher_hold = 0;
+    release_held_all(200);
+    wait_quiet();
+    resync_balances();
+    all_peers = peers;
+    all_peers.push_back(old_peer);
+    all_peers.push_back(new_peer);
+    final_checks(all_peers);
+  endtask
+
+  // nocredit_full: every slot but one is held, messages without credit come first and a credited
+  // message follows at once; then every slot in turn is the only free one
+  task automatic phase_nocredit_full();
+    int peers[$];
+    int holder, other, tag, count, latency, alone;
+    int nocredit_before, rounds;
+    longint second_cyc;
+    release_t r;
+    alone = -1;
+    choose_peers(16, peers);
+    setup_peers(peers, 16);
+    resync_balances();
+    snd_peers = peers;
+    matcher_hold = 1;
+    run_traffic(free_slot_count() - 1, 6000);
+    wait_quiet();
+    if (free_slot_count() != 1) bench_error($sformatf("nocredit_full: %0d slots free after the fill", free_slot_count()));
+    for (int i = 0; i < 9; i++) begin
+      count = i % 5;
+      holder = peer_with_credit(peers);
+      other = peers[(i * 5 + 3) % 16];
+      if (other == holder) other = peers[(i * 5 + 4) % 16];
+      nocredit_before = model.counter[CNT_NOCREDIT];
+      for (int k = 0; k < count; k++) send_special(k % 2 == 0 ? other : 77, test_rng.range(1, 64), 0, 1, 0, 0);
+      tag = next_tag();
+      send_special(holder, 64, 0, 1, 0, 1);
+      wait_notice(tag);
+      second_cyc = last_second_cyc;
+      latency = int'(last_notice_cyc - second_cyc);
+      if (last_notice_tag != tag) begin
+        bench_error($sformatf("nocredit_full: the credited message after %0d without credit got no notice", count));
+      end else if (count == 0) begin
+        alone = latency;
+      end else if (alone >= 0 && latency > alone + 2) begin
+        bench_error($sformatf("nocredit_full: credited message notified %0d cycles after its second beat behind %0d messages without credit, %0d alone",
+                              latency, count, alone));
+      end
+      wait_quiet(16);
+      if (model.counter[CNT_NOCREDIT] != nocredit_before + count)
+        bench_error($sformatf("nocredit_full: %0d messages dropped, expected %0d", model.counter[CNT_NOCREDIT] - nocredit_before,
+                              count));
+      // the last round leaves every slot held for the sweep below
+      if (i < 8) begin
+        void'(take_held(-1, r));
+        force_release(r.slot, r.peer, cyc + 1);
+        wait_quiet(8);
+      end
+    end
+    $display("nocredit_full: a credited message alone is notified %0d cycles after its second beat", alone);
+
+    // each slot in turn is the only free one, and the released peer's next message must take it
+    rounds = rel_held.size();
+    for (int i = 0; i < rounds; i++) begin
+      longint start;
+      void'(take_held(-1, r));
+      force_release(r.slot, r.peer, cyc + 1);
+      start = cyc;
+      while (snd_balance[r.peer] == 0 && cyc - start < 100) @(posedge core_clk);
+      tag = next_tag();
+      send_special(r.peer, 64, 0, 1, 0, 1);
+      wait_notice(tag, 200);
+      if (last_notice_tag != tag) begin
+        bench_error($sformatf("nocredit_full: no notice for a credited message with slot %0d free", r.slot));
+        break;
+      end
+      if (last_notice_slot != r.slot)
+        bench_error($sformatf("nocredit_full: message steered to slot %0d while slot %0d was the only free one",
+                              last_notice_slot, r.slot));
+    end
+    $display("nocredit_full: %0d slots were each the only free slot in turn", rounds);
+    matcher_hold = 0;
+    release_held_all(300);
+    wait_quiet();
+    resync_balances();
+    final_checks(peers);
+  endtask
+
+  // evict_reused_slot: every other slot is held and evicted, the last free slot holds a message
+  // that ages out at a known cycle, and its release around that cycle frees the slot for a
+  // second message of the same peer; the second message must not be evicted before its notice
+  task automatic phase_evict_reused_slot(longint evict_seen);
+    int peers[$];
+    int holder, slot, pool, tag1, tag2, offset, extra, count;
+    int reused, released_first, evicted_first, match_before, evict_before;
+    longint target;
+    release_t r, fill[$], kept[$];
+    eba_message second;
+    choose_peers(16, peers);
+    setup_peers(peers, 16);
+    resync_balances();
+    snd_peers = peers;
+    matcher_hold = 1;
+    run_traffic(free_slot_count() - 1, 6000);
+    count = 0;
+    while (!all_held_evicted() && count < 8000) begin
+      @(posedge core_clk);
+      count++;
+    end
+    wait_quiet();
+    if (!all_held_evicted() || free_slot_count() != 1)
+      bench_error($sformatf("evict_reused_slot: %0d slots free and not every held message evicted", free_slot_count()));
+    fill = rel_held;
+    rel_held.delete();
+    reused = 0;
+    match_before = model.release_match_first;
+    evict_before = model.release_evict_first;
+    for (int i = 0; i < 24; i++) begin
+      offset = i < 16 ? -14 + i : -10 + (i - 16);
+      extra = i < 16 ? 0 : 2;
+      holder = peer_with_credit(peers);
+      slot = first_free_slot();
+      pool = slot >> 7;
+      target = evict_seen + 256;
+      while (target - 200 < cyc) target += 256;
+      while (cyc < target - 200) @(posedge core_clk);
+      tag1 = next_tag();
+      send_special(holder, 64, 0, 1, 0, 1);
+      wait_notice(tag1);
+      if (last_notice_tag != tag1 || last_notice_slot != slot) begin
+        bench_error($sformatf("evict_reused_slot: first message not in slot %0d, the only free one", slot));
+        break;
+      end
+      void'(take_held(-1, r));
+      force_release(slot, holder, target + offset);
+      // releases of evicted slots of the same pool with an idle peer keep the pool busy behind it
+      kept.delete();
+      for (int k = 0; k < fill.size() && kept.size() < extra; k++) begin
+        if (fill[k].slot >> 7 == pool) kept.push_back(fill[k]);
+      end
+      foreach (kept[k]) force_release(kept[k].slot, 255, target + offset + 1);
+      while (cyc < target + offset + 3) @(posedge core_clk);
+      tag2 = next_tag();
+      send_special(holder, 64, 0, 1, 0, 1);
+      wait_notice(tag2, 300);
+      if (last_notice_tag == tag2 && last_notice_slot == slot) reused++;
+      while (cyc < target + 60) @(posedge core_clk);
+      if (model.by_tag.exists(tag2)) begin
+        second = model.by_tag[tag2];
+        if (second.evict_egress && !(second.notified && second.evict_cyc > second.notice_cyc))
+          bench_error($sformatf("evict_reused_slot: tag %0d in reused slot %0d evicted before its arrival notice", tag2, slot));
+      end
+      if (take_held(-1, r)) force_release(r.slot, r.peer, cyc + 1);
+      wait_quiet(16);
+    end
+    released_first = model.release_match_first - match_before;
+    evicted_first = model.release_evict_first - evict_before;
+    $display("evict_reused_slot: %0d of 24 second messages took the released slot; %0d releases came first, %0d evictions",
+             reused, released_first, evicted_first);
+    if (reused < 20) bench_error("evict_reused_slot: too few second messages took the released slot");
+    if (released_first == 0 || evicted_first == 0) bench_error("evict_reused_slot: the sweep did not reach both orders");
+    rel_held = fill;
+    matcher_hold = 0;
+    release_held_all(300);
+    wait_quiet();
+    resync_balances();
+    final_checks(peers);
+  endtask
+
+  // credit_back_to_back: per-peer updates of one peer, and of the two peers of one table word,
+  // in consecutive table cycles
+  task automatic phase_credit_back_to_back(int lender, int lender_weight);
+    int p0 = 90;
+    int p1 = 91;
+    int free_before, arrival_peer, tag, gap, room, weight0, nocredit_before, strict;
+    longint start;
+    release_t r;
+    int both[$];
+    both = '{p0, p1};
+    strict = 0;
+    free_before = model.free_credits;
+    watch_word_peer = '{p0, p1};
+
+    // the lender spends its credits, so that enough are free for both peers
+    resync_balances();
+    write_ok(REG_PEER_BASE + 12'(lender * 4), 0);
+    matcher_hold = 0;
+    snd_peers = '{lender};
+    run_traffic(unspent(lender), 4000);
+    wait_quiet();
+    write_ok(REG_PEER_BASE + 12'(p0 * 4), 5);
+    write_ok(REG_PEER_BASE + 12'(p1 * 4), 4);
+    wait_granted(p0, 10);
+    wait_granted(p1, 8);
+    resync_balances();
+    matcher_hold = 1;
+
+    // release then arrival, and arrival then release, of p0, and of p0 and p1
+    for (int d = -5; d <= 6; d++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        arrival_peer = kind >= 2 ? p1 : p0;
+        set_unspent(p0, kind % 2);
+        set_unspent(p1, 3);
+        nocredit_before = model.counter[CNT_NOCREDIT];
+        void'(take_held(p0, r));
+        start = cyc;
+        force_release(r.slot, p0, start + 8);
+        while (cyc < start + 7 + d) @(posedge core_clk);
+        tag = next_tag();
+        send_special(arrival_peer, 64, 0, 1, 0, 1);
+        wait_notice(tag, 60);
+        if (last_notice_tag != tag) model.drop_unsure();
+        wait_quiet(16);
+        gap = int'(last_second_cyc - last_rel_cyc);
+        // from three cycles after the release its table update comes first, so the arrival of a
+        // peer with no unspent credit before the release must see the released one
+        if (kind == 0 && gap >= 3) begin
+          strict++;
+          if (model.counter[CNT_NOCREDIT] != nocredit_before)
+            bench_error($sformatf("credit_back_to_back: message of peer %0d dropped %0d cycles after a release of the same peer",
+                                  p0, gap));
+        end
+        read_expect(REG_PEER_BASE + 12'(p0 * 4));
+        read_expect(REG_PEER_BASE + 12'(p1 * 4));
+      end
+    end
+    $display("credit_back_to_back: %0d arrivals checked to see the release ahead of them", strict);
+
+    // grant then grant of one peer: room for words of 15, 15 and a short one
+    set_unspent(p0, 0);
+    set_unspent(p1, 0);
+    words_back_to_back_same = 0;
+    words_back_to_back_pair = 0;
+    weight0 = (model.granted[p0] + model.free_credits - 1) / 2;
+    if (weight0 > 255) weight0 = 255;
+    room = 2 * weight0 - model.granted[p0];
+    write_ok(REG_PEER_BASE + 12'(p0 * 4), weight0);
+    wait_granted(p0, 2 * weight0);
+    read_expect(REG_PEER_BASE + 12'(p0 * 4));
+    read_expect(REG_FREE_CREDITS);
+    $display("credit_back_to_back: %0d credits granted to one peer, %0d words in the cycle after another", room,
+             words_back_to_back_same);
+
+    // grant then grant of both peers of the word: raised while traffic holds the table, so
+    // their words wait and leave together when the traffic stops
+    write_ok(REG_PEER_BASE + 12'(p0 * 4), 4);
+    matcher_hold = 0;
+    release_held_all(20);
+    wait_quiet();
+    resync_balances();
+    words_back_to_back_pair = 0;
+    snd_peers = '{0, 1, 2, 3, 60, 61, 100, 101};
+    fork
+      run_traffic(500, 4000);
+      begin
+        wait_core(40);
+        write_ok(REG_PEER_BASE + 12'(p1 * 4), (model.granted[p1] + model.free_credits / 2) / 2);
+        write_ok(REG_PEER_BASE + 12'(p0 * 4), (model.granted[p0] + model.free_credits) / 2);
+      end
+    join
+    wait_quiet();
+    resync_balances();
+    read_expect(REG_PEER_BASE + 12'(p0 * 4));
+    read_expect(REG_PEER_BASE + 12'(p1 * 4));
+    read_expect(REG_FREE_CREDITS);
+    $display("credit_back_to_back: grant words of the two peers of one word in consecutive cycles: %0d", words_back_to_back_pair);
+
+    // weight write then a release over the cap: a stream of releases crosses the write
+    matcher_hold = 1;
+    set_unspent(p0, 0);
+    set_unspent(p1, 0);
+    for (int step = 0; step < 3; step++) begin
+      int written = step == 2 ? p0 : step == 1 ? p1 : p0;
+      int releasing = step == 2 ? p1 : p0;
+      int value = step == 0 ? 2 : step == 1 ? 1 : 6;
+      fork
+        write_ok(REG_PEER_BASE + 12'(written * 4), value);
+        begin
+          for (int k = 0; k < 14; k++) begin
+            if (!take_held(releasing, r)) break;
+            force_release(r.slot, r.peer, cyc + 1);
+          end
+        end
+      join
+      wait_quiet(16);
+      read_expect(REG_PEER_BASE + 12'(p0 * 4));
+      read_expect(REG_PEER_BASE + 12'(p1 * 4));
+      read_expect(REG_FREE_CREDITS);
+      resync_balances();
+      set_unspent(releasing, 0);
+    end
+
+    // both peers give their credits back and the lender takes them again
+    write_ok(REG_PEER_BASE + 12'(p0 * 4), 0);
+    write_ok(REG_PEER_BASE + 12'(p1 * 4), 0);
+    matcher_hold = 0;
+    release_held_all(20);
+    wait_quiet();
+    resync_balances();
+    snd_peers = both;
+    run_traffic(unspent(p0) + unspent(p1), 4000);
+    wait_quiet();
+    write_ok(REG_PEER_BASE + 12'(lender * 4), lender_weight);
+    wait_core(100);
+    wait_quiet();
+    resync_balances();
+    watch_word_peer = '{-1, -1};
+    if (model.free_credits != free_before || model.granted[p0] != 0 || model.granted[p1] != 0)
+      bench_error($sformatf("credit_back_to_back: %0d credits free after the phase, %0d before", model.free_credits, free_before));
+    both.push_back(lender);
+    final_checks(both);
   endtask
 
 endmodule
