@@ -32,6 +32,12 @@ define run_layout
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(3)
 endef
 
+# Clock tree options, for the flow's CTS_ARGS. The tool's tree builder spends
+# skew on timing unless -max_skew bounds it, and -max_slew sets the slew that
+# its leaves aim at.
+# $(1) skew limit, $(2) slew aim at the register clock pins, in the level's time unit
+layout_tree_args = 'CTS_ARGS=-max_skew $(1) -max_slew $(2)'
+
 # A laypnr session on a saved database
 # $(1) script, $(2) log, further settings in the environment
 define run_pnr_script
