@@ -224,19 +224,22 @@ picture-pool: $(POOL_RESULTS)/3_place.def flow/scripts/save_picture.tcl
 
 -include flow/eba_top/top.mk
 
+# the project's own checks of the targets that sign-off does not measure
+include scripts/signoff/checks.mk
+
 # ---------------------------------------------------------------------------
 # testbench, models, continuous integration and sign-off
 
-# Mutants join these checks once the bench passes.
-BENCH_CHECKS := lock,design,bench
+# The bench passes, so mutants and coverage run with it.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench: bench-pool bench-top
 
 bench-pool:
-	signoff run signoff/eba_pool.toml --only $(BENCH_CHECKS)
+	signoff run signoff/eba_pool.toml --only $(BENCH_CHECKS) --out build/signoff_bench/eba_pool
 
 bench-top:
-	signoff run signoff/eba_top.toml --only $(BENCH_CHECKS)
+	signoff run signoff/eba_top.toml --only $(BENCH_CHECKS) --out build/signoff_bench/eba_top
 
 model:
 	$(MAKE) -C model
@@ -262,6 +265,7 @@ signoff:
 	$(MAKE) final-pool views-pool
 	signoff run signoff/eba_pool.toml
 	signoff run signoff/eba_top.toml
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/eba_pool build/eba_top build/platform
