@@ -114,7 +114,7 @@ that order. A release or an eviction removes its slot wherever it stands. A cand
 the list full waits in an unlisted bitmap and joins the tail as room appears, so age order is
 exact among listed entries only. ``EVICT_ENTRIES`` is the pool's sizing parameter, planned at 32
 and allowed from 16 to 48. It is set from the first synthesis to bring the pool nearest 22,000
-instances.
+instances, which gave 48.
 
 Pipelines
 ---------
@@ -664,6 +664,9 @@ model. The pools are tested where they stand, through the top. The testbench pri
 ``FIGURE release_to_egress_cycles`` and ``FIGURE release_to_credit_cycles`` (the worst over the
 latency run, at most 7 and 6).
 
+Some runs end with directed phases, each named after the protocol model case or the mechanism
+that it covers. A phase starts once its run has settled and its final checks have passed.
+
 .. list-table::
    :header-rows: 1
 
@@ -677,30 +680,22 @@ latency run, at most 7 and 6).
      - full-rate ingress and evictions, releases at the highest rate
      - worst latency figures, releases behind eviction grants
    * - ``evict_race``
-     - releases and eviction grants of one slot two cycles apart, in both orders
-     - a message leaves once, as matched or as evicted (forwarding from R3)
-   * - ``evict_reused_slot``
-     - an eviction grant whose slot is released and given to a new message before the grant
-       reaches the pool
-     - the grant is cancelled, no eviction notice before its arrival notice
+     - releases and eviction grants of one slot two cycles apart, in both orders, then the phase
+       ``evict_reused_slot``: an eviction grant whose slot is released and given to a new message
+       before the grant reaches the pool
+     - a message leaves once, as matched or as evicted (forwarding from R3); the grant is
+       cancelled, no eviction notice before its arrival notice
    * - ``rel_errors``
-     - releases of free slots, with the wrong peer, and duplicates two cycles behind the first
-     - no egress, no credit, ``REL_ERR`` counts
-   * - ``release_on_alloc``
-     - a release of a free slot, or with another peer, taken as steering gives that slot to a
-       message of another peer
-     - the release is refused and the new message is kept
+     - releases of free slots, with the wrong peer, and duplicates two cycles behind the first,
+       then the phase ``release_on_alloc``: a release of a free slot, or with another peer, taken
+       as steering gives that slot to a message of another peer
+     - no egress, no credit, ``REL_ERR`` counts; the release is refused and the new message is kept
    * - ``nocredit_framing``
-     - messages without credit and framing errors mixed with traffic
-     - no slot taken, no notice, ``NOCREDIT`` and ``FRAME_ERR`` count
-   * - ``nocredit_full``
-     - messages without credit while every slot but one is held, followed at once by a credited
-       message
-     - the credited message is stored without waiting
-   * - ``credit_back_to_back``
-     - updates of one peer, and of the two peers of one word, in consecutive cycles: release then
-       arrival, arrival then release, grant then grant, weight write then a release over the cap
-     - every credit word and total against the model
+     - messages without credit and framing errors mixed with traffic, then the phase
+       ``nocredit_full``: messages without credit while every slot but one is held, followed at
+       once by a credited message, and each slot in turn as the only free one
+     - no slot taken, no notice, ``NOCREDIT`` and ``FRAME_ERR`` count; the credited message is
+       stored without waiting
    * - ``gaps``
      - random idle cycles between and inside messages
      - framing and stores with gapped beats
@@ -708,14 +703,22 @@ latency run, at most 7 and 6).
      - three pools full, every message steered to one pool back to back
      - offers and the taken count, no slot given twice
    * - ``slow_matcher``
-     - slow releases against a low watermark
-     - evictions stop at the watermark, candidates and age order
+     - slow releases against a low watermark, then three rounds of the phase ``evict_order``:
+       about 40 candidates a pool, every third released from the middle of each list, new
+       messages in the freed slots, and a watermark that evicts all but the eight youngest
+     - evictions stop at the watermark, candidates and age order, removal from any list position
    * - ``ecc``
-     - single and double flips in data and check bits through ``INJECT``
-     - correction, ``egr_ecc_err``, counters
+     - single and double flips in data and check bits through ``INJECT``, then the phase
+       ``ecc_pools``: every slot held but one, in each pool in turn, with single errors in every
+       word and double errors whose second position sets and clears each bit of its field
+     - correction, ``egr_ecc_err``, counters read after each injection, in all four pools
    * - ``regs``
-     - register reads and weight changes during the workload
-     - bounded AHB wait, reclaim after a lowered weight, throughput within 2.02
+     - register reads and weight changes during the workload, then the phase
+       ``credit_back_to_back``: updates of one peer, and of the two peers of one word, in
+       consecutive cycles (release then arrival, arrival then release, grant then grant, weight
+       write then a release over the cap), and a round-robin check of grant words
+     - bounded AHB wait, reclaim after a lowered weight, throughput within 2.02; every credit word
+       and total against the model
    * - ``resets``
      - each reset alone and both together, in mid-traffic and at the minimum length, from a
        random start state and in each cycle of a crossing
@@ -723,6 +726,12 @@ latency run, at most 7 and 6).
    * - ``all_evicted``
      - sustained workload in which every message is evicted
      - descriptor macro load, throughput within 2.02
+
+The model checks the order of evictions in every run. A candidate that found fewer than
+``EVICT_ENTRIES`` candidates of its pool ahead of it, counting those whose removal may still be on
+its way, is taken as ordered. Once a younger candidate of the same pool is evicted, an older ordered
+one that is still waiting must be evicted too, and must neither leave as matched nor be left
+waiting when the block is quiet.
 
 Other checks are a scan shift simulation through all chains (starting with idle clock gates),
 a short four-state simulation in which no control output is unknown after reset, flat timing
@@ -819,7 +828,7 @@ Rules from the models
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each rule below is stated where it belongs in this specification. The table collects them with
-the counterexample that shows why, and the bench run that covers them.
+the counterexample that shows why, and the bench run, or the phase of a run, that covers them.
 
 .. list-table::
    :header-rows: 1
@@ -830,11 +839,11 @@ the counterexample that shows why, and the bench run that covers them.
    * - The credit check is made before steering, so a message without credit never takes a slot.
      - Two messages of peer 0 without credit take both slots. Peer 0 is then granted two credits
        and its credited message finds no free slot (``CREDIT_BEFORE_STEERING``).
-     - ``nocredit_full``
+     - ``nocredit_framing`` (phase ``nocredit_full``)
    * - An eviction commits only a slot that is held and listed when the grant reaches the pool.
      - The grant names slot 0, whose message is then released. Slot 0 is given to a new message,
        and the grant evicts it before its arrival notice is queued (``EVICT_NEEDS_LISTED``).
-     - ``evict_reused_slot``
+     - ``evict_race`` (phase ``evict_reused_slot``)
    * - The lookup in R1 takes the state that the request in R3 writes to the same slot.
      - A release of slot 0 enters R1 and an eviction grant of slot 0 follows two cycles later. The
        eviction's lookup reads held and listed while the release's free is still pending, and the
@@ -844,14 +853,14 @@ the counterexample that shows why, and the bench run that covers them.
      - A register write lowers peer 0's weight to 0, and a grant to peer 0 takes the table in
        the next cycle. The grant reads the old weight and gives two credits over the new cap of 0
        (``CREDIT_BYPASS``).
-     - ``credit_back_to_back``
+     - ``regs`` (phase ``credit_back_to_back``)
    * - The peer check compares with a descriptor write of the slot that is still waiting, if
        there is one.
      - A release of free slot 0 with peer 0 is taken as steering gives slot 0 to a message of
        peer 1. The release's descriptor read holds off the new descriptor's write and returns the
        old peer, the lookup sees held, and the release frees peer 1's message
        (``DESC_FORWARD``).
-     - ``release_on_alloc``
+     - ``rel_errors`` (phase ``release_on_alloc``)
    * - The slot state change and the per-peer update of a release take place at the same edge.
      - (decision) ``outstanding`` would differ from the slots held for a cycle, and a credited
        message could find no slot.

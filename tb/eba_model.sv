@@ -7,6 +7,8 @@ package eba_model_pkg;
   localparam int POOLS = 4;
   localparam int POOL_SLOTS = 128;
   localparam int TOTAL_CREDITS = 512;
+  // the pool's ordered candidate list, as set at the first synthesis
+  localparam int EVICT_ENTRIES = 48;
 
   // register map
   localparam logic [11:0] REG_ID           = 12'h000;
@@ -107,6 +109,13 @@ package eba_model_pkg;
     int inject_word;
     int inject_bit0;
     int inject_bit1;
+    // candidates of each pool removed before this message arrived, and whether it surely joined
+    // its pool's ordered list when it became a candidate
+    int removals_at_arrival[POOLS];
+    bit in_order;
+    // a younger candidate of its pool was evicted while this one waited
+    bit owed;
+    int owed_by = -1;
   endclass
 
   class credit_return;
@@ -150,6 +159,9 @@ package eba_model_pkg;
     int pool_held[POOLS];
     eba_message pool_candidates[POOLS][$];
     int pool_candidate_count[POOLS];
+    int pool_removals[POOLS];
+    int ordered_evictions;
+    int owed_marks;
     longint pool_crowded_until[POOLS];
     int idle_with_candidate[POOLS];
     eba_message by_tag[int];
@@ -234,6 +246,7 @@ package eba_model_pkg;
       foreach (pool_held[i]) pool_held[i] = 0;
       foreach (idle_with_candidate[i]) idle_with_candidate[i] = 0;
       foreach (pool_candidate_count[i]) pool_candidate_count[i] = 0;
+      foreach (pool_removals[i]) pool_removals[i] = 0;
       foreach (pool_crowded_until[i]) pool_crowded_until[i] = 0;
       for (int i = 0; i < POOLS; i++) pool_candidates[i].delete();
       by_tag.delete();
@@ -373,6 +386,7 @@ package eba_model_pkg;
       m.beat1 = beat1;
       m.first_cyc = ing_first_cyc;
       m.second_cyc = now;
+      foreach (pool_removals[i]) m.removals_at_arrival[i] = pool_removals[i];
       if (low > 0) begin
         outstanding[p]++;
       end else begin
@@ -438,6 +452,10 @@ package eba_model_pkg;
         slot_owner[slot] = m;
         pool_held[pool_of(slot)]++;
         if (!(m.evict_egress || m.evict_notice)) begin
+          // The list held at most the candidates seen so far and those removed since the message
+          // arrived, whose removal may not have reached the pool when its notice was queued.
+          m.in_order = pool_candidate_count[pool_of(slot)] + pool_removals[pool_of(slot)]
+                       - m.removals_at_arrival[pool_of(slot)] + 2 < EVICT_ENTRIES;
           pool_candidates[pool_of(slot)].push_back(m);
           pool_candidate_count[pool_of(slot)]++;
           m.candidate = 1;
@@ -713,6 +731,9 @@ package eba_model_pkg;
           return;
         end
         if (m.evict_egress || m.evict_notice) error($sformatf("matched egress of tag %0d, already evicted", tag));
+        if (m.owed)
+          error($sformatf("matched egress of tag %0d slot %0d, an ordered candidate passed over when younger tag %0d of its pool was evicted",
+                          tag, slot, m.owed_by));
         if (m.matched) error($sformatf("tag %0d left egress twice", tag));
         if (m.slot != slot) error($sformatf("matched egress of tag %0d names slot %0d, expected %0d", tag, slot, m.slot));
         if (m.release_index <= last_matched_index || m.must_evict)
@@ -765,6 +786,7 @@ package eba_model_pkg;
 
     // first sight of an eviction, by egress or by notice
     function void eviction_seen(eba_message m);
+      check_eviction_order(m);
       counter[CNT_EVICT]++;
       leave_candidates(m);
       if (m.slot >= 0) idle_with_candidate[pool_of(m.slot)] = 0;
@@ -780,6 +802,24 @@ package eba_model_pkg;
         end
       end else if (!m.released) begin
         pool_evicted[pool_of(m.slot)]++;
+      end
+    endfunction
+
+    // Each pool evicts its oldest candidate, and age order is exact among the ordered entries. An
+    // older ordered candidate still waiting when a younger one is evicted must itself be evicted:
+    // its grant came first, and only a release taken before it could cancel that grant.
+    function void check_eviction_order(eba_message m);
+      int pool = pool_of(m.slot);
+      if (m.in_order) ordered_evictions++;
+      m.owed = 0;
+      foreach (pool_candidates[pool][i]) begin
+        eba_message x = pool_candidates[pool][i];
+        if (x == m) break;
+        if (x.candidate && x.in_order && !x.owed) begin
+          x.owed = 1;
+          x.owed_by = m.tag;
+          owed_marks++;
+        end
       end
     endfunction
 
@@ -913,6 +953,7 @@ package eba_model_pkg;
       if (!m.candidate) return;
       m.candidate = 0;
       pool_candidate_count[pool_of(m.slot)]--;
+      pool_removals[pool_of(m.slot)]++;
     endfunction
 
     // First cycle from which the candidate's age is at or above the limit for every tick origin left.
@@ -1161,6 +1202,9 @@ package eba_model_pkg;
       foreach (by_tag[t]) begin
         eba_message m = by_tag[t];
         if (!m.notified) error($sformatf("tag %0d has no arrival notice", t));
+        if (m.owed && !(m.evict_egress || m.evict_notice))
+          error($sformatf("tag %0d slot %0d still waits unevicted, although younger tag %0d of its pool was evicted",
+                          t, m.slot, m.owed_by));
         if ((m.evict_egress || m.evict_notice) && !(m.evict_egress_done && m.evict_notice))
           error($sformatf("eviction of tag %0d incomplete: egress %0d notice %0d", t, m.evict_egress_done,
                           m.evict_notice));

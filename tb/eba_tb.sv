@@ -1581,6 +1581,72 @@ module eba_tb;
     ntf_ready_pct = 100;
     wait_quiet();
     final_checks(peers);
+    for (int round = 0; round < 3; round++) phase_evict_order(peers, round);
+  endtask
+
+  // About 40 candidates a pool, all on the ordered list. Every third candidate is released from
+  // the middle of each list, deepest first so that each leaves from its own position, and new
+  // messages take the freed slots. WATERMARK 120 then evicts all but the eight youngest
+  // candidates of every pool, which must be the oldest ones (the model checks the order).
+  task automatic phase_evict_order(int peers[$], int round);
+    int list[$];
+    int held_before[POOLS];
+    int released, count, ordered_before;
+    release_t r;
+    eba_message m;
+    ordered_before = model.ordered_evictions;
+    resync_balances();
+    snd_peers = peers;
+    matcher_hold = 1;
+    run_traffic(160, 3000);
+    wait_quiet();
+    released = 0;
+    for (int pool = 0; pool < POOLS; pool++) begin
+      list.delete();
+      foreach (model.pool_candidates[pool][i]) begin
+        m = model.pool_candidates[pool][i];
+        if (m.candidate) list.push_back(m.slot);
+      end
+      for (int position = 38 - round; position >= 0; position -= 3) begin
+        if (position >= list.size() - 1) continue;
+        if (!take_held_slot(list[position], r)) begin
+          bench_error($sformatf("evict_order: candidate in slot %0d is not held", list[position]));
+          continue;
+        end
+        force_release(r.slot, r.peer, cyc + 1);
+        released++;
+      end
+    end
+    wait_quiet();
+    resync_balances();
+    run_traffic(released + 8, 3000);
+    wait_quiet();
+    for (int pool = 0; pool < POOLS; pool++) held_before[pool] = model.held_in_pool(pool);
+    $display("evict_order round %0d: %0d released from the middle of the lists; candidates per pool %0d %0d %0d %0d",
+             round, released, held_before[0], held_before[1], held_before[2], held_before[3]);
+    write_ok(REG_WATERMARK, 120);
+    count = 0;
+    while (count < 4000) begin
+      bit done = 1;
+      for (int pool = 0; pool < POOLS; pool++)
+        if (model.pool_evicted[pool] < held_before[pool] - 8) done = 0;
+      if (done) break;
+      @(posedge core_clk);
+      count++;
+    end
+    wait_quiet();
+    for (int pool = 0; pool < POOLS; pool++)
+      if (model.pool_evicted[pool] != held_before[pool] - 8)
+        bench_error($sformatf("evict_order: pool %0d evicted %0d of %0d candidates, expected all but 8", pool,
+                              model.pool_evicted[pool], held_before[pool]));
+    read_expect(REG_POOL_EVICTED);
+    model.check_held_messages();
+    $display("evict_order round %0d: %0d evictions of ordered candidates", round, model.ordered_evictions - ordered_before);
+    write_ok(REG_WATERMARK, 0);
+    matcher_hold = 0;
+    release_held_all(100);
+    wait_quiet();
+    resync_balances();
   endtask
 
   // single and double errors injected in each word, data and check bits
@@ -1647,6 +1713,82 @@ module eba_tb;
     read_expect(REG_ECC_UNCORR);
     run_traffic(300, 4000);
     final_checks(peers);
+    phase_ecc_pools(peers);
+  endtask
+
+  // Every slot is held but one, in the pool under test, so that each injected message must take
+  // that slot. Single errors in each word, in data and check bits, and double errors whose second
+  // position sets and clears each bit of its field, data and check bits mixed.
+  task automatic phase_ecc_pools(int peers[$]);
+    int single_word[14] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 0, 1, 2, 3};
+    int single_bit[14] = '{0, 1, 2, 4, 8, 16, 32, 63, 64, 71, 65, 67, 69, 70};
+    int double_word[15] = '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 1, 2, 3};
+    int double_bit0[15] = '{9, 40, 17, 50, 33, 0, 30, 5, 12, 60, 63, 0, 66, 64, 67};
+    int double_bit1[15] = '{1, 2, 4, 8, 16, 32, 63, 0, 64, 71, 68, 65, 70, 71, 20};
+    int slot, tag, injections;
+    release_t r;
+    injections = 0;
+    setup_peers(peers, 128);
+    resync_balances();
+    snd_peers = peers;
+    matcher_hold = 1;
+    run_traffic(free_slot_count(), 6000);
+    wait_quiet();
+    if (free_slot_count() != 0) bench_error($sformatf("ecc: %0d slots free after the fill", free_slot_count()));
+    for (int pool = 0; pool < POOLS; pool++) begin
+      if (!take_held_in_pool(pool, r)) begin
+        bench_error($sformatf("ecc: no held message in pool %0d", pool));
+        break;
+      end
+      slot = r.slot;
+      force_release(r.slot, r.peer, cyc + 1);
+      wait_quiet(8);
+      for (int i = 0; i < 14; i++) begin
+        ecc_injection(peers, slot, single_word[i], single_bit[i], test_rng.range(0, 127), 0);
+        injections++;
+      end
+      for (int i = 0; i < 15; i++) begin
+        ecc_injection(peers, slot, double_word[i], double_bit0[i], double_bit1[i], 1);
+        injections++;
+      end
+      // the slot is taken again, so that the next pool's slot is the only free one
+      tag = next_tag();
+      send_special(peer_with_credit(peers), 64, 0, 1, 0, 1);
+      wait_notice(tag);
+      wait_quiet(8);
+    end
+    $display("ecc: %0d injections over the four pools, ECC_CORR %0d, ECC_UNCORR %0d", injections,
+             model.counter[CNT_ECC_CORR], model.counter[CNT_ECC_UNCORR]);
+    matcher_hold = 0;
+    release_held_all(100);
+    wait_quiet();
+    resync_balances();
+    final_checks(peers);
+  endtask
+
+  // one injected message in the only free slot, released at once; the counters read exactly
+  task automatic ecc_injection(int peers[$], int slot, int word, int bit0, int bit1, bit double_error);
+    logic [31:0] value = {14'b0, 7'(bit1), 7'(bit0), 2'(word), double_error, 1'b1};
+    int tag;
+    release_t r;
+    write_ok(REG_INJECT, value);
+    read_expect(REG_STATUS);
+    tag = next_tag();
+    send_special(peer_with_credit(peers), test_rng.range(1, 64), 0, 1, 0, 1);
+    wait_notice(tag);
+    if (last_notice_tag != tag || last_notice_slot != slot) begin
+      bench_error($sformatf("ecc: injected message tag %0d not notified in slot %0d, the only free one", tag, slot));
+      return;
+    end
+    if (!take_held_tag(tag, r)) begin
+      bench_error($sformatf("ecc: injected message tag %0d not held by the matcher", tag));
+      return;
+    end
+    force_release(r.slot, r.peer, cyc + 1);
+    wait_quiet(8);
+    read_expect(REG_INJECT);
+    read_expect(REG_ECC_CORR);
+    read_expect(REG_ECC_UNCORR);
   endtask
 
   // register access and weight changes during the workload
@@ -2094,6 +2236,39 @@ module eba_tb;
   function automatic bit take_held(int peer, output release_t r);
     for (int i = 0; i < rel_held.size(); i++) begin
       if (peer < 0 || rel_held[i].peer == peer) begin
+        r = rel_held[i];
+        rel_held.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit take_held_tag(int tag, output release_t r);
+    for (int i = 0; i < rel_held.size(); i++) begin
+      if (rel_held[i].tag == tag) begin
+        r = rel_held[i];
+        rel_held.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit take_held_slot(int slot, output release_t r);
+    for (int i = 0; i < rel_held.size(); i++) begin
+      if (rel_held[i].slot == slot) begin
+        r = rel_held[i];
+        rel_held.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit take_held_in_pool(int pool, output release_t r);
+    for (int i = 0; i < rel_held.size(); i++) begin
+      if (rel_held[i].slot >> 7 == pool) begin
         r = rel_held[i];
         rel_held.delete(i);
         return 1;
