@@ -1751,6 +1751,7 @@ module eba_tb;
         ecc_injection(peers, slot, double_word[i], double_bit0[i], double_bit1[i], 1);
         injections++;
       end
+      ecc_sweep(peers, pool, injections);
       // the slot is taken again, so that the next pool's slot is the only free one
       tag = next_tag();
       send_special(peer_with_credit(peers), 64, 0, 1, 0, 1);
@@ -1764,6 +1765,63 @@ module eba_tb;
     wait_quiet();
     resync_balances();
     final_checks(peers);
+  endtask
+
+  // Every codeword position of every word in turn as a single error, and in the word numbered like
+  // the pool as the second of a double error whose first position is fixed. The injected messages
+  // follow each other as fast as the arming allows: INJECT is written again once the previous
+  // notice is out, because only the notice shows that its first beat was written. The model checks
+  // each beat, and the counters are read once per word.
+  task automatic ecc_sweep(int peers[$], int pool, inout int injections);
+    int first_bit[4] = '{0, 37, 63, 66};
+    int delay_min = rel_delay_min;
+    int delay_max = rel_delay_max;
+    matcher_hold = 0;
+    rel_delay_min = 0;
+    rel_delay_max = 1;
+    for (int word = 0; word < 4; word++) begin
+      for (int position = 0; position < 72; position++) begin
+        ecc_sweep_message(peers, pool, word, position, test_rng.range(0, 127), 0);
+        injections++;
+      end
+      for (int position = 0; position < 72 && word == pool; position++) begin
+        if (position == first_bit[word]) continue;
+        ecc_sweep_message(peers, pool, word, first_bit[word], position, 1);
+        injections++;
+      end
+      wait_quiet(8);
+      read_expect(REG_INJECT);
+      read_expect(REG_ECC_CORR);
+      read_expect(REG_ECC_UNCORR);
+    end
+    matcher_hold = 1;
+    rel_delay_min = delay_min;
+    rel_delay_max = delay_max;
+  endtask
+
+  task automatic ecc_sweep_message(int peers[$], int pool, int word, int bit0, int bit1, bit double_error);
+    logic [31:0] value = {14'b0, 7'(bit1), 7'(bit0), 2'(word), double_error, 1'b1};
+    int peer, tag;
+    int count = 0;
+    write_ok(REG_INJECT, value);
+    peer = peer_with_credit(peers);
+    while (peer < 0 && count < 400) begin
+      @(posedge core_clk);
+      peer = peer_with_credit(peers);
+      count++;
+    end
+    if (peer < 0) begin
+      bench_error($sformatf("ecc: no credit returned for the injection in pool %0d word %0d", pool, word));
+      return;
+    end
+    tag = next_tag();
+    send_special(peer, test_rng.range(1, 64), 0, 1, 0, 1);
+    wait_notice(tag);
+    if (last_notice_tag != tag)
+      bench_error($sformatf("ecc: no notice for injected message tag %0d", tag));
+    else if (last_notice_slot >> 7 != pool)
+      bench_error($sformatf("ecc: injected message tag %0d stored in slot %0d, outside pool %0d", tag,
+                            last_notice_slot, pool));
   endtask
 
   // one injected message in the only free slot, released at once; the counters read exactly
