@@ -81,21 +81,14 @@ module eba_desc (
     );
 
     // Waiting write of the row read in the cycle before. An entry popped in this cycle is still
-    // newer than what the macro returned.
-    always_comb begin
-      logic [1:0] entry_valid;
+    // newer than what the macro returned, and of two waiting writes the later one wins.
+    logic older_hit;
+    logic newer_hit;
 
-      entry_valid[hold_read_pointer] = hold_count != 2'd0;
-      entry_valid[!hold_read_pointer] = hold_count == 2'd2;
-      waiting_hit[m] = 1'b0;
-      waiting_data[m] = hold_data[hold_read_pointer];
-      for (int e = 0; e < 2; e++) begin
-        if (entry_valid[e] && (hold_row[e] == read_row) && !waiting_hit[m]) begin
-          waiting_hit[m] = 1'b1;
-          waiting_data[m] = hold_data[e];
-        end
-      end
-    end
+    assign older_hit = (hold_count != 2'd0) && (hold_row[hold_read_pointer] == read_row);
+    assign newer_hit = (hold_count == 2'd2) && (hold_row[!hold_read_pointer] == read_row);
+    assign waiting_hit[m] = older_hit || newer_hit;
+    assign waiting_data[m] = newer_hit ? hold_data[!hold_read_pointer] : hold_data[hold_read_pointer];
 
     // write done
     always_ff @(posedge clk) begin
