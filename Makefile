@@ -261,8 +261,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Every level to GDS, the pool first since the top reads its views, then the
+# sign-off command on each level and the project's own checks.
 signoff:
 	$(MAKE) final-pool views-pool
+	$(MAKE) pool-handoff-top
+	$(MAKE) final-top gds-top
 	signoff run signoff/eba_pool.toml
 	signoff run signoff/eba_top.toml
 	$(MAKE) own-checks

@@ -12,7 +12,7 @@ export PLATFORM        = asap7
 export PLATFORM_DIR    = $(PROJECT_DIR)/$(PLATFORM_COPY)
 export ASAP7_USE_VT    = $(FLOW_VT)
 
-# views of the placed pool, as top.mk names them
+# views of the pool, as top.mk names them
 TOP_POOL_VIEWS ?= $(PROJECT_DIR)/build/eba_top/pool_abstract
 POOL_LEF       := $(TOP_POOL_VIEWS)/eba_pool.lef
 POOL_SLOW_LIB  := $(TOP_POOL_VIEWS)/eba_pool_slow.lib
@@ -39,8 +39,8 @@ export ADDITIONAL_LEFS = $(abspath $(call macro_lefs,$(TOP_MACROS))) $(POOL_LEF)
 # is rounded up to the site grid (0.054 by 0.27 um) and stands 1.08 um inside the die.
 export TOP_WEST_END   = 50
 export TOP_CHANNEL    = 10
-export TOP_BAND_NORTH = 14
-export TOP_BAND_SOUTH = 20
+export TOP_BAND_NORTH = 16
+export TOP_BAND_SOUTH = 22
 POOL_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(POOL_LEF))
 CORE_SIZE := $(shell awk -v w=$(word 1,$(POOL_SIZE)) -v h=$(word 2,$(POOL_SIZE)) 'BEGIN { \
   width = $(TOP_WEST_END) + 4 * w + 3 * $(TOP_CHANNEL); height = $(TOP_BAND_NORTH) + $(TOP_BAND_SOUTH) + h; \
@@ -51,6 +51,10 @@ export CORE_AREA = 1.08 1.08 $(CORE_TOP_RIGHT)
 export DIE_AREA  = 0 0 $(DIE_TOP_RIGHT)
 
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/dont_use.tcl
+
+# Ingress and egress pins lie within this many um of the middle of the north and south edges.
+export TOP_BEAT_PIN_SPAN = 96
+
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -71,8 +75,50 @@ export POST_GLOBAL_PLACE_TCL            = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
 
 # clock tree and repair
-export HOLD_SLACK_MARGIN = 20
+# The memories' clock pins join the register tree after the tree is built (cts.tcl), and timing
+# repair waits until the constraints are read again against the built tree (cts_repair.tcl),
+# which the flow's own repair in this stage would not do.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(SDC_FILE)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
+
+# Hold is repaired to 5 ps. Each port input is timed from the mean clock arrival, so every
+# ingress bit misses hold by some 50 ps at the slow corner before repair; a margin of 20 ps
+# took 5,700 buffers there and reached the repair's cap.
+export HOLD_SLACK_MARGIN      = 5
+
+# Clock cells placed by hand: each memory's own leaf buffer, and the chain in front of each
+# pool's clock pin (cts_repair.tcl)
+export TOP_MEMORY_CLOCK_CELL        = BUFx12f_ASAP7_75t_R
+export TOP_POOL_CLOCK_DELAY_CELL    = BUFx4_ASAP7_75t_R
+export TOP_POOL_CLOCK_DELAY_STAGES  = 2
+
+# The top's share of the 100 ps of core-clock skew across the hierarchy; the rest is the pool's
+# own skew and the error of its latency in the timing views.
+export TOP_CLOCK_MAX_SKEW = 40
+
+# Repair's buffering of nets against crosstalk: 1 on, 0 off. No limit asks for it, and on
+# global routes it put 15,303 buffers on 13,401 nets into or over the pools, which overflowed.
+export TOP_NOISE_CURES ?= 0
+
+# routing
+export FASTROUTE_TCL           = $(TOP_FLOW_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_repair.tcl
+export TOP_ROUTE_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+export TOP_ROUTE_SETUP_MARGIN  = 15
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/upper_layers.tcl
+
+# GDS
+# The memories' views have no layout, and the pool's hand-off GDS joins the top's once its flow
+# has written it.
+POOL_GDS := $(wildcard $(PROJECT_DIR)/build/eba_pool/orfs/results/asap7/eba_pool/base/6_final.gds)
+export ADDITIONAL_GDS  = $(POOL_GDS)
+export GDS_ALLOW_EMPTY = fake.*$(if $(POOL_GDS),,|eba_pool)

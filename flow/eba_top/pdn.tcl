@@ -11,20 +11,27 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# M8 and M9 at their widest (2 um) and closest for that width (1 um): each net gets a third of
+# both layers. Straps of 1.6 um on an 8 um pitch dropped 4.3% (VDD) and 4.9% (VSS) from the bumps
+# at the sign-off's power (T-7).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # The stock via arrays above M6 stand closer than the cut spacing of V6 and V7 allows,
-# and those of V8 break the GDS, so every connection up there gets a cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+# and those of V8 break the GDS, so every connection up there gets a cut pitch. A stack from M5
+# to M8 otherwise leaves an M6 landing as tall as the M8 strap, over M6's 640 nm limit (M6.W.2),
+# so it is held to seven rows of cuts (0.56 um).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # pools
-# A pool's supply pins are its M5 straps; the M8 straps reach them by stacked vias.
-define_pdn_grid -macro -cells eba_pool -name pool -voltage_domains CORE
-add_pdn_connect -grid pool -layers {M5 M8} -cut_pitch {0.08 0.08}
+# A pool's supply pins are its M5 straps; the M8 straps reach them by stacked vias. The top's own
+# straps stop 2 um short of a pool: where they ran up to its edge, the router could not reach
+# the pool's M5 pins beside them without breaking spacing (T-6).
+define_pdn_grid -macro -cells eba_pool -name pool -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid pool -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 
 # memories
 # Their supply rails are on M4, under the top's M5 straps.

@@ -23,7 +23,12 @@ read_sdc $undriven
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# Behind the pool's clock tree the model takes the tree's latency and the clock pin's own load.
+if {[llength [get_cells -quiet clkbuf_*]]} {
+  set_propagated_clock [all_clocks]
+}
+
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/eba_pool.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/eba_pool_abstract.lef
 }
 write_timing_model -library_name eba_pool_$corner $::env(VIEW_DIR)/eba_pool_$corner.lib

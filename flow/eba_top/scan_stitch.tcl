@@ -189,6 +189,18 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set in_port scan_in\[$chain\]
   set out_port scan_out\[$chain\]
   set previous [port_input_net $block $in_port]
+  # A scan input that synthesis left unread has no port buffer yet; it gets one, as every
+  # switching port must, and hold repair then has a cell to work behind.
+  if {[llength [$previous getBTerms]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_${chain}_buffer"]
+    set buffered [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $buffered
+    set pin_box [[lindex [[$block findBTerm $in_port] getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set previous $buffered
+  }
   set index 0
   puts $report "chain $chain: $in_port"
 
@@ -247,7 +259,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
 close $report
 
 # scan_en tree
-# scan_en reaches every scan enable, of the flops and of the clock gates, through a tree of
+# scan_en reaches every scan enable, of the flops, the clock gates and the pools, through a tree of
 # buffers built by cutting the loads into up to four by place, across their longer side,
 # until a buffer drives 24 of them or fewer. Left to the repair of long wires alone, the net became a
 # chain of some 30 buffers along the strip.
@@ -295,8 +307,8 @@ while {[llength $nets]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SE"} {
-      lassign [$inst getLocation] x y
+    if {[[$iterm getMTerm] getName] eq "SE" || [[$inst getMaster] isBlock]} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
       lappend loads [list $x $y $iterm]
       $iterm disconnect
     } elseif {[string match BUF* [[$inst getMaster] getName]]} {
