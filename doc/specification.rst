@@ -505,13 +505,35 @@ keeps the pool from evicting past the watermark.
 Floorplan
 ---------
 
-The top is a strip of about 532 by 132 um, close to 4:1, with the link layer to the north and
-the host interface to the south. Its west end, about 70 um wide, holds the control units and the
-three top macros in a column with their pins facing east. The four pools follow in a row from
-west to east, each about 108 um square, with channels of 10 um that hold no cells. A north band
-of about 12 um holds the ingress registers and steering at its centre, and a south band of the
-same height holds the egress merge and skid buffer at its centre. The top routes its long buses
-over the pools on M6 and M7.
+The top is a strip of 502.5 by 145.3 um, about 3.5:1, with the link layer to the north and the
+host interface to the south. Its west end, 50 um wide, holds the control units and the three top
+macros in a column with their pins facing east. The four pools follow in a row from west to
+east, each 105.1 by 105.0 um, with channels of 10.04 um that hold no cells. A north band of
+14 um holds the ingress registers and steering at its centre, and a south band of 20 um holds
+the egress merge and skid buffer at its centre. The top routes its long buses over the pools on
+M6 and M7.
+
+The plan's bands of 12 um and west end of 70 um did not hold the synthesized units: the egress
+alone is about 2,200 um2 of cells and spread 400 um along a 10 um band, which missed the clock
+by 647 ps before repair (run T-1). The bands were sized from the synthesized ingress and egress
+areas and the west end from the control units and macros (run T-2), so the strip is a little
+squatter than 4:1.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Run
+   * - ``eba_pool``
+     - 105.084 x 105.030
+     - 102.924 x 102.870, at (1.08, 1.08)
+     - P-4g
+   * - ``eba_top``
+     - 502.524 x 145.260
+     - 500.364 x 143.100, at (1.08, 1.08)
+     - T-7
 
 Ingress enters at the north centre and egress leaves at the south centre, so no beat travels
 more than about 270 um in one cycle. The release path reaches ``u_pool3``, about 480 um from the
@@ -651,6 +673,16 @@ The pool gets the smaller share because it is fed along all its M5 straps over a
 which keeps its own drop small, while the top carries the whole current from point feeds. Each bump
 fed as the points under a 16 um pad, with the mesh sized from the early drop run, brings the
 top's drop within its 2.0%.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the change that writes the descriptor unit's search of its holding
+register as two plain compares, the last change that a report called for (the sign-off check
+that compares the layout with the RTL found a loop there). Both levels were routed from the RTL
+just before it (runs P-4g and T-7), and the top is to be laid out again from the frozen RTL. A
+later RTL change needs a reason from a report, a review or a failing test, and coverage runs in
+CI with the bench from this point on.
 
 Verification
 ------------

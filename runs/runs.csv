@@ -1,0 +1,19 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
+S-1,eba_pool,synthesis,,,,,,,0fae5bd,"12185 cells (2611 registers) at EVICT_ENTRIES 32; 10700 at 16 and 13121 at 48"
+P-1,eba_pool,detailed placement,74.5,0,,,,,0fae5bd,"core 105 um square, placement density 0.60"
+P-2,eba_pool,detailed placement,94.1,0,,,,,0fae5bd,"same floorplan, placement density 0.45"
+P-3,eba_pool,detailed placement,133.7,0,-4.4,,,5304,0fae5bd,"core 101 x 101 um at 52.0%; ideal clocks; hold at FF before the tree"
+T-1,eba_top,detailed placement,-646.6,,,,,,0fae5bd,"plan floorplan: west end 70 um, bands about 12 um; before the placement's repair"
+T-2,eba_top,detailed placement,-103.8,,,,,,0fae5bd,"west end 50 um, bands 14 um north and 20 um south; before the placement's repair"
+T-3,eba_top,detailed placement,85.5,0,8.1,,,48366,0fae5bd,"T-2 floorplan with the placement's timing repair (-70.3 ps before it); ideal clocks; pool abstract of its placement"
+P-4a,eba_pool,clock tree,38.9,0,10.0,,,,0fae5bd,"scan_en timed at 1.111 ns after the tree: 2761 enable pins at -451 ps before repair; setup removed from scan_en in the flow"
+P-4b,eba_pool,global route,,,,,,,0fae5bd,"stopped: 1179 memory pins off the M4 tracks; macro rows now on the 2.16 um grid"
+P-4c,eba_pool,GDS,124.0,0,9.5,0,0,2431.3,0fae5bd,"sign-off: clock slew 77.5 ps at TT, 6 M4 spacing markers between stacked memories, IR 0.525%"
+P-4d,eba_pool,GDS,76.7,0,8.2,0,1,,0fae5bd,"new RTL; memories 2.16 um apart, buffer on far memory clocks; one router marker at the clock pin off its M5 track"
+P-4e,eba_pool,GDS,111.5,0,6.8,0,0,2608.3,0fae5bd,"sign-off: clock slew 62.9 ps at TT (3 pins), IR 0.525% VDD and 0.517% VSS"
+P-4f,eba_pool,GDS,78.1,0,8.3,0,0,2447.9,fe4dd49,"slew aim 30 ps, M5 straps 2.7 um apart: sign-off open on mutants only; floorplan check 54.0% utilization"
+P-4g,eba_pool,GDS,110.7,0,10.1,0,0,2460.6,fe4dd49,"core 102.924 x 102.87 um at 52.0% placed; SIGNOFF OPEN (mutants 80%); hold buffers 7.9% of cell area"
+T-4,eba_top,clock tree,-49.5,-148.2,-70.7,,,50533,bfeba55,"uncommitted scripts; pool hand-off views; setup repair only (hold on global routes); hierarchy skew 58.9/57.3 ps slow/fast on placement estimates; T-4 run A (pool abstract of its placement): -55.9 / hold -63.7 with 5735 hold buffers"
+T-5,eba_top,global route,2.9,0,1.7,0,,50537,bfeba55,"uncommitted scripts; repair's estimates; crosstalk buffering off (15303 buffers with it on); tree evened on routes; 6211 hold buffers (7.1% of cell area); bands 16/22 um; no tracks held back"
+T-6,eba_top,detailed route,69.6,0,0.2,0,0,50962,bfeba55,"uncommitted scripts; slack from signoff --only slack at SS/FF with extracted RC; R1 before the pool grid halo: 76 DRC; hierarchy skew 71.0/55.9 ps; 6239 hold buffers (7.1%)"
+T-7,eba_top,sign-off,1.0,0,8.8,0,0,51038,bfeba55,"uncommitted scripts; signoff S4: FAIL (equiv rtl structure ir; levels open); IR 3.25/3.69% at the pools' single-node sinks; M8/M9 2 um on 6 um; hold repair on routes; clock skew 28 ps, hierarchy 71.1/45.6 ps; 7542 hold buffers (8.0%)"
