@@ -104,9 +104,12 @@ treatment. The fixes are part of the Zither-EBA specification.
      - high
      - An eviction grant reaches a pool's request register two cycles after a release of the
        same slot, while the release's commit is still pending. Its lookup reads the old state,
-       held and listed, and the message leaves once as matched and again as evicted.
+       held and listed, and the message leaves once as matched and again as evicted. A
+       duplicate release taken two cycles after the first passes the same way and returns a
+       second credit.
      - The pool forwards the state that the committing request (R3) writes to the lookup of the
-       request in R1, so the grant sees the slot free and is cancelled.
+       request in R1, so the grant sees the slot free and is cancelled, and the duplicate
+       release sees it free and is counted in ``REL_ERR``.
      - pipeline model (``COMMIT_FORWARD``), ``evict_race``
    * - R-12
      - high
