@@ -17,3 +17,4 @@ T-4,eba_top,clock tree,-49.5,-148.2,-70.7,,,50533,bfeba55,"uncommitted scripts; 
 T-5,eba_top,global route,2.9,0,1.7,0,,50537,bfeba55,"uncommitted scripts; repair's estimates; crosstalk buffering off (15303 buffers with it on); tree evened on routes; 6211 hold buffers (7.1% of cell area); bands 16/22 um; no tracks held back"
 T-6,eba_top,detailed route,69.6,0,0.2,0,0,50962,bfeba55,"uncommitted scripts; slack from signoff --only slack at SS/FF with extracted RC; R1 before the pool grid halo: 76 DRC; hierarchy skew 71.0/55.9 ps; 6239 hold buffers (7.1%)"
 T-7,eba_top,sign-off,1.0,0,8.8,0,0,51038,bfeba55,"uncommitted scripts; signoff S4: FAIL (equiv rtl structure ir; levels open); IR 3.25/3.69% at the pools' single-node sinks; M8/M9 2 um on 6 um; hold repair on routes; clock skew 28 ps, hierarchy 71.1/45.6 ps; 7542 hold buffers (8.0%)"
+O-1,both,own checks,-357.0,,-329.3,,,,7b9d976,"flat timing of the routed levels; skew 79.0 ps SS, 58.8 ps FF; other checks pass"

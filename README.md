@@ -25,6 +25,9 @@ put through a whole sign-off run:
   comparison with the RTL found a loop in the descriptor unit's RTL, which is now fixed in the RTL;
   the routed top predates that fix and must be laid out again. The pools' scan inputs are wired
   differently in the RTL and the layout.
+* Flat timing over both levels, a check of our own, misses setup by 357 ps and hold by 329 ps
+  at the slow corner, although each level meets timing alone (run O-1). The cause is not yet
+  found.
 
 Every open item stands in `signoff/pending` with its figure. `make signoff` has not yet been run
 from a clean checkout. The RTL is frozen (see the specification, RTL freeze). Each level's die
@@ -40,12 +43,13 @@ and core outline is recorded in the specification's Floorplan section.
 | Release to credit word | at most 6 cycles | 6 | bench `latency` |
 | Ingress, egress cycles a message | at most 2.02 | 2.000, 2.0015 (`workload`); 2.001, 2.005 (`all_evicted`) | bench |
 | Pool utilization | 52% | 52.0% at placement (54.3% after tree and repair) | P-4g |
-| Channels between pools | at most 12 um | 10.04 um, no cells | T-3, own check |
-| Core-clock skew across the hierarchy | at most 100 ps | 71.1 ps SS, 45.6 ps FF (top's tree with the pools' views) | T-7 |
-| SLVT cells | at most 25% | 0% at both levels (placed) | own check |
+| Channels between pools | at most 12 um | 9.83 um, no cells | O-1 |
+| Core-clock skew across the hierarchy | at most 100 ps | 79.0 ps SS, 58.8 ps FF, flat over both levels | O-1 |
+| Flat timing over both levels | no negative slack | setup -357.0 ps, hold -329.3 ps at SS, **unmet**, not yet diagnosed | O-1 |
+| SLVT cells | at most 25% | 0% at both levels | O-1 |
 | Hold buffers | under 10% of cell area | pool 7.9%; top 8.0% | P-4g; T-7 |
 | Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.26%; top 3.25% VDD, 3.69% VSS, **unmet** (estimates: abstract SRAM power) | P-4g; T-7 |
-| Withdrawn 256x64 shape | in no netlist | none found | own check |
+| Withdrawn 256x64 shape | in no netlist | none found | O-1 |
 | Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,692 placed; top 22,930 synthesized | P-4g; T-7 |
 
 Figures that rest on the SRAMs' abstract power and typical-only views are estimates. The bench
