@@ -18,3 +18,5 @@ T-5,eba_top,global route,2.9,0,1.7,0,,50537,bfeba55,"uncommitted scripts; repair
 T-6,eba_top,detailed route,69.6,0,0.2,0,0,50962,bfeba55,"uncommitted scripts; slack from signoff --only slack at SS/FF with extracted RC; R1 before the pool grid halo: 76 DRC; hierarchy skew 71.0/55.9 ps; 6239 hold buffers (7.1%)"
 T-7,eba_top,sign-off,1.0,0,8.8,0,0,51038,bfeba55,"uncommitted scripts; signoff S4: FAIL (equiv rtl structure ir; levels open); IR 3.25/3.69% at the pools' single-node sinks; M8/M9 2 um on 6 um; hold repair on routes; clock skew 28 ps, hierarchy 71.1/45.6 ps; 7542 hold buffers (8.0%)"
 O-1,both,own checks,-357.0,,-329.3,,,,7b9d976,"flat timing of the routed levels; skew 79.0 ps SS, 58.8 ps FF; other checks pass"
+P-4h,eba_pool,sign-off,110.7,0,10.1,0,0,2460.6,fe4dd49,"whole sign-off of the P-4g layout repeated: SIGNOFF PASS (28 passed), mutants 28 of 30"
+O-2,both,own checks,8.0,,8.8,,,,a215299,"flat timing of P-4g and T-7 with port budgets against the built tree: 14 of 14 pass; skew 79.0 ps SS, 58.8 ps FF"

@@ -49,6 +49,10 @@ if {$::env(FLAT_TOP_SPEF) ne "" && $::env(FLAT_POOL_SPEF) ne ""} {
   puts "      parasitics: none (placed netlists, so wires add no delay and the clock has no tree yet)"
 }
 
+# Port budgets count from the mean clock arrival of the built tree, as at sign-off.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 
 # The pools' memories have a typical view only, as the top's do, so they get the same derate.
