@@ -81,6 +81,11 @@ set_input_delay {*}$fabric -max 450 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -max 450 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
+# Each of these ports feeds only the first scan flop of a pool chain, whose scan enable comes from
+# scan_en, held at 0 in this mode, so none of their paths is sensitized here. Their setup is
+# timed in the shift mode and their hold stays here. make own-check-scan-inputs shows on both
+# levels' netlists that these are their only loads.
+set_false_path -setup -from $core_scan_in
 set_output_delay {*}$core -max 450 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max 450 [get_ports {scan_in[8]}]

@@ -1,7 +1,7 @@
 # eba_top scan chains, stitched by location after global placement
 #
-# Chain k (0 to 7) runs on core_clk: from scan_in[k] on the west edge through one flop of the
-# west end and chain k % 2 of pool k / 2, back west over the flops of the north band (even
+# Chain k (0 to 7) runs on core_clk: from scan_in[k] on the west edge through chain k % 2 of
+# pool k / 2, back west over the flops of the north band (even
 # chains) or the south band (odd chains) along that stretch of pools, through a share of the
 # west end's flops, and out at scan_out[k]. Chain 8 holds the fabric_clk flops of the west end.
 # The flops' only output is QN, so each stage inverts.
@@ -106,21 +106,6 @@ proc synchronizers_in_order {order} {
   return $result
 }
 
-# The flop of a list nearest a port's pin.
-proc nearest_flop {flops bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set best ""
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # pools, west to east, and the y range that they share
 set pools {}
 foreach inst [$block getInsts] {
@@ -205,17 +190,8 @@ for {set chain 0} {$chain < 9} {incr chain} {
   puts $report "chain $chain: $in_port"
 
   if {$chain < 8} {
-    # A flop next to the port, in the west end where the chain has one there, starts the chain,
-    # since the port's budget and the pool's setup leave too little time for the wire out to a
-    # far pool.
-    set candidates [lmap inst [concat [dict get $west_flops $chain] [dict get $band_flops $chain]] {
-      expr {[string match *sync* [$inst getName]] ? [continue] : $inst}
-    }]
-    set head [nearest_flop $candidates [$block findBTerm $in_port]]
-    join_pin [$head findITerm SI] $previous
-    set previous [scan_net_of $block [$head findITerm QN] "[$head getName]_scan"]
-    puts $report [$head getName]
-    incr index
+    # The port feeds the pool's chain directly, as the RTL connects them. In the functional mode
+    # this path is false for setup (see the constraints), and hold repair buffers it.
     set pool [lindex $pools [expr {$chain / 2}]]
     set pool_chain [expr {$chain % 2}]
     join_pin [$pool findITerm scan_in\[$pool_chain\]] $previous
@@ -225,7 +201,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     }
     set previous [scan_net_of $block $pool_out "[$pool getName]_scan_out$pool_chain"]
     puts $report "[$pool getName] chain $pool_chain"
-    set order [lsearch -all -inline -not -exact [concat [dict get $band_flops $chain] [dict get $west_flops $chain]] $head]
+    set order [concat [dict get $band_flops $chain] [dict get $west_flops $chain]]
   } else {
     set order [scan_serpentine $fabric [expr {round(2.16 * $dbu)}]]
   }

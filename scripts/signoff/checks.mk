@@ -17,7 +17,7 @@ OWN_DIR := build/own_checks
 OWN_BAD := $(OWN_DIR)/bad
 
 OWN_CHECKS := no-256x64 utilization channels slvt-share hold-buffers flat-timing four-state-reset \
-              scan-shift-pool scan-shift-top
+              scan-shift-pool scan-shift-top scan-inputs
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-check-,$(OWN_CHECKS)))
 
@@ -39,6 +39,21 @@ OWN_FLAT_POOL        := $(POOL_RESULTS)/3_place.v
 OWN_FLAT_TOP         := $(TOP_RESULTS)/3_place.v
 OWN_FLAT_POOL_SPEF   :=
 OWN_FLAT_TOP_SPEF    :=
+# The core scan inputs' only loads, for their false path in the functional mode
+OWN_SCAN_INPUTS = SCANIN_POOL_MASTER=eba_pool SCANIN_ENABLE=scan_en SCANIN_POOL_PORTS='scan_in[0] scan_in[1]' \
+                  SCANIN_TOP_PORTS='$(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)])'
+
+own-check-scan-inputs:
+	@$(call own_report,scan_inputs,$(OWN_SCAN_INPUTS) SCANIN_POOL_NETLIST=$(OWN_POOL_NETLIST) \
+	  SCANIN_TOP_NETLIST=$(OWN_TOP_NETLIST) $(PYTHON) scripts/signoff/scan_inputs.py)
+
+# The broken input: the pool's netlist with the data and scan inputs of every scan flop swapped.
+own-check-scan-inputs-bad:
+	mkdir -p $(OWN_BAD)
+	sed -e 's/\.SI(/.SCAN_DATA(/' -e 's/\.D(/.SI(/' -e 's/\.SCAN_DATA(/.D(/' $(OWN_POOL_NETLIST) > $(OWN_BAD)/eba_pool_swapped.v
+	@$(call own_refused,scan_inputs,$(OWN_SCAN_INPUTS) SCANIN_POOL_NETLIST=$(OWN_BAD)/eba_pool_swapped.v \
+	  SCANIN_TOP_NETLIST=$(OWN_TOP_NETLIST) $(PYTHON) scripts/signoff/scan_inputs.py)
+
 endif
 
 OWN_POOL_NETLIST := $(POOL_RESULTS)/$(OWN_STAGE).v
@@ -202,5 +217,20 @@ own-check-scan-shift-pool-bad: $(OWN_SCAN_CELLS)
 own-check-scan-shift-top-bad: $(OWN_SCAN_CELLS)
 	@$(call own_refused,scan_shift_top,$(OWN_SCAN) SCAN_WORK=$(OWN_BAD) SCAN_CUT=700 SCAN_LEVEL=top \
 	  SCAN_NETLISTS='$(OWN_POOL_NETLIST) $(OWN_TOP_NETLIST)' $(PYTHON) scripts/signoff/scan_shift.py)
+
+# The core scan inputs' only loads, for their false path in the functional mode
+OWN_SCAN_INPUTS = SCANIN_POOL_MASTER=eba_pool SCANIN_ENABLE=scan_en SCANIN_POOL_PORTS='scan_in[0] scan_in[1]' \
+                  SCANIN_TOP_PORTS='$(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)])'
+
+own-check-scan-inputs:
+	@$(call own_report,scan_inputs,$(OWN_SCAN_INPUTS) SCANIN_POOL_NETLIST=$(OWN_POOL_NETLIST) \
+	  SCANIN_TOP_NETLIST=$(OWN_TOP_NETLIST) $(PYTHON) scripts/signoff/scan_inputs.py)
+
+# The broken input: the pool's netlist with the data and scan inputs of every scan flop swapped.
+own-check-scan-inputs-bad:
+	mkdir -p $(OWN_BAD)
+	sed -e 's/\.SI(/.SCAN_DATA(/' -e 's/\.D(/.SI(/' -e 's/\.SCAN_DATA(/.D(/' $(OWN_POOL_NETLIST) > $(OWN_BAD)/eba_pool_swapped.v
+	@$(call own_refused,scan_inputs,$(OWN_SCAN_INPUTS) SCANIN_POOL_NETLIST=$(OWN_BAD)/eba_pool_swapped.v \
+	  SCANIN_TOP_NETLIST=$(OWN_TOP_NETLIST) $(PYTHON) scripts/signoff/scan_inputs.py)
 
 endif
