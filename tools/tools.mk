@@ -38,7 +38,10 @@ endef
 # $(1) skew limit, $(2) slew aim at the register clock pins, in the level's time unit
 layout_tree_args = 'CTS_ARGS=-max_skew $(1) -max_slew $(2)'
 
-# A laypnr session on a saved database
+# A laypnr session on a saved database, inside a shell line of a recipe: $(PNR_SCRIPT) SCRIPT > LOG
+PNR_SCRIPT = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# The same as a recipe line
 # $(1) script, $(2) log, further settings in the environment
 define run_pnr_script
 	$(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
