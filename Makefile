@@ -14,7 +14,7 @@ include flow/platform.mk
 include tools/tools.mk
 -include tools/sim.mk
 
-.PHONY: all platform synth-pool floorplan-pool place-gp-pool place-pool timing-pool equivalence-pool early-pool \
+.PHONY: all platform synth-pool floorplan-pool place-gp-pool place-pool timing-pool equivalence-pool early-pool early-drop-pool \
         cts-pool grt-pool route-pool final-pool views-pool \
         check-floorplan-pool check-floorplan-pool-refuses layout-checks-pool picture-pool \
         bench bench-pool bench-top model ci signoff clean
@@ -214,6 +214,37 @@ check-floorplan-pool-refuses: $(POOL_RESULTS)/3_place.def scripts/check_floorpla
 early-pool: $(POOL_RESULTS)/3_place.def
 	signoff run signoff/eba_pool.toml --early $<
 
+# Early static drop of each supply net on the placed floorplan, whose grid the layout keeps
+# (sign-off's own analysis needs a routed layout). The pool is fed over its M5 straps, the
+# top at its bumps, and the macros take the specification's assumed power.
+# $(1) level, $(2) database, $(3) libraries, $(4) macro masters and watts, $(5) layer scripts,
+# $(6) limit in percent, $(7) DEF for bump sources (empty: fed over the pins)
+define early_drop
+	mkdir -p build/$(1)_drop$(DROP_TAG)
+	@status=0; for net in VDD VSS; do \
+	  volts=$$([ $$net = VDD ] && echo $(DROP_VOLTS) || echo 0); sources=; \
+	  if [ -n "$(7)" ]; then sources=build/$(1)_drop$(DROP_TAG)/$$net.vsrc; \
+	    $(PYTHON) scripts/bump_sources.py $(7) --vsrc $$net $$volts > $$sources.all || exit 1; \
+	    head -n $(DROP_POINTS) $$sources.all > $$sources; fi; \
+	  DROP_NET=$$net DROP_VOLTS=$(DROP_VOLTS) DROP_LIBS='$(3)' DROP_DB=$(2) DROP_SDC=$(DROP_SDC_$(1)) \
+	  DROP_MACRO_WATTS='$(4)' DROP_SOURCES=$$sources DROP_LAYER_RC='$(5)' DROP_OUT=build/$(1)_drop$(DROP_TAG) \
+	    $(PNR_SCRIPT) flow/scripts/early_drop.tcl \
+	    > build/$(1)_drop$(DROP_TAG)/$$net.log 2>&1 || { tail -20 build/$(1)_drop$(DROP_TAG)/$$net.log; exit 1; }; \
+	  drop=$$(sed -n 's/^Percentage drop *: *\([0-9.]*\) %.*/\1/p' build/$(1)_drop$(DROP_TAG)/$$net.log); \
+	  if [ -z "$$drop" ]; then echo "FAIL  $(1) $$net: no drop reported"; status=1; \
+	  elif awk "BEGIN { exit !($$drop <= $(6)) }"; then echo "ok    $(1) $$net static drop $$drop% (at most $(6))"; \
+	  else echo "FAIL  $(1) $$net static drop $$drop% (at most $(6))"; status=1; fi; \
+	done; exit $$status
+endef
+
+DROP_VOLTS    := 0.7
+DROP_POINTS   ?= 100000
+DROP_SDC_eba_pool = $(POOL_SDC)
+DROP_POOL_WATTS := fakeram7_128x64 0.005 fakeram7_256x32 0.005
+
+early-drop-pool: $(POOL_RESULTS)/3_place.def flow/scripts/early_drop.tcl
+	$(call early_drop,eba_pool,$(POOL_RESULTS)/3_place.odb,$(POOL_CORNER_LIBS_typical),$(DROP_POOL_WATTS),$(PLATFORM_COPY)/setRC.tcl,0.5,)
+
 # picture of the placed pool
 picture-pool: $(POOL_RESULTS)/3_place.def flow/scripts/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(POOL_CHECK_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$(POOL_REPORTS)/3_place.png \
@@ -245,11 +276,11 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing: the benches at both levels, the pool's layout
-# through detailed placement with its checks, equivalence with the RTL, and the
-# early sign-off run at both levels. Every step runs, and any that failed
+# through detailed placement with its checks and its early drop run, equivalence
+# with the RTL, and the early sign-off run at both levels. Every step runs, and any that failed
 # fails the whole.
 CI_STEPS := bench-pool bench-top place-pool layout-checks-pool check-floorplan-pool \
-            check-floorplan-pool-refuses equivalence-pool early-pool early-top
+            check-floorplan-pool-refuses equivalence-pool early-pool early-drop-pool early-top
 
 ci:
 	@passed=0; failed=0; \
@@ -263,13 +294,16 @@ ci:
 
 # Every level to GDS, the pool first since the top reads its views, then the
 # sign-off command on each level and the project's own checks.
+# Each step after the layouts runs even if one before it failed; any failure fails the whole.
 signoff:
 	$(MAKE) final-pool views-pool
 	$(MAKE) pool-handoff-top
 	$(MAKE) final-top gds-top
-	signoff run signoff/eba_pool.toml
-	signoff run signoff/eba_top.toml
-	$(MAKE) own-checks
+	@status=0; \
+	signoff run signoff/eba_pool.toml || status=1; \
+	signoff run signoff/eba_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/eba_pool build/eba_top build/platform

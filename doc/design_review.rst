@@ -83,7 +83,8 @@ treatment. The fixes are part of the Zither-EBA specification.
        alone 3% to 6% of static drop, against the 1.5% first planned for it.
      - The 2.5% limit is split as 0.5% in the pool and 2.0% in the top. Each bump is fed as the
        points under a 16 um pad, and the M8 and M9 mesh is sized from an early drop run.
-     - early drop run, ``signoff`` ir at both levels
+     - early drop runs (``make early-drop-pool``, ``make early-drop-top``), ``signoff`` ir at
+       both levels, R-17
    * - DR-9
      - medium
      - An evicted message uses its descriptor three times. If steering ignores the descriptor
@@ -157,6 +158,28 @@ treatment. The fixes are part of the Zither-EBA specification.
        slots. The release unit ignores a request that names the slot it granted in the last
        three cycles.
      - ``all_evicted`` (2.001 and 2.005), ``slow_matcher``, ``evict_race``
+   * - R-17
+     - high
+     - The first routed top dropped 3.25% on VDD and 3.69% on VSS against 2.0%. The analysis
+       draws a pool's power at the middle of each M5 strap, 2.7 mA a strap, and the nearest
+       stacked via there was up to 3 um away with one column of three cuts. The per-peer table
+       in the north-west corner stood 20 um and more from any bump.
+     - The top's M8 runs at 0.48 um every 1.44 um, the pool's straps are 0.216 um wide, which gives
+       each stack two columns of cuts, and every site of the 40 um checkerboard whose pad lies on
+       the die has a bump (13 by 4).
+     - run G-1, early drop runs, ``signoff`` ir at both levels
+   * - R-18
+     - medium
+     - The far pools are 400 um from the scan input ports on the west edge. Timed at the
+       functional period, a pool chain fed straight from its port would miss setup by about 270 ps
+       (estimated from the path of the flop that stood ahead of pool 3, 123 ps to spare),
+       and the first layout put a top flop ahead of each pool, which the comparison with the RTL
+       rejects, since the RTL connects the port to the pool.
+     - The ports feed the pools directly. In ``func`` the paths from the core scan inputs are
+       false for setup, because ``scan_en`` is held at 0 and every scan flop then takes its data
+       input. Shift times their setup and both modes their hold.
+     - own check ``scan-inputs`` (the ports' only loads are the pools' first scan flops, enabled
+       from ``scan_en``), scan shift simulation, ``signoff`` rtl and equiv
 
 Cases that were worked through and found sound: a release and an eviction of one slot in the
 same cycle (the pool takes them in one order), weight changes while a peer has messages in

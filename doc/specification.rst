@@ -564,9 +564,34 @@ at the middle of its north edge.
 Pools route signals on M1 to M5 and the top on M1 to M7. M8 and M9 carry power. A pool's grid is
 M1 and M2 rails with M5 straps, which are its supply pins. The top adds an M8 and M9 mesh across
 the die, with stacked vias down to the pool straps and to M5 straps over its own rows. The top
-is fed from bumps on a 40 um checkerboard, VDD and VSS alternating, and each bump is taken as the
-points on the M9 straps under a 16 um pad. The mesh is sized from an early drop run on the
-floorplan.
+is fed from bumps on a 40 um checkerboard, VDD and VSS alternating, at every site whose pad lies
+on the die (13 by 4 here), and each bump is taken as the points on the M9 straps under a 16 um
+pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Straps (each net)
+   * - M5
+     - pool, supply pins
+     - 0.216 um every 2.7 um
+   * - M5
+     - top, over its own rows
+     - 0.12 um every 2.976 um
+   * - M8
+     - top, horizontal
+     - 0.48 um every 1.44 um
+   * - M9
+     - top, vertical
+     - 2.0 um every 6.0 um
+
+Each net gets a third of M8 and of M9. The sign-off analysis draws a pool's power at the middle
+of each of its M5 straps, about 2.7 mA a strap, so the M8 pitch gives every strap a stacked via
+within 0.72 um of its middle, and the strap width gives each stack two columns of cuts. The
+grid was sized from drop runs on the routed first pass (run G-1), and the early drop runs
+(``make early-drop-pool`` and ``make early-drop-top``) judge it on each placed floorplan.
 
 Clocking and resets
 -------------------
@@ -605,7 +630,11 @@ Scan
 
 Scan is full and is inserted after synthesis, with chains that never mix clocks. Each pool
 brings out two chains. The top has nine: eight on ``core_clk``, each passing through one pool
-chain and one stretch of top flops, and one on ``fabric_clk``. Clock gates take ``scan_en`` on
+chain and one stretch of top flops, and one on ``fabric_clk``. A core chain starts at its pool,
+whose scan input the top's scan input port feeds directly, as the RTL connects them. In
+``func`` that path is false for setup, because ``scan_en`` holds every scan flop on its data
+input there, and its hold is still timed. The path crosses most of the strip to reach the far
+pools, and the functional port budget leaves it too little time. Clock gates take ``scan_en`` on
 their test enable. ``scan_en`` is never registered. It reaches every scan flop and clock gate at
 both levels through a buffer tree, is held at 0 by case analysis in ``func``, and is timed only
 in ``shift`` at 100 MHz.
@@ -679,8 +708,8 @@ RTL freeze
 
 The RTL is frozen as of the change that writes the descriptor unit's search of its holding
 register as two plain compares, the last change that a report called for (the sign-off check
-that compares the layout with the RTL found a loop there). Both levels were routed from the RTL
-just before it (runs P-4g and T-7), and the top is to be laid out again from the frozen RTL. A
+that compares the layout with the RTL found a loop there). Both levels are laid out from the
+frozen RTL (runs P-5 and T-8). A
 later RTL change needs a reason from a report, a review or a failing test, and coverage runs in
 CI with the bench from this point on.
 

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Supply feed points of the top's bumps, for signoff/eba_top.toml.
 
-The bumps stand on a 40 um checkerboard centred on the die, VDD and VSS alternating. Each
-bump is a 16 um pad, and feeds its net at points along every M9 strap of that net whose
-centre line lies under the pad, 2 um apart. Run as:
+The bumps stand on a 40 um checkerboard centred on the die, VDD and VSS alternating, at every
+site whose pad lies within the die. Each bump is a 16 um pad, and feeds its net at points along
+every M9 strap of that net whose centre line lies under the pad, 2 um apart. Run as:
 
     scripts/bump_sources.py LAYOUT.def > sources.toml
+
+With --vsrc NET VOLTS it writes that net's points as a source file for the drop analysis
+instead, a line each: x, y, size and volts.
 """
 
 import re
@@ -14,6 +17,7 @@ import sys
 PITCH = 40.0
 PAD = 16.0
 STEP = 2.0
+POINT = 2.0
 LAYER = "M9"
 
 
@@ -55,8 +59,8 @@ def main():
     die, straps = read_def(sys.argv[1])
     width = die[2] - die[0]
     height = die[3] - die[1]
-    columns = int(width // PITCH)
-    rows = int(height // PITCH)
+    columns = int((width - PAD) // PITCH) + 1
+    rows = int((height - PAD) // PITCH) + 1
     first_x = die[0] + (width - (columns - 1) * PITCH) / 2
     first_y = die[1] + (height - (rows - 1) * PITCH) / 2
     points = {"VDD": [], "VSS": []}
@@ -75,6 +79,10 @@ def main():
                     point_y = y - PAD / 2 + index * STEP
                     if bottom <= point_y <= top:
                         points[net].append((strap_x, point_y))
+    if len(sys.argv) == 5 and sys.argv[2] == "--vsrc":
+        for x, y in points[sys.argv[3]]:
+            print(f"{x:.3f}, {y:.3f}, {POINT:.1f}, {sys.argv[4]}")
+        return
     print(f"# {columns} by {rows} bumps: {bumps['VDD']} VDD, {bumps['VSS']} VSS;"
           f" {len(points['VDD'])} and {len(points['VSS'])} feed points")
     for net in ("VDD", "VSS"):

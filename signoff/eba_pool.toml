@@ -2,10 +2,14 @@
 include = "signoff/eba_pool.limits.toml"
 design = "designs/eba_pool.json"
 
+# the layout, whose DEF and GDS the files below name; -D layout=... judges an earlier stage
+[vars]
+layout = "build/eba_pool/orfs/results/asap7/eba_pool/base/6_final"
+
 [files]
 synth = "build/eba_pool/synth/eba_pool.v"
-def = "build/eba_pool/orfs/results/asap7/eba_pool/base/6_final.def"
-gds = "build/eba_pool/orfs/results/asap7/eba_pool/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

@@ -11,10 +11,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-# M8 and M9 at their widest (2 um) and closest for that width (1 um): each net gets a third of
-# both layers. Straps of 1.6 um on an 8 um pitch dropped 4.3% (VDD) and 4.9% (VSS) from the bumps
-# at the sign-off's power (T-7).
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+# Each net gets a third of M8 and of M9. A pool draws its current through the stacked vias on
+# each of its M5 straps, so M8 runs at a fine pitch and gives every strap a stack each 1.44 um;
+# with straps of 2 um on a 6 um pitch the top dropped 3.25% (VDD) and 3.69% (VSS), nearly all of
+# it between the M8 straps and the pools (T-7). M8 straps of 0.5 um or more need 0.5 um of
+# spacing, so these stay just under that width.
+add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.24 -pitch 1.44 -offset 0.3
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,6 +1,6 @@
 # eba_top: synthesis, layout stages, their DEFs and timing, and the early sign-off run
 
-.PHONY: synth-top floorplan-top place-gp-top place-top timing-top early-top pool-views-top \
+.PHONY: synth-top floorplan-top place-gp-top place-top timing-top early-top early-drop-top early-drop-top-bad pool-views-top \
         cts-top grt-top route-top final-top gds-top picture-top skew-top
 
 TOP_DIR       := build/eba_top
@@ -129,6 +129,20 @@ timing-top: $(TOP_REPORTS)/3_5_place_dp_timing.txt $(TOP_REPORTS)/3_place_timing
 # constraints and taps of the placed top, in every mode and corner
 early-top: $(TOP_RESULTS)/3_place.def $(TOP_POOL_VIEWS)/eba_pool_typical.lib
 	signoff run signoff/eba_top.toml --early $<
+
+# Early static drop of the placed top, fed at its bumps. Each pool takes the power of its
+# sign-off run (P-5), and the broken input feeds the top from its first bump alone.
+EARLY_POOL_WATTS ?= 0.0724
+DROP_SDC_eba_top  = $(TOP_SDC)
+DROP_TOP_LIBS     = $(TYP_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(TOP_POOL_VIEWS)/eba_pool_typical.lib
+DROP_TOP_WATTS    = fakeram7_256x34 0.006 fakeregfile_128x64 0.006 eba_pool $(EARLY_POOL_WATTS)
+DROP_TOP_RC       = $(PLATFORM_COPY)/setRC.tcl flow/eba_top/upper_layers.tcl
+
+early-drop-top: $(TOP_RESULTS)/3_place.def flow/scripts/early_drop.tcl scripts/bump_sources.py
+	$(call early_drop,eba_top,$(TOP_RESULTS)/3_place.odb,$(DROP_TOP_LIBS),$(DROP_TOP_WATTS),$(DROP_TOP_RC),2.0,$<)
+
+early-drop-top-bad: $(TOP_RESULTS)/3_place.def flow/scripts/early_drop.tcl scripts/bump_sources.py
+	! $(MAKE) --no-print-directory early-drop-top DROP_POINTS=9 DROP_TAG=_bad
 
 # clock tree, global and detailed routing, fill cells, final report and GDS
 TOP_CTS_SCRIPTS := flow/eba_top/cts.tcl flow/eba_top/cts_repair.tcl flow/eba_top/clock_cells.tcl tools/layout_top.tcl
