@@ -33,7 +33,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps stop 2 um short of a pool: where they ran up to its edge, the router could not reach
 # the pool's M5 pins beside them without breaking spacing (T-6).
 define_pdn_grid -macro -cells eba_pool -name pool -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid pool -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
+# Three columns of cuts on a pool strap at 80 nm make the M7 landing 192 nm wide, an even
+# multiple of its minimum width (M7.W.3). At 84 nm two columns fit, and the landing is 116 nm.
+add_pdn_connect -grid pool -layers {M5 M8} -cut_pitch {0.084 0.08} -max_rows 7
 
 # memories
 # Their supply rails are on M4, under the top's M5 straps.
