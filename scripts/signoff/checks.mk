@@ -17,7 +17,7 @@ OWN_DIR := build/own_checks
 OWN_BAD := $(OWN_DIR)/bad
 
 OWN_CHECKS := no-256x64 utilization channels slvt-share hold-buffers flat-timing four-state-reset \
-              scan-shift-pool scan-shift-top scan-inputs
+              scan-shift-pool scan-shift-top scan-inputs memory-landings
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-check-,$(OWN_CHECKS)))
 
@@ -232,5 +232,20 @@ own-check-scan-inputs-bad:
 	sed -e 's/\.SI(/.SCAN_DATA(/' -e 's/\.D(/.SI(/' -e 's/\.SCAN_DATA(/.D(/' $(OWN_POOL_NETLIST) > $(OWN_BAD)/eba_pool_swapped.v
 	@$(call own_refused,scan_inputs,$(OWN_SCAN_INPUTS) SCANIN_POOL_NETLIST=$(OWN_BAD)/eba_pool_swapped.v \
 	  SCANIN_TOP_NETLIST=$(OWN_TOP_NETLIST) $(PYTHON) scripts/signoff/scan_inputs.py)
+
+# The pool's supply via landings on its memories' bars, which the top's sign-off run sees without
+# the bars
+OWN_LANDINGS = LANDINGS_MASTERS='$(POOL_MACROS)' LANDINGS_LEFS='$(call macro_lefs,$(POOL_MACROS))'
+
+own-check-memory-landings:
+	@$(call own_report,memory_landings,$(OWN_LANDINGS) LANDINGS_DEF=$(OWN_POOL_DEF) \
+	  $(PYTHON) scripts/signoff/memory_landings.py)
+
+# The broken input: a copy of the pool's DEF with every fifth of those vias moved off its bar.
+own-check-memory-landings-bad:
+	mkdir -p $(OWN_BAD)
+	$(PYTHON) tests/cases/break_layout.py landings $(OWN_POOL_DEF) $(OWN_BAD)/eba_pool_landings.def
+	@$(call own_refused,memory_landings,$(OWN_LANDINGS) LANDINGS_DEF=$(OWN_BAD)/eba_pool_landings.def \
+	  $(PYTHON) scripts/signoff/memory_landings.py)
 
 endif

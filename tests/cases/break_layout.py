@@ -46,6 +46,19 @@ elif kind == "hold":
 
     text = re.sub(r"^(\s*\w+_ASAP7_75t_\w+ )\\?\S+ \(", rename, text, flags=re.M)
 
+elif kind == "landings":
+    # Every fifth M4-to-M5 supply via of the memories moves 0.2 um north, off its bar.
+    count = 0
+
+    def shift(match):
+        global count
+        count += 1
+        if count % 5:
+            return match.group(0)
+        return f"( {match.group(1)} {int(match.group(2)) + 200} ) {match.group(3)}"
+
+    text = re.sub(r"\( (-?\d+) (-?\d+) \) (via4_5_\d+_96\S*)", shift, text)
+
 else:
     sys.exit(f"unknown kind {kind}")
 
