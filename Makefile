@@ -295,14 +295,16 @@ ci:
 # Every level to GDS, the pool first since the top reads its views, then the
 # sign-off command on each level and the project's own checks.
 # Each step after the layouts runs even if one before it failed; any failure fails the whole.
+# The top's steps name the hand-off views, which did not exist yet when this make started, so
+# that they do not inherit its choice of the placed pool's abstract.
 signoff:
 	$(MAKE) final-pool views-pool
-	$(MAKE) pool-handoff-top
-	$(MAKE) final-top gds-top
+	$(MAKE) pool-handoff-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
+	$(MAKE) final-top gds-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	@status=0; \
 	signoff run signoff/eba_pool.toml || status=1; \
 	signoff run signoff/eba_top.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
 	exit $$status
 
 clean:

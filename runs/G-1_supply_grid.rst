@@ -81,6 +81,31 @@ the T-8a database, with T-7's instance powers, which left a few new cells withou
      - 2.00%
      - 1.87%
 
+T-8 then met the drop at sign-off (1.83% and 1.77%) but spread the routed core clock over
+133 ps across the hierarchy (150.5 ps in flat timing), since a stack at each crossing of the
+fine M8 with the top's own M5 straps took two thirds of the M6 tracks over the top's rows.
+The fine straps were therefore kept to the pools, in the pools' macro grid, and the top's own
+rows tried with coarser ones, again on the T-8 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - M8 over the top's rows
+     - VDD
+     - VSS
+   * - T-7's straps
+     - 2.0 um on 6.0 um
+     - 2.20%, the per-peer table (15.4 mV)
+     - 1.95%
+   * - as built (T-9)
+     - 0.96 um on 2.92 um
+     - 1.93%
+     - 1.95%
+
+Fine straps over the top's memories, in their own macro grid, cut them off from the stacks to
+their M5 straps and dropped 4.5%, so that was not kept.
+
 With 12 by 3 bumps the north-west corner of the west end lay 20 um and more from any bump, and
 the per-peer table there dropped 19.5 mV on VSS. Taking every site of the 40 um checkerboard
 whose pad lies on the die gives 13 by 4 bumps and brings the west end within 13 mV, but moves

@@ -8,7 +8,7 @@ proc clock_tree_cells {port} {
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CLKBUF|ICG)} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|CLKBUF|ICG)} [[$inst getMaster] getName]]} {
         continue
       }
       lappend cells $inst

@@ -15,7 +15,7 @@ proc clock_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CLKBUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CLKBUF|HB)} [[$driver getMaster] getName]]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]

@@ -11,12 +11,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-# Each net gets a third of M8 and of M9. A pool draws its current through the stacked vias on
-# each of its M5 straps, so M8 runs at a fine pitch and gives every strap a stack each 1.44 um;
-# with straps of 2 um on a 6 um pitch the top dropped 3.25% (VDD) and 3.69% (VSS), nearly all of
-# it between the M8 straps and the pools (T-7). M8 straps of 0.5 um or more need 0.5 um of
-# spacing, so these stay just under that width.
-add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.24 -pitch 1.44 -offset 0.3
+# Each net gets a third of M8 and of M9, and over the pools M8 runs at a finer pitch (below).
+# Over the top's own rows, fine straps put a stacked via at each crossing with the M5 straps,
+# whose landings took two thirds of the M6 tracks, and the routed core clock spread over 133 ps
+# across the hierarchy (T-8). Straps of 2 um every 6 um left the per-peer table at the west edge
+# 2.2% down (G-1). These stay under the 1 um width that needs 1 um of spacing.
+add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 0.5 -pitch 2.92 -offset 1.5
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -33,9 +33,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # straps stop 2 um short of a pool: where they ran up to its edge, the router could not reach
 # the pool's M5 pins beside them without breaking spacing (T-6).
 define_pdn_grid -macro -cells eba_pool -name pool -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-# Three columns of cuts on a pool strap at 80 nm make the M7 landing 192 nm wide, an even
-# multiple of its minimum width (M7.W.3). At 84 nm two columns fit, and the landing is 116 nm.
+# A pool draws its current through the stacked vias on each of its M5 straps, so over the pools
+# M8 gives every strap a stack each 1.44 um; with straps of 2 um on a 6 um pitch the top dropped
+# 3.25% (VDD) and 3.69% (VSS), nearly all of it between the M8 straps and the pools (T-7). M8
+# straps of 0.5 um or more need 0.5 um of spacing, so these stay just under that width. Three
+# columns of cuts on a pool strap at 80 nm make the M7 landing 192 nm wide, an even multiple of
+# its minimum width (M7.W.3). At 84 nm two columns fit, and the landing is 116 nm.
+add_pdn_stripe -grid pool -layer M8 -width 0.48 -spacing 0.24 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid pool -layers {M5 M8} -cut_pitch {0.084 0.08} -max_rows 7
+add_pdn_connect -grid pool -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories
 # Their supply rails are on M4, under the top's M5 straps.
