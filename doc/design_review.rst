@@ -164,10 +164,10 @@ treatment. The fixes are part of the Zither-EBA specification.
        draws a pool's power at the middle of each M5 strap, 2.7 mA a strap, and the nearest
        stacked via there was up to 3 um away with one column of three cuts. The per-peer table
        in the north-west corner stood 20 um and more from any bump.
-     - The top's M8 runs at 0.48 um every 1.44 um, the pool's straps are 0.216 um wide, which gives
+     - Over the pools the top's M8 runs at 0.48 um every 1.44 um, the pool's straps are 0.216 um wide, which gives
        each stack two columns of cuts, and every site of the 40 um checkerboard whose pad lies on
        the die has a bump (13 by 4).
-     - run G-1, early drop runs, ``signoff`` ir at both levels
+     - run G-1, early drop runs, ``signoff`` ir at both levels (P-5, T-9)
    * - R-18
      - medium
      - The far pools are 400 um from the scan input ports on the west edge. Timed at the

@@ -581,17 +581,22 @@ pad.
      - top, over its own rows
      - 0.12 um every 2.976 um
    * - M8
-     - top, horizontal
+     - top, horizontal, over the pools
      - 0.48 um every 1.44 um
+   * - M8
+     - top, horizontal, elsewhere
+     - 0.96 um every 2.92 um
    * - M9
      - top, vertical
      - 2.0 um every 6.0 um
 
 Each net gets a third of M8 and of M9. The sign-off analysis draws a pool's power at the middle
-of each of its M5 straps, about 2.7 mA a strap, so the M8 pitch gives every strap a stacked via
-within 0.72 um of its middle, and the strap width gives each stack two columns of cuts. The
-grid was sized from drop runs on the routed first pass (run G-1), and the early drop runs
-(``make early-drop-pool`` and ``make early-drop-top``) judge it on each placed floorplan.
+of each of its M5 straps, about 2.7 mA a strap, so the M8 pitch over the pools gives every strap
+a stacked via within 0.72 um of its middle, and the strap width gives each stack two columns of
+cuts. Over the top's own rows the straps are coarser, because a stacked via at every crossing
+there took the M6 tracks that the core clock routes on. The grid was sized from drop runs on the
+routed layouts (run G-1), and the early drop runs (``make early-drop-pool`` and
+``make early-drop-top``) judge it on each placed floorplan.
 
 Clocking and resets
 -------------------
@@ -709,7 +714,7 @@ RTL freeze
 The RTL is frozen as of the change that writes the descriptor unit's search of its holding
 register as two plain compares, the last change that a report called for (the sign-off check
 that compares the layout with the RTL found a loop there). Both levels are laid out from the
-frozen RTL (runs P-5 and T-8). A
+frozen RTL (runs P-5 and T-9). A
 later RTL change needs a reason from a report, a review or a failing test, and coverage runs in
 CI with the bench from this point on.
 
@@ -798,7 +803,10 @@ Other checks are a scan shift simulation through all chains (starting with idle 
 a short four-state simulation in which no control output is unknown after reset, flat timing
 across both levels, the early drop run on the floorplan and the sign-off IR drop at both levels,
 the project's scripts for skew, utilization, channel widths, SLVT share, hold buffers, the
-withdrawn macro and the scan chains, and the protocol models below.
+withdrawn macro and the scan chains, a structural check that the core scan inputs reach only
+the pools' first scan flops (the reason for their false setup path in ``func``), a check that
+the pool's supply via landings lie on its memories' supply bars (which the top-level DRC reads
+without the bars), and the protocol models below.
 
 Protocol models
 ---------------

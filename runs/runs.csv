@@ -20,3 +20,10 @@ T-7,eba_top,sign-off,1.0,0,8.8,0,0,51038,bfeba55,"uncommitted scripts; signoff S
 O-1,both,own checks,-357.0,,-329.3,,,,7b9d976,"flat timing of the routed levels; skew 79.0 ps SS, 58.8 ps FF; other checks pass"
 P-4h,eba_pool,sign-off,110.7,0,10.1,0,0,2460.6,fe4dd49,"whole sign-off of the P-4g layout repeated: SIGNOFF PASS (28 passed), mutants 28 of 30"
 O-2,both,own checks,8.0,,8.8,,,,a215299,"flat timing of P-4g and T-7 with port budgets against the built tree: 14 of 14 pass; skew 79.0 ps SS, 58.8 ps FF"
+P-5,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,1282d05,"M5 supply straps 0.216 um; SIGNOFF PASS (27 passed, recorded); drop 0.15%"
+G-1,eba_top,drop runs,,,,,,,7b56200,"supply grid variants on the T-7 and T-8 databases with sign-off's drop analysis: 3.25/3.69% down to 1.79/1.73%"
+T-8a,eba_top,detailed route,,,,,158,,7b56200,"M8 0.6 um on 1.8 um: 158 markers, all M8 spacing between supply straps"
+T-8b,eba_top,sign-off,21.0,0,0.4,0,2915,5873.8,7b56200,"M8 0.48 on 1.44: FAIL crossings (scan inputs), drc M7.W.3 2287 and M4.W.3 628, record"
+T-8,eba_top,sign-off,21.9,0,2.0,0,836,5832.6,1282d05,"two cut columns on pool straps: FAIL on drc M4.W.3 (pending tool item) only; drop 1.83/1.77%; flat skew 150.5 ps"
+T-9,eba_top,sign-off,9.9,0,2.6,0,570,5893.7,e948608,"fine M8 over the pools only: SIGNOFF OPEN (M4.W.3, tool item), recorded; drop 1.94/1.95%; skew 77.9 ps flow report"
+O-3,both,own checks,6.1,,2.6,,,,e948608,"all eleven own checks pass on P-5 and T-9; flat skew 92.4 ps SS, 77.9 ps FF; early drop 0.29% pool, 1.53/0.92% top"

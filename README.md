@@ -9,48 +9,51 @@ built in ASAP7 for 900 MHz at the slow corner: a top level `eba_top` and one har
 
 ![eba_top after routing](doc/images/eba_top_route.png)
 
-The picture is the routed top level (run T-7 in `runs/`). The four pools sit in a row, west to
+The picture is the routed top level (run T-9 in `runs/`). The four pools sit in a row, west to
 east, with the control units and the three top macros at the west end, ingress and steering in
 the north band and the egress merge in the south band.
 
 ## Status
 
-The design is not signed off. Both levels have been synthesized at full size, routed to GDS and
+The design is not signed off. Both levels are laid out from the frozen RTL, routed to GDS and
 put through a whole sign-off run:
 
-* `eba_pool`: SIGNOFF OPEN in run P-4g, on the mutant score alone. The bench has since caught
-  28 of 30 pool mutants (CI), so that item now passes; the whole run has not been repeated.
-* `eba_top`: SIGNOFF FAIL in run T-7. Timing, clocks, DRC, LVS, routing, power, gatesim and
-  mutants pass. Static IR drop (3.25% VDD, 3.69% VSS against 2.0%) is unmet. The sign-off
-  comparison with the RTL found a loop in the descriptor unit's RTL, which is now fixed in the RTL;
-  the routed top predates that fix and must be laid out again. The pools' scan inputs are wired
-  differently in the RTL and the layout.
-* Flat timing over both levels, a check of our own, misses setup by 357 ps and hold by 329 ps
-  at the slow corner, although each level meets timing alone (run O-1). The cause is not yet
-  found.
+* `eba_pool`: **SIGNOFF PASS** (run P-5).
+* `eba_top`: SIGNOFF OPEN in run T-9, on one item of the pending list, which is a limit of the
+  sign-off command. Timing, clocks, crossings, the RTL and netlist comparisons, routing, LVS,
+  power, static IR drop, gatesim and mutants pass. DRC rule M4.W.3 marks 570 M4 landings of
+  the pool's supply vias on its memories' supply bars. The memories have no layout, and the
+  top's run takes only the top's own memories as their LEF pins, so there each landing stands
+  alone. The own check `memory-landings` stands in for this item: every one of the pool's 3,130
+  such landings lies on a bar of its own net.
 
-Every open item stands in `signoff/pending` with its figure. `make signoff` has not yet been run
-from a clean checkout. The RTL is frozen (see the specification, RTL freeze). Each level's die
-and core outline is recorded in the specification's Floorplan section.
+Every open item stands in `signoff/pending` with its figure. The RTL is frozen (see the
+specification, RTL freeze), and each level's die and core outline is recorded in the
+specification's Floorplan section. `make signoff` rebuilds both levels from a clean checkout,
+runs the sign-off command on each and then the own checks (run S-2). Setup, hold and the top's
+drop pass with little margin (10 ps, 3 ps and 0.05 points).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +110.7 ps; top +1.0 ps | P-4g; T-7 |
-| Hold at FF and SS | no negative slack | pool +10.1 ps; top +8.8 ps | P-4g; T-7 |
-| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | T-7 |
-| Scan shift | 10 ns (100 MHz) | pool setup +8.39 ns | P-4g |
+| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +80.3 ps; top +9.9 ps | P-5; T-9 |
+| Hold at FF and SS | no negative slack | pool +10.1 ps; top +2.6 ps | P-5; T-9 |
+| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | T-9 |
+| Scan shift | 10 ns (100 MHz) | pool setup +8.39 ns; top +4.78 ns | P-5; T-9 |
 | Release to first egress beat | at most 7 cycles | 7 | bench `latency` |
 | Release to credit word | at most 6 cycles | 6 | bench `latency` |
 | Ingress, egress cycles a message | at most 2.02 | 2.000, 2.0015 (`workload`); 2.001, 2.005 (`all_evicted`) | bench |
-| Pool utilization | 52% | 52.0% at placement (54.3% after tree and repair) | P-4g |
-| Channels between pools | at most 12 um | 9.83 um, no cells | O-1 |
-| Core-clock skew across the hierarchy | at most 100 ps | 79.0 ps SS, 58.8 ps FF, flat over both levels | O-1 |
-| Flat timing over both levels | no negative slack | setup -357.0 ps, hold -329.3 ps at SS, **unmet**, not yet diagnosed | O-1 |
-| SLVT cells | at most 25% | 0% at both levels | O-1 |
-| Hold buffers | under 10% of cell area | pool 7.9%; top 8.0% | P-4g; T-7 |
-| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.26%; top 3.25% VDD, 3.69% VSS, **unmet** (estimates: abstract SRAM power) | P-4g; T-7 |
-| Withdrawn 256x64 shape | in no netlist | none found | O-1 |
-| Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,692 placed; top 22,930 synthesized | P-4g; T-7 |
+| Pool utilization | 52% | 52.0% at placement | O-3 |
+| Channels between pools | at most 12 um | 9.83 um, no cells | O-3 |
+| Core-clock skew across the hierarchy | at most 100 ps | 92.4 ps SS, 77.9 ps FF, flat over both levels | O-3 |
+| Flat timing over both levels | no negative slack | setup +6.1 ps at SS; hold +12.1 ps at SS, +2.6 ps at FF (both modes) | O-3 |
+| SLVT cells | at most 25% | 0% at both levels | O-3 |
+| Hold buffers | under 10% of cell area | pool 7.4%; top 9.5% | O-3 |
+| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.15%; top 1.94% VDD, 1.95% VSS (estimates: abstract SRAM power) | P-5; T-9 |
+| Early static drop on the placed floorplan | as above | pool 0.29%; top 1.53% VDD, 0.92% VSS (typical toggle rate, pools at 72.4 mW) | O-3 |
+| Withdrawn 256x64 shape | in no netlist | none found | O-3 |
+| Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,495 placed; top 23,050 synthesized, 35,716 placed | P-5; T-9 |
+| Coverage from the top's bench | 90% of lines and branches | 99.8% lines, 99.2% branches | T-9 |
+| Mutants caught | as the limits require | pool 28 of 30; top 28 of 30 (survivors listed in T-9) | P-5; T-9 |
 
 Figures that rest on the SRAMs' abstract power and typical-only views are estimates. The bench
 figures are from the bench of this commit; the layout figures name their runs in `runs/`.
@@ -62,8 +65,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
-the pool's layout through detailed placement with its own layout and floorplan checks, the
-equivalence check of that netlist against the RTL, and the early sign-off runs of both levels.
+the pool's layout through detailed placement with its own layout and floorplan checks and its
+early drop run, the equivalence check of that netlist against the RTL, and the early sign-off
+runs of both levels.
 It takes about 15 minutes on 15 cores. Other targets:
 
 | Target | What it does |
@@ -75,6 +79,7 @@ It takes about 15 minutes on 15 cores. Other targets:
 | `make final-pool views-pool`, `make final-top` | both levels to GDS, and the pool's hand-off views |
 | `make signoff` | every level to GDS, the sign-off command on both, then `make own-checks` |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
+| `make early-drop-pool`, `make early-drop-top` | static drop of each supply net on the placed floorplan |
 
 `build/` holds everything that is built. It can be a link to a cache folder.
 
