@@ -101,7 +101,10 @@ OWN_NETLISTS = $(POOL_SYNTH) $(POOL_RESULTS)/1_2_yosys.v $(TOP_NETLIST) $(TOP_RE
 OWN_LIBS     = $(sort $(POOL_LIBS) $(TOP_LIBS) $(call macro_libs,$(POOL_MACROS) $(TOP_MACROS)) \
                  $(FAST_CELL_LIBS) $(TOP_POOL_VIEWS)/eba_pool_fast.lib)
 
-own-check-no-256x64:
+# The stages' netlists come with their DEFs, which make writes from the databases if need be.
+OWN_STAGE_DEFS = $(foreach stage,$(OWN_NETLIST_STAGES),$(POOL_RESULTS)/$(stage).def $(TOP_RESULTS)/$(stage).def)
+
+own-check-no-256x64: $(OWN_STAGE_DEFS)
 	@$(call own_report,no_256x64,NO256_NETLISTS='$(OWN_NETLISTS)' NO256_LEFS='$(OWN_ALL_LEFS)' NO256_LIBS='$(OWN_LIBS)' \
 	  $(PYTHON) scripts/signoff/no_256x64.py)
 
@@ -116,7 +119,7 @@ own-check-no-256x64-bad:
 
 # Pool utilization is the floorplan's figure: the placed cells, taps and
 # macros before the clock tree and repair add their buffers.
-own-check-utilization:
+own-check-utilization: $(POOL_RESULTS)/3_place.def
 	@$(call own_report,utilization,CHECK_LEFS='$(POOL_CHECK_LEFS)' CHECK_DEF=$(POOL_RESULTS)/3_place.def \
 	  $(OWN_OPENROAD) scripts/signoff/utilization.tcl)
 
@@ -127,7 +130,7 @@ own-check-utilization-bad:
 	  $(OWN_OPENROAD) scripts/signoff/utilization.tcl)
 
 # channels between the pools
-own-check-channels:
+own-check-channels: $(OWN_TOP_DEF)
 	@$(call own_report,channels,CHECK_LEFS='$(TOP_LEFS)' CHECK_DEF=$(OWN_TOP_DEF) CHECK_POOL_MASTER=eba_pool \
 	  $(OWN_OPENROAD) scripts/signoff/channels.tcl)
 
