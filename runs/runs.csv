@@ -27,3 +27,4 @@ T-8b,eba_top,sign-off,21.0,0,0.4,0,2915,5873.8,7b56200,"M8 0.48 on 1.44: FAIL cr
 T-8,eba_top,sign-off,21.9,0,2.0,0,836,5832.6,1282d05,"two cut columns on pool straps: FAIL on drc M4.W.3 (pending tool item) only; drop 1.83/1.77%; flat skew 150.5 ps"
 T-9,eba_top,sign-off,9.9,0,2.6,0,570,5893.7,e948608,"fine M8 over the pools only: SIGNOFF OPEN (M4.W.3, tool item), recorded; drop 1.94/1.95%; skew 77.9 ps flow report"
 O-3,both,own checks,6.1,,2.6,,,,e948608,"all eleven own checks pass on P-5 and T-9; flat skew 92.4 ps SS, 77.9 ps FF; early drop 0.29% pool, 1.53/0.92% top"
+S-2,both,sign-off,9.9,0,2.6,0,570,5893.7,e948608,"clean make signoff, 26 min: pool PASS, top OPEN (tool item), layouts identical to P-5 and T-9; own checks 9 of 11 (placed files missing), 11 of 11 after a3381b6"
