@@ -776,7 +776,9 @@ that it covers. A phase starts once its run has settled and its final checks hav
    * - ``ecc``
      - single and double flips in data and check bits through ``INJECT``, then the phase
        ``ecc_pools``: every slot held but one, in each pool in turn, with single errors in every
-       word and double errors whose second position sets and clears each bit of its field
+       word and double errors whose second position sets and clears each bit of its field, then
+       in each pool every codeword position as a single error in every word, and every data bit
+       paired with every check bit as a double error in every word
      - correction, ``egr_ecc_err``, counters read after each injection, in all four pools
    * - ``regs``
      - register reads and weight changes during the workload, then the phase

@@ -55,11 +55,21 @@ All 570 M4.W.3 markers lie in the pools' memory columns, on the landings describ
 the own check memory-landings stands in for them. The drop is 1.94% against 2.0%, and setup
 and hold have 10 and 3 ps to spare, so T-9 leaves little margin on any of them.
 
-Two mutants survived, both listed: a decoder that ignores one syndrome row for one data bit
-(``eba_ecc_decode``, in one pool's word 3), which only a double error pairing that data bit
+In this first run two mutants survived: a decoder that ignores one syndrome row for one data
+bit (``eba_ecc_decode``, in one pool's word 3), which only a double error pairing that data bit
 with that check bit in that word shows, and a release unit that takes a pool as quiet although a
-read will reach it in two cycles (``eba_release``, ``quiet``), which changes only which pool
-evicts first. A bench run that pairs every data bit with every check bit in every word of every
-pool (8,192 injections) ran past the bench's 200,000-cycle watchdog, and no shorter test of the
-first was found; the second is free in the specification, which lets evictions leave in any
-order.
+read will reach it in two cycles (``eba_release``, ``quiet``). The ``ecc`` bench run now pairs
+every data bit with every check bit as a double error, in every word of every pool (8,192 more
+injections, 363 us of simulated time, 7.5 s in Verilator), and both levels were signed off again
+with ``--record`` on the same layouts (runs P-5r and T-9r): the pool PASS and the top OPEN as
+before, the decoder mutant now caught, and the top's mutants at 29 of 30.
+
+The mutants that still survive are listed here, with the reason no test catches them:
+
+* top, ``eba_release`` ``quiet``: it changes only which pool evicts first, and the
+  specification lets evictions leave in any order;
+* pool, ``rsp_ecc_err`` cleared while no beat leaves: egress reads it only with ``rsp_valid``,
+  which is set in the same cycles, so no port can see the difference;
+* pool, ``eba_evict_list`` ``group_low`` with one unlisted bit stuck at 1: the eviction list's
+  search for the lowest free entry of one group then skips or takes entry 41, which changes only
+  where a candidate is stored, not the order in which candidates leave.

@@ -1657,6 +1657,8 @@ module eba_tb;
     logic [31:0] value;
     int evicted_before;
     int injections = 0;
+    // about 10,000 injected messages of some 47 cycles each
+    watchdog_cycles = 700000;
     choose_peers(2, peers);
     power_up();
     setup_peers(peers, 16);
@@ -1788,6 +1790,15 @@ module eba_tb;
         if (position == first_bit[word]) continue;
         ecc_sweep_message(peers, pool, word, first_bit[word], position, 1);
         injections++;
+      end
+      // Every data bit with every check bit as a double error. Its syndrome differs from the
+      // data bit's own column in one row only, so a decoder that ignores that row for that bit
+      // would correct the bit instead of leaving the word as stored.
+      for (int data_bit = 0; data_bit < 64; data_bit++) begin
+        for (int check_bit = 64; check_bit < 72; check_bit++) begin
+          ecc_sweep_message(peers, pool, word, data_bit, check_bit, 1);
+          injections++;
+        end
       end
       wait_quiet(8);
       read_expect(REG_INJECT);

@@ -54,7 +54,7 @@ and 0.05 points).
 | Withdrawn 256x64 shape | in no netlist | none found | O-3 |
 | Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,495 placed; top 23,050 synthesized, 35,716 placed | P-5; T-9 |
 | Coverage from the top's bench | 90% of lines and branches | 99.8% lines, 99.2% branches | T-9 |
-| Mutants caught | as the limits require | pool 28 of 30; top 28 of 30 (survivors listed in T-9) | P-5; T-9 |
+| Mutants caught | as the limits require | pool 28 of 30; top 29 of 30 (survivors listed in T-9) | P-5r; T-9r |
 
 Figures that rest on the SRAMs' abstract power and typical-only views are estimates. The bench
 figures are from the bench of this commit; the layout figures name their runs in `runs/`.
