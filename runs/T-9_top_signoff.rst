@@ -70,6 +70,8 @@ The mutants that still survive are listed here, with the reason no test catches 
   specification lets evictions leave in any order;
 * pool, ``rsp_ecc_err`` cleared while no beat leaves: egress reads it only with ``rsp_valid``,
   which is set in the same cycles, so no port can see the difference;
-* pool, ``eba_evict_list`` ``group_low`` with one unlisted bit stuck at 1: the eviction list's
-  search for the lowest free entry of one group then skips or takes entry 41, which changes only
-  where a candidate is stored, not the order in which candidates leave.
+* pool, ``eba_evict_list`` ``group_low`` with slot 41 always counted as unlisted: the search of
+  the unlisted bitmap, which holds candidates while the 48-entry list is full, can then name
+  slot 41 when it is not waiting. That shows only when the list is full, no slot below 40 is
+  unlisted, and slots 40 and 41 are not but one of 42 to 47 is. The bench fills the list, but
+  reaches no such state, so this is a gap in the tests that stays open.
