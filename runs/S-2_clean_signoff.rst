@@ -34,3 +34,18 @@ passed its choice on to the top's steps. That top missed setup by 1.4 ps against
 views. The top's steps now name the hand-off views (commit e948608).
 
 CI (``.ci/run`` in a fresh clone of commit 042a69c, empty HOME) passed all ten steps in 819 s.
+
+S-3: the final clean run
+------------------------
+
+After the ECC bench change and the re-recorded sign-off runs, ``make signoff`` ran again in a
+fresh clone (commit 5d771f4), with an empty build folder and environment. It took 34 minutes and
+ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS eba_pool: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN eba_top (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+   own checks: 11 passed, 0 failed
+
+CI (``.ci/run`` in a fresh clone of the same commit, empty HOME) passed all ten steps in 952 s.

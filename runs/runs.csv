@@ -30,3 +30,4 @@ O-3,both,own checks,6.1,,2.6,,,,e948608,"all eleven own checks pass on P-5 and T
 S-2,both,sign-off,9.9,0,2.6,0,570,5893.7,e948608,"clean make signoff, 26 min: pool PASS, top OPEN (tool item), layouts identical to P-5 and T-9; own checks 9 of 11 (placed files missing), 11 of 11 after a3381b6"
 P-5r,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,b5cb0d6,"P-5 layout, ecc bench run with every data bit paired with every check bit: SIGNOFF PASS (recorded); mutants 28 of 30"
 T-9r,eba_top,sign-off,9.9,0,2.6,0,570,5893.7,b5cb0d6,"T-9 layout, same bench change: SIGNOFF OPEN (tool item), recorded; mutants 29 of 30, the ECC decoder survivor caught"
+S-3,both,sign-off,9.9,0,2.6,0,570,5893.7,5d771f4,"clean make signoff, 34 min, exit 0: pool PASS, top OPEN (tool item), own checks 11 of 11; CI 10 of 10 in 952 s"

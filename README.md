@@ -30,8 +30,8 @@ put through a whole sign-off run:
 Every open item stands in `signoff/pending` with its figure. The RTL is frozen (see the
 specification, RTL freeze), and each level's die and core outline is recorded in the
 specification's Floorplan section. `make signoff` rebuilds both levels from a clean checkout,
-runs the sign-off command on each and then the own checks (run S-2: the same layouts and
-figures, in 26 minutes). Setup, hold and the top's drop pass with little margin (10 ps, 3 ps
+runs the sign-off command on each and then the own checks (runs S-2 and S-3: the same layouts
+and figures, in 34 minutes, all eleven own checks passing). Setup, hold and the top's drop pass with little margin (10 ps, 3 ps
 and 0.05 points).
 
 | Target | Specification | Measured | Run |
@@ -68,7 +68,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
 the pool's layout through detailed placement with its own layout and floorplan checks and its
 early drop run, the equivalence check of that netlist against the RTL, and the early sign-off
-runs of both levels. It takes about 14 minutes on 15 cores. Other targets:
+runs of both levels. It takes about 16 minutes on 15 cores. Other targets:
 
 | Target | What it does |
 |---|---|
