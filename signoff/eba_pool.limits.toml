@@ -28,3 +28,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 52% utilization of the placed pool (105.084 x 105.030 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 11040

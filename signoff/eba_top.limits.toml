@@ -108,3 +108,8 @@ max = 7
 [[goal]]
 figure = "bench_release_to_credit_cycles"
 max = 6
+
+# outline at RTL freeze: four pools in a row with the west end and both bands (502.524 x 145.260 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 73000
