@@ -258,6 +258,10 @@ picture-pool: $(POOL_RESULTS)/3_place.def flow/scripts/save_picture.tcl
 # the project's own checks of the targets that sign-off does not measure
 include scripts/signoff/checks.mk
 
+# hand-off views of both levels, and reports for the notes
+-include flow/handoff.mk
+-include flow/reports.mk
+
 # ---------------------------------------------------------------------------
 # testbench, models, continuous integration and sign-off
 
