@@ -4,9 +4,12 @@ Zither-EBA design review
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it: area and pins against the floorplan, timing across boundaries and corners, the
 clock and power plans, and the design's own hazards. Each fault below was shown with a failing
-case, and the plan was fixed before the RTL. Rows DR-1 to DR-10 come from that review. Rows from
-R-11 on were found later, by the project's own work and by the protocol models, and had the same
-treatment. The fixes are part of the Zither-EBA specification.
+case, and the plan was fixed before the RTL. Rows DR-1 to DR-10 come from that review. Rows R-11
+to R-18 were found later, by the project's own work and by the protocol models, and had the same
+treatment. Rows R-19 to R-22 come from a second reading of the plan after RTL freeze, and rows
+R-23 to R-26 from a review of the plan's amendment that answered it (the weight budget,
+``RECLAIM`` and the register port around resets). The fixes are part of the Zither-EBA
+specification, whose section RTL freeze records the RTL change that they needed.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +183,84 @@ treatment. The fixes are part of the Zither-EBA specification.
        input. Shift times their setup and both modes their hold.
      - own check ``scan-inputs`` (the ports' only loads are the pools' first scan flops, enabled
        from ``scan_en``), scan shift simulation, ``signoff`` rtl and equiv
+   * - R-19
+     - high
+     - Software gives every peer weight 2, so the caps add up to 1,024 against 512 credits. The
+       grant engine fills peers 0 to 127 to their cap of 4 and has nothing left. From then on
+       every release of those peers finds its peer within the cap and returns the credit to it,
+       and peers 128 to 255 are never served.
+     - The weights are a budget of 256. A weight write that would take their sum over it is
+       refused with ERROR and counted in ``REFUSED``, and lowering a weight is always accepted,
+       so the caps never add up to more than 512.
+     - ``budget``
+   * - R-20
+     - high
+     - Peer 0 has weight 255 and holds 510 credits, and its sender stops without spending them.
+       Software sets its weight to 0, but a total falls only on a release, so the 510 credits
+       stay with peer 0, the free count stays at 0 and a newly weighted peer gets nothing.
+     - A ``RECLAIM`` write moves the peer's unspent credits to the free count in one table
+       update. Software first sets the weight to 0, has the sender discard its credits and lets
+       its messages in flight arrive. A message that still comes later finds no credit and is
+       dropped and counted.
+     - ``reclaim``
+   * - R-21
+     - medium
+     - After a core reset alone every total is 0 and all 512 credits are free, while the senders
+       and the transmit side keep the credits that they held before. Once weights are written
+       the grant engine hands the same credits out again, a sender holds more than its total,
+       and the messages beyond it are dropped for want of credit.
+     - None in the RTL. The Zither-EBA interface specification, Resets, makes it a rule for
+       software: senders and the transmit side discard their credits, and the messages in
+       flight arrive, before any weight is written above 0. Those messages are dropped and
+       counted in ``NOCREDIT`` and take no slot.
+     - ``stale_credit``
+   * - R-22
+     - medium
+     - Every message is evicted and then released. If a release of an evicted slot read both
+       beats or took an egress cycle, it would add to each message's share of its pool's macros
+       or of egress, and the block would fall below one message in two cycles each way.
+     - None needed: already closed by R-16. Such a release reads beat 0 only, gives beat 1's
+       cycle to the write buffer and sends nothing to egress.
+     - ``all_evicted`` (every evicted message released, throughput within 2.02)
+   * - R-23
+     - high
+     - A core reset alone ends, and software at once writes weight 0 to peer 200, which had
+       weight 7. The write reaches the table about ten cycles into the clear, before the clear
+       has reached word 100, reads the old 7 and leaves the weight sum at 0 - 7, which is 65,529
+       in 16 bits. Every later raise is refused until the next core reset.
+     - The register port answers every access with ERROR from the assertion of the core reset
+       until the clear is done, and the clear takes the table ahead of every other user. The
+       reference model checks after every step that its weight sum equals the sum of its
+       weights.
+     - ``clear_access``, the model's check
+   * - R-24
+     - high
+     - A weight write now learns at its table cycle whether it is refused, so under full traffic
+       it waits over a hundred core cycles for its answer. A fabric reset alone arrives during
+       that wait and a register read follows in the first cycle after it. The core's answer to
+       the old write comes back and is taken as the read's.
+     - The fabric side drops an answer that comes back for an access that a fabric reset ended,
+       and the core completes that access in full or not at all, so the first access after the
+       reset gets its own answer. Register accesses take the held table cycle ahead of grants,
+       and the wait has the bound given in the Zither-EBA interface specification, Registers.
+     - ``reg_resets``
+   * - R-25
+     - medium
+     - The run first planned for the budget wrote weight 2 to every peer and expected every
+       peer to be served. Under the budget the writes to peers 128 to 255 are refused, so the
+       run could never pass.
+     - The run expects those 128 writes to end with ERROR and ``REFUSED`` to read 128, then
+       writes weight 1 to every peer and checks that each receives 2 credits within the grant
+       bound of the Zither-EBA interface specification, Credits.
+     - ``budget``
+   * - R-26
+     - low
+     - The plan's ingress paragraph still let a message take a slot before its credit check. A
+       message that arrives late after a ``RECLAIM`` would then take a slot, could bring a pool
+       below its watermark and cause an eviction.
+     - None needed: already closed by R-12. The credit check is made in ingress before
+       steering, so a message without credit never takes a slot.
+     - ``nocredit_framing`` (phase ``nocredit_full``), ``reclaim``
 
 Cases that were worked through and found sound: a release and an eviction of one slot in the
 same cycle (the pool takes them in one order), weight changes while a peer has messages in

@@ -259,9 +259,26 @@ times the totals and ``free`` add up to 512.
 * The grant engine visits peers in round-robin order and gives a peer below its cap
   ``min(15, free, 2 * weight - granted)`` credits in one word. ``granted`` rises and ``free``
   falls by that number.
-* Release returns take the credit port ahead of grant words. The timing of grant words is free.
+* A ``RECLAIM`` of peer p sets its ``granted`` to its ``outstanding`` and raises ``free`` by the
+  difference. Its ``outstanding`` and ``weight`` stay as they were, and no word is sent.
+* Release returns take the credit port ahead of grant words. The timing of grant words is free
+  within the bound below.
 
-A sender that receives a word of n credits may send n more messages.
+A sender that receives a word of n credits may send n more messages. Updates of one peer take
+effect in the order in which the per-peer table takes them, and each sees those before it. For
+example, an arrival of p that meets a ``RECLAIM`` of p is checked either before it, and takes an
+unspent credit if p has one, or after it, and finds none. The totals add up to 512 either way.
+
+The weights add up to at most 256, so the caps add up to at most 512. A weight is therefore a
+reservation of twice its value in credits: every peer can be brought to its cap from ``free``
+once the peers above their caps have given their excess back. Registers gives the write rule
+that keeps this budget.
+
+The grant engine issues at most one word every 4 cycles, and in round-robin order it reaches
+every peer below its cap within 256 words while ``free`` is not 0. Under full traffic its words
+take the cycle for which ingress is held (see Latency and throughput), after any waiting register
+access. With no traffic at the ports, every peer below its cap receives a word within
+4 x 256 + 64 = 1,088 cycles of free credits becoming available.
 
 Latency and throughput
 ----------------------
@@ -293,9 +310,12 @@ Registers
 
 The registers are reached through the AHB-Lite port on ``fabric_clk`` and are held on
 ``core_clk``. Only word accesses (``hsize`` 2) are supported. Another size gets an ERROR
-response. Every access inserts wait states while it crosses to ``core_clk`` and back. An access
-to the per-peer table waits for a free cycle of the table, at most 128 core cycles at full
-traffic. Addresses not listed read as 0 and ignore writes, with an OKAY response.
+response. Every access inserts wait states while it crosses to ``core_clk`` and back, and an
+access to ``PEER[p]`` or ``RECLAIM`` also waits for its cycle of the per-peer table. Under any
+traffic, every access is answered (``ahb_hreadyout`` high again) within 150 cycles of
+``core_clk`` plus 8 cycles of ``fabric_clk`` from its address phase. Addresses not listed read
+as 0 and ignore writes, with an OKAY response. Resets gives the span in which every access gets
+an ERROR response instead.
 
 .. list-table::
    :header-rows: 1
@@ -375,15 +395,48 @@ traffic. Addresses not listed read as 0 and ignore writes, with an OKAY response
      - RO, write clears
      - 0
      - bits 15:0, evictions
+   * - 0x038
+     - ``REFUSED``
+     - RO, write clears
+     - 0
+     - bits 15:0, weight writes refused
+   * - 0x03C
+     - ``WEIGHT_SUM``
+     - RO
+     - 0
+     - bits 15:0, sum of the 256 weights
+   * - 0x040
+     - ``RECLAIM``
+     - WO, reads 0
+     -
+     - bits 7:0, peer whose unspent credits go back to ``FREE_CREDITS``
    * - 0x400 + 4p
      - ``PEER[p]``
      - RW
      - 0
      - bits 7:0 weight (RW), bits 17:8 granted (RO), bits 27:18 outstanding (RO)
 
-Counters saturate at 0xFFFF. A write to ``PEER[p]`` sets the weight and leaves the totals alone.
-A lowered weight is met as releases of that peer take credits back. A read of ``PEER[p]`` returns
-the three fields at one instant.
+Counters saturate at 0xFFFF. A read of ``PEER[p]`` returns the three fields at one instant.
+
+Weight writes. A write to ``PEER[p]`` sets the weight from bits 7:0 and leaves the totals alone,
+unless ``WEIGHT_SUM`` less the old weight plus the new one would be above 256. Such a write is
+refused: the weight and ``WEIGHT_SUM`` keep their values, ``REFUSED`` counts one and the write
+ends with an ERROR response. A write that lowers a weight or keeps it is always accepted. For
+example, with weight 2 written to peers 0 to 255 in turn after a core reset, the writes to
+peers 0 to 127 are accepted and the other 128 are refused. A lowered weight is met as releases
+of that peer take credits back.
+
+Reclaim. A write to ``RECLAIM`` takes back the unspent credits of the peer in bits 7:0, as given
+in Credits, and is answered OKAY once the table holds the result. The weight is left alone, so a
+peer whose weight is above 0 is granted credits again. Before it writes ``RECLAIM`` for peer p,
+software must:
+
+#. write 0 to the weight of p;
+#. have the sender of p discard its unspent credits;
+#. wait until every message that the sender has sent has arrived.
+
+A message of p that arrives after the ``RECLAIM`` finds no credit, unless p has been granted new
+ones. It is dropped and counted in ``NOCREDIT`` like any message without credit.
 
 Error injection. While ``INJECT`` bit 0 is set, the first beat of the next stored message is
 written with one codeword bit flipped (bit 1 clear) or two (bit 1 set), in the 64-bit word
@@ -400,16 +453,23 @@ domain and used there as a synchronous reset. Each must be held low for at least
 Core reset. All core state returns to its reset value: every slot free, notices and egress
 empty, counters and registers at reset values. The per-peer table is then cleared, which takes
 128 cycles. From the assertion of ``core_rst_n`` until the clear is done, ``ing_ready``,
-``rel_ready``, ``egr_valid``, ``ntf_valid`` and ``crd_valid`` are low and ``STATUS`` bit 0 is 0.
-The matcher must be reset with the block, because every slot is free afterwards. During a core
-reset alone, AHB accesses get an ERROR response.
+``rel_ready``, ``egr_valid``, ``ntf_valid`` and ``crd_valid`` are low, and every register access,
+at any address, gets an ERROR response. A read of ``STATUS`` that is answered OKAY therefore
+always shows bit 0 at 1. An access that is waiting for its answer when ``core_rst_n`` is
+asserted ends with an ERROR response, unless its own answer was already on its way back.
+
+The matcher must be reset with the block, because every slot is free afterwards. The credits
+that the senders and the transmit side still hold are void too, because every total is then 0
+and all 512 credits are free. Before software writes any weight above 0, every sender and the
+transmit side must discard their credits, and every message already sent must have arrived.
+While every weight is 0, a message sent on a void credit finds no credit: it is dropped and
+counted in ``NOCREDIT``, takes no slot and sends no notice.
 
 Fabric reset. The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY
-and ignores transfers until the reset ends. The core keeps its registers and its traffic.
-
-An access in flight across the crossing when either reset arrives is done in full or not at
-all: a write either takes effect or not, and a read either returns the register's value or is
-ended with an ERROR response.
+and ignores transfers until the reset ends. The core keeps its registers and its traffic. An
+access that the fabric reset ends is done in full or not at all on the core side (a write or
+``RECLAIM`` that the core has taken is completed), and its answer is dropped. The first access
+after the fabric reset gets its own answer.
 
 Scan
 ----

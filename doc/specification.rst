@@ -55,9 +55,16 @@ count ``outstanding`` of its messages in slots, and the fair-share ``weight``. T
 the weight, in slots. The totals and the free count always add up to 512, the number of slots.
 Every credited message holds a slot or is about to take one, so a credited message always finds
 a free slot. After a core reset every total and weight is 0 and all 512 credits are free, and
-the grant engine issues the first credits once software has written the weights. When software
+the grant engine issues the first credits once software has written the weights.
+
+The weights are a budget. Their sum may not exceed 256, so the caps add up to at most 512 and
+every peer can reach its cap once the others have given back what they hold above theirs. The
+credit unit keeps the sum and refuses a weight write that would take it over. When software
 lowers a weight, the peer's excess comes back as its releases arrive. Credits that the peer
-holds unspent come back only as it spends them.
+holds unspent are moved to the free count by a ``RECLAIM`` write, which software makes once the
+sender has discarded them. A core reset alone voids every credit that the senders still hold.
+A message sent on such a credit is dropped for want of credit like any other, and software has
+the senders discard those credits before it writes the first weights.
 
 Units
 -----
@@ -80,7 +87,8 @@ Units
      - release register, scheduling of releases and eviction grants to the pools, peer check
    * - ``eba_credit``
      - top
-     - per-peer table and its one-cycle read-modify-write, grant engine, credit return
+     - per-peer table and its one-cycle read-modify-write, weight sum, reclaim, grant engine,
+       credit return
    * - ``eba_egress``
      - top
      - 4:1 merge of the pools' beats, skid buffer, egress output register
@@ -181,10 +189,30 @@ previous cycle, the 10-bit add, the cap compare and the write data with its mask
 file returns the old word when one address is read and written at the same edge. The bypass
 therefore replaces the half of the read word that the previous cycle's write mask selected with
 the written value, so back-to-back updates of one peer, and of the two peers that share a word,
-see each other. The table serves releases first, then arrivals, then grants and register
-accesses. A pending grant or register access takes one cycle by holding ingress, at most once in
-128 cycles. The free credit count is a register updated in the same cycle as the table, so it
-needs no bypass.
+see each other. The table serves releases first, then arrivals, then register accesses, then
+grants. A pending register access or grant takes one cycle by holding ingress, at most once in
+128 cycles. After a core reset the table clear takes the table ahead of every other user.
+
+A weight write is refused if it would take the sum of the weights above 256. The credit unit
+keeps that sum in a 16-bit register, ``weight_sum``, and at the write's read it registers
+``weight_sum`` plus the new weight. In the update cycle the write is accepted if that value is
+at most 256 plus the old weight, which comes from the bypassed read data. Because the old weight
+is below 256, 256 plus it is a concatenation, not an add, so the compare stands beside the 10-bit
+add and the loop keeps its depth. The sum taken at the read is current, because weights change
+only by register writes and the register port has one access at a time. An accepted write
+stores the weight and updates ``weight_sum``, while a refused one changes neither and is counted
+in ``REFUSED`` and answered with ERROR. For example, with the sum at 250 and peer 9 at weight 4,
+a write of 10 to peer 9 registers 260 at the read and is accepted, since 260 is at most 260,
+and a write of 11 is refused.
+
+``RECLAIM`` takes its peer's word in the same way. In the update cycle it writes ``granted``
+equal to ``outstanding``, which is one more input of the mux ahead of the write data, and passes
+``granted - outstanding`` to the free count. A release or arrival of that peer in the next cycle
+sees the new total through the bypass. No credit word is sent.
+
+The free count follows a cycle after the table write, and only the grant engine reads it. Only
+grants lower the count, and they are at least four cycles apart, so a grant never reads a count
+above the true one and the count needs no bypass.
 
 Ingress
 ~~~~~~~
@@ -630,6 +658,13 @@ interface specification, Resets. While a domain is in reset, or while the per-pe
 being cleared after a core reset (128 cycles), no port of that domain accepts or offers a
 transfer.
 
+The register port answers every access with ERROR from the assertion of the core reset until
+the table clear is done. A weight write taken during the clear could otherwise read a word that
+the clear has not reached yet, and take its stale weight off a ``weight_sum`` that the reset has
+already set to 0. After a fabric reset alone, the core side completes an access that it has
+taken, and the fabric side drops the answer that comes back for it, so the first access after
+the reset can't take that answer as its own.
+
 Scan
 ----
 
@@ -648,7 +683,7 @@ Budgets
 -------
 
 Figures marked as estimates rest on the typical-only SRAM views or on the assumed 0.13 um2 an
-instance, and the first synthesis and layout replace them.
+instance. Where synthesis and layout have measured a planned figure, its row gives both.
 
 .. list-table::
    :header-rows: 1
@@ -657,8 +692,9 @@ instance, and the first synthesis and layout replace them.
      - Derivation
      - Figure
    * - Instances
-     - 22,000 a pool and 15,000 in the top's own logic
-     - about 103,000 placed
+     - planned 22,000 a pool and 15,000 in the top's own logic, about 103,000 placed; measured
+       at ``EVICT_ENTRIES`` 48, pool run P-5, top run T-9
+     - pool 13,640 synthesized, 17,495 placed; top 23,050 synthesized, 35,716 placed
    * - Cell limits
      - twice the estimate at each level
      - 44,000 a pool, 30,000 at the top
@@ -666,13 +702,15 @@ instance, and the first synthesis and layout replace them.
      - 8 x 361.2 um2 + 351.1 um2 (LEF sizes)
      - 3,241 um2
    * - Pool cell area
-     - 22,000 x 0.13 um2
-     - about 2,860 um2 (estimate)
+     - planned 22,000 x 0.13 um2; measured on the layout, run P-5
+     - planned about 2,860 um2 (estimate), measured 2,444 um2
    * - Pool core
-     - (3,241 + 2,860) / 0.52 utilization
-     - 11,730 um2, about 108 um square
+     - planned (3,241 + 2,860) / 0.52 utilization; measured from the pool's core at freeze
+       (Floorplan)
+     - planned 11,730 um2, about 108 um square; measured 10,588 um2
    * - Top strip
-     - 70 um west end + 4 x 108 um + 3 x 10 um channels, by 108 um + two 12 um bands
+     - 70 um west end + 4 x 108 um + 3 x 10 um channels, by 108 um + two 12 um bands (plan,
+       Floorplan gives the strip at freeze)
      - 532 x 132 um, 0.070 mm2
    * - Channels
      - cell-free spacing between pool halos, buses run over the pools
@@ -703,10 +741,14 @@ instance, and the first synthesis and layout replace them.
      - 2.5% shared between the levels, since their drops add
      - 0.5% in the pool, 2.0% in the top
 
-The pool gets the smaller share because it is fed along all its M5 straps over about 108 um,
-which keeps its own drop small, while the top carries the whole current from point feeds. Each bump
-fed as the points under a 16 um pad, with the mesh sized from the early drop run, brings the
-top's drop within its 2.0%.
+The pool comes out well under the plan's trial estimate, because every unit needs fewer cells
+than was assumed and nothing is added to reach a size. With the top of run T-9 the block places
+4 x 17,495 + 35,716 = 105,696 instances, a little above the requirement's about 103,000.
+
+The pool gets the smaller share of the drop because it is fed along all its M5 straps over
+about 108 um, which keeps its own drop small, while the top carries the whole current from point
+feeds. Each bump fed as the points under a 16 um pad, with the mesh sized from the early drop
+run, brings the top's drop within its 2.0%.
 
 RTL freeze
 ----------
@@ -714,9 +756,21 @@ RTL freeze
 The RTL is frozen as of the change that writes the descriptor unit's search of its holding
 register as two plain compares, the last change that a report called for (the sign-off check
 that compares the layout with the RTL found a loop there). Both levels are laid out from the
-frozen RTL (runs P-5 and T-9). A
-later RTL change needs a reason from a report, a review or a failing test, and coverage runs in
-CI with the bench from this point on.
+frozen RTL (runs P-5 and T-9). A later RTL change needs a reason from a report, a review or a
+failing test, and coverage runs in CI with the bench from this point on.
+
+One RTL change follows freeze, for a second review of the plan. The review found three faults in the
+credit scheme. Credits could stay with the peers that the grant engine reached first, because
+the caps could add up to more than 512. A peer's unspent credits could not be taken back, since
+a total falls only on a release. After a core reset alone the senders still held the credits of
+the time before it, while the table counted all 512 as free. The first two are fixed in the
+credit unit and the register block by the weight budget (with ``REFUSED`` and ``WEIGHT_SUM``) and
+by ``RECLAIM``. The third needs no RTL, only a rule for software, given in the Zither-EBA
+interface specification, Resets. The review of that fix added the ERROR answers until the table
+clear is done and the dropped answers after a fabric reset alone (see Clocking and resets). The
+rows are in the Zither-EBA design review. The change is in top-level units only, so the pool and
+its layout P-5 stand, while T-9 was laid out from the RTL before the change and the top has to be
+laid out again from the new RTL.
 
 Verification
 ------------
@@ -724,7 +778,8 @@ Verification
 The specification and a SystemVerilog reference model come before the RTL. The top-level
 testbench is written from this specification and the Zither-EBA interface specification, not
 from the RTL, and checks every egress beat, notice, credit word and register read against the
-model. The pools are tested where they stand, through the top. The testbench prints
+model. After every step the model checks that its weight sum equals the sum of its weights.
+The pools are tested where they stand, through the top. The testbench prints
 ``FIGURE ingress_cycles_per_message`` and ``FIGURE egress_cycles_per_message`` (each at most
 2.02 over a steady window of at least 2,000 messages in the workload), and
 ``FIGURE release_to_egress_cycles`` and ``FIGURE release_to_credit_cycles`` (the worst over the
@@ -785,15 +840,40 @@ that it covers. A phase starts once its run has settled and its final checks hav
        ``credit_back_to_back``: updates of one peer, and of the two peers of one word, in
        consecutive cycles (release then arrival, arrival then release, grant then grant, weight
        write then a release over the cap), and a round-robin check of grant words
-     - bounded AHB wait, reclaim after a lowered weight, throughput within 2.02; every credit word
-       and total against the model
+     - bounded AHB wait, excess credits back after a lowered weight, throughput within 2.02;
+       every credit word and total against the model
    * - ``resets``
      - each reset alone and both together, in mid-traffic and at the minimum length, from a
        random start state and in each cycle of a crossing
      - port behaviour in and after reset, first access after each reset
+   * - ``budget``
+     - weight 2 written to every peer, then weight 1 to every peer while the senders of peers 0
+       to 127 spend their credits
+     - 128 writes answered ERROR, ``REFUSED`` 128, ``WEIGHT_SUM`` 256; every peer ends with 2
+       credits within the grant bound
+   * - ``reclaim``
+     - peer 0 at weight 255 holding 510 unspent credits and peer 1 at weight 1 holding 2, then
+       peer 0 at weight 0, peer 2 at weight 1 and a ``RECLAIM`` of peer 0, with a late message
+       of peer 0 and a release and an arrival of peer 0 in the cycle after a ``RECLAIM``
+     - ``FREE_CREDITS`` 510 after the ``RECLAIM``, peer 2 served within the grant bound, the late
+       message dropped and counted with no slot and no notice, the bypass after ``RECLAIM``
+   * - ``clear_access``
+     - a core reset alone, then register accesses (weight writes among them) started in each
+       cycle of the table clear
+     - ERROR for each of them, then ``WEIGHT_SUM`` equal to the sum of the weights and raises
+       accepted
+   * - ``reg_resets``
+     - a fabric reset alone and a core reset alone in each cycle of a weight write that waits
+       for its table cycle under full traffic, and of a ``RECLAIM``, with a register access in
+       the first cycle after each reset ends
+     - the access after the reset gets its own answer, the waiting access done in full or not at
+       all
+   * - ``stale_credit``
+     - senders keep their credits through a core reset alone and go on sending
+     - each such message dropped and counted in ``NOCREDIT``, no slot taken, no notice
    * - ``all_evicted``
      - sustained workload in which every message is evicted
-     - descriptor macro load, throughput within 2.02
+     - descriptor macro load, every evicted message released, throughput within 2.02
 
 The model checks the order of evictions in every run. A candidate that found fewer than
 ``EVICT_ENTRIES`` candidates of its pool ahead of it, counting those whose removal may still be on
