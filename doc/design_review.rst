@@ -226,8 +226,8 @@ specification, whose section RTL freeze records the RTL change that they needed.
      - high
      - A core reset alone ends, and software at once writes weight 0 to peer 200, which had
        weight 7. The write reaches the table about ten cycles into the clear, before the clear
-       has reached word 100, reads the old 7 and leaves the weight sum at 0 - 7, which is 65,529
-       in 16 bits. Every later raise is refused until the next core reset.
+       has reached word 100, reads the old 7 and leaves the weight sum at 0 - 7, which wraps to
+       a value far above 256. Every later raise is refused until the next core reset.
      - The register port answers every access with ERROR from the assertion of the core reset
        until the clear is done, and the clear takes the table ahead of every other user. The
        reference model checks after every step that its weight sum equals the sum of its

@@ -194,7 +194,7 @@ grants. A pending register access or grant takes one cycle by holding ingress, a
 128 cycles. After a core reset the table clear takes the table ahead of every other user.
 
 A weight write is refused if it would take the sum of the weights above 256. The credit unit
-keeps that sum in a 16-bit register, ``weight_sum``, and at the write's read it registers
+keeps that sum in a register, ``weight_sum``, and at the write's read it registers
 ``weight_sum`` plus the new weight. In the update cycle the write is accepted if that value is
 at most 256 plus the old weight, which comes from the bypassed read data. Because the old weight
 is below 256, 256 plus it is a concatenation, not an add, so the compare stands beside the 10-bit
