@@ -1,0 +1,337 @@
+Zither-EBA integration notes
+============================
+
+Zither-EBA reaches chip integration as one hard block, ``eba_top``, of 502.524 by 145.260 um. It
+holds four placed copies of the hardened partition ``eba_pool`` (105.084 by 105.030 um), named
+``u_pool0`` to ``u_pool3`` from west to east, and 39 SRAM macros, nine in each pool and three at
+the west end of the top. The link layer lies to the north and the host interface to the south.
+The top routes signals on M1 to M7, the pools on M1 to M5, and M8 and M9 carry the top's supply
+mesh across the whole die.
+
+The pool is signed off (run P-5). The top passes every sign-off check but one DRC item, which is
+a limit of the sign-off command (run T-9, and Open items below), so the design is not signed off.
+What is seen at the ports and registers is given in the Zither-EBA interface specification. This
+note covers what the chip around the block has to provide and what it receives.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Clocks
+   * - ``core_clk``
+     - north edge, centre (x = 251.2 um), M5
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - every core register, the three top macros, and each pool through its own ``core_clk``
+       pin
+   * - ``fabric_clk``
+     - west edge, 5.2 um from the south-west corner, M6
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - the AHB-Lite slave and the fabric side of the register crossing, at the west end
+
+The core clock is built as a balanced trunk from its pin to the four pool clock pins and the
+top's own regions. Each pool's clock pin stands at the middle of the pool's north edge, on M5,
+and the pool's own tree adds 203 ps of insertion delay with 29 ps of skew (P-5). The top's tree
+takes that delay from the pool's timing views and reaches the pool pins earlier than its own
+registers by about that much. Skew over every register and macro clock pin of both levels is
+92.4 ps at SS and 77.9 ps at FF, against a limit of 100 ps (flat timing, run O-3).
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The clock
+uncertainty is 30 ps for setup and 8 ps for hold. The constraints bound the paths between the
+two clocks by ``set_max_delay -ignore_clock_latency`` of one core cycle in each direction, with
+their hold set false. A parent constraint that puts the two clocks in asynchronous clock groups
+would remove those bounds, so the block's own exceptions must be kept instead.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Minimum assertion
+     - Taken into
+     - While asserted, and after
+   * - ``core_rst_n``, active low, asynchronous
+     - west edge, 90.8 um from the south-west corner, M6
+     - 16 cycles of ``core_clk`` and 8 of ``fabric_clk``, which is 20 ns at the functional clocks
+     - a two-flop synchronizer on ``core_clk``, then a synchronous reset; each pool gets a
+       registered copy
+     - Every slot is free and every total and weight is 0. The per-peer table is then cleared in
+       128 cycles. Until the clear is done, no core port accepts or offers a transfer and every
+       register access gets an ERROR response.
+   * - ``fabric_rst_n``, active low, asynchronous
+     - west edge, 4.4 um from the south-west corner, M6
+     - the same
+     - a two-flop synchronizer on ``fabric_clk``, then a synchronous reset
+     - The AHB-Lite slave is idle with ``ahb_hreadyout`` high. The core keeps its registers and
+       its traffic.
+
+The resets may come in any order and at any time, alone or together. Each input is timed only
+to its own synchronizer, within one cycle of its clock.
+
+A core reset alone leaves the parts around the block holding state that no longer exists, and the
+block relies on them as follows (Zither-EBA interface specification, Resets):
+
+* The tag-matching engine must be reset with the block. Every slot is free afterwards, and a
+  release for a notice from before the reset could free a slot that a new message has taken.
+* Every sender and the transmit side must discard the credits that they still hold, since all
+  512 credits are free in the block after the reset.
+* Software must wait until every message already sent on those credits has arrived before it
+  writes any weight above 0. While every weight is 0, such a message finds no credit, and it is
+  dropped and counted in ``NOCREDIT`` without taking a slot.
+
+In normal operation the matcher must answer every arrival notice with exactly one release, also
+for a message that was evicted first, and the transmit side must take a credit word in every
+cycle in which ``crd_valid`` is high, because the credit port has no ready.
+
+Ports
+-----
+
+Every output and every ready is driven from a register. Every input is timed as driven by
+``BUFx4_ASAP7_75t_R``, and every output into 4 fF. The budgets below are the time outside the
+block in the ``func`` mode, counted from the mean clock arrival at the top's registers, with
+minimum delays of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge, stretch from the south-west corner
+     - Clock
+     - Budget outside
+     - Register inside
+   * - Ingress
+     - ``ing_*``
+     - north, 155.6 to 347.0 um, on both sides of ``core_clk``, M5
+     - ``core_clk``
+     - 450 ps in, and out for ``ing_ready``
+     - ``eba_ingress`` input register, centre of the north band
+   * - Credit return
+     - ``crd_*``
+     - north, 16.2 to 44.9 um, M5
+     - ``core_clk``
+     - 450 ps out
+     - ``eba_credit`` credit word register, west end
+   * - Egress
+     - ``egr_*``
+     - south, 155.6 to 347.0 um, M5
+     - ``core_clk``
+     - 450 ps out, and in for ``egr_ready``
+     - ``eba_egress`` output register and skid buffer, centre of the south band
+   * - Match releases
+     - ``rel_*``
+     - west, 126.4 to 140.9 um, M6
+     - ``core_clk``
+     - 600 ps in, and out for ``rel_ready``
+     - ``eba_release`` release register, west end
+   * - Notices
+     - ``ntf_*``
+     - west, 91.6 to 125.5 um, M6
+     - ``core_clk``
+     - 600 ps out, and in for ``ntf_ready``
+     - ``eba_notice`` output register, west end
+   * - Register port
+     - ``ahb_*``
+     - west, 6.0 to 74.6 um, M6
+     - ``fabric_clk``
+     - 1.25 ns in and out
+     - ``eba_regs`` AHB-Lite slave, west end
+   * - Test
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - west, 75.5 to 90.0 um, M6
+     - chains 0 to 7 on ``core_clk``, chain 8 on ``fabric_clk``
+     - 450 ps in ``func``, 4 ns in ``shift``
+     - none for ``scan_en``; each core chain starts in its pool
+
+The match releases and the notices have the larger budget because the matcher sits beyond the
+link layer. The release path must still reach ``u_pool3``, about 480 um from the west end, in
+one cycle (Rebanking of the payload memory, The far pool at the top). The exact order of the pins
+on each edge is in the pin order tables listed under Hand-off files.
+
+Scan
+----
+
+Scan is full, and no chain mixes clocks. The block has two modes, ``func`` and ``shift``. In
+``shift`` both clocks run at 10 ns (100 MHz), ``scan_en`` is 1, and every flop shifts one place
+along its chain on each rising edge. ``scan_en`` is not registered anywhere. It reaches every scan
+flop and clock gate of both levels through a buffer tree, and clock gates pass the clock while it
+is 1. In ``func`` it must be held at 0, and the constraints hold it there by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path from ``scan_in[k]`` to ``scan_out[k]``
+     - Flops
+     - At ``scan_out``
+   * - 0, 2, 4, 6
+     - ``core_clk``
+     - chain 0 of pool k/2, then flops of the north band back west, then flops of the west end
+     - 2,559
+     - inverted
+   * - 1, 3, 5, 7
+     - ``core_clk``
+     - chain 1 of pool (k - 1)/2, then flops of the south band back west, then flops of the
+       west end
+     - 2,559 (chain 7: 2,553)
+     - inverted
+   * - 8
+     - ``fabric_clk``
+     - flops of the register port at the west end
+     - 72
+     - as shifted in
+
+Each pool chain holds 1,436 flops. A chain of an odd number of flops ends inverted, because
+every scan flop's only output is QN. The scan shift simulation of run O-3 passed 256 bits through every chain of the final
+netlists. In ``func`` the core scan inputs, which feed only the first flop of their pool chain,
+are false paths for setup and are still timed for hold.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The top's grid has M1 and M2 rails, M5 straps over
+its own rows, and an M8 (horizontal) and M9 (vertical) mesh across the die with stacked vias
+down to the pools' M5 straps (Zither-EBA specification, Floorplan). The static drop figures
+assume the bump plan below, which stands in until the package's own drawing exists. A different
+plan needs a new drop run, whose feed points ``scripts/bump_sources.py`` writes from the
+layout's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumption
+   * - Bump grid
+     - 40 um checkerboard centred on the die, VDD and VSS alternating, VDD at the south-west
+       site
+   * - Sites
+     - every site whose pad lies on the die, 13 by 4 (26 VDD and 26 VSS), centred at
+       x = 11.26 + 40 i um and y = 12.63 + 40 j um
+   * - Pad
+     - 16 um, feeding its net at the points of that net's M9 straps under it, 2 um apart (630
+       VDD and 612 VSS points)
+
+The limit of 2.5% static drop on each rail is shared between the levels, since their drops add:
+0.5% inside a pool, which its own run feeds along all its M5 straps, and 2.0% in the top, from the
+bumps to the pool straps and the top's own cells.
+
+Sign-off takes the memories' power as the specification assumes it, 5 mW for each pool macro
+and 6 mW for each top macro. Every figure below rests on that assumption and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Memories of one pool
+     - 9 x 5 mW = 45 mW
+     - assumed
+   * - Memories of the top
+     - 3 x 6 mW = 18 mW
+     - assumed
+   * - Pool power on the workload
+     - 72.4 mW
+     - P-5
+   * - Block power on the workload, the four pools included
+     - 332.9 mW
+     - T-9
+   * - Static drop in the pool
+     - 0.15% (limit 0.5%)
+     - P-5
+   * - Static drop in the top
+     - 1.94% VDD, 1.95% VSS (limit 2.0%)
+     - T-9
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off into ``build/handoff/``, and its ``MANIFEST.txt`` names
+every file there. The pin order tables are kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``eba_pool``
+     - ``eba_top``
+     - Note
+   * - Layout (GDS)
+     - the routed pool
+     - the routed top with the four pools merged in
+     - The memories have no layout in the kit, so they stay empty boxes in both.
+   * - Abstract (LEF)
+     - yes
+     - yes
+     -
+   * - Timing (Liberty)
+     - slow, typical and fast
+     - slow, typical and fast
+     - Memory timing is typical-only with a 10% derate, so paths through a memory are
+       estimates.
+   * - Netlist (Verilog)
+     - final
+     - final, the pools as instances of ``eba_pool``
+     -
+   * - Parasitics (SPEF)
+     - slow, typical and fast
+     - slow, typical and fast
+     - The kit has one set of extraction rules, so the three files of a level hold the same
+       parasitics.
+   * - Constraints (SDC)
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+     - The port budgets take their reference, the mean clock arrival, from procedures of the
+       sign-off installation (``sdc.tcl``), which a parent flow must provide.
+   * - Pin order
+     - ``flow/eba_pool/pin_order.csv``
+     - ``flow/eba_top/pin_order.csv``
+     - Kept by the team. The layout is checked against them.
+   * - Manifest
+     - ``MANIFEST.txt``, both levels
+     -
+     -
+
+Open items
+----------
+
+Every open sign-off item stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Level
+     - State
+     - Reason
+   * - DRC rule M4.W.3, 570 markers
+     - ``eba_top``
+     - open, a limit of the sign-off command (T-9)
+     - Every marker is an M4 landing of the pool's M4-to-M5 supply vias on a memory's supply
+       bar. The memories have no layout, and the top's run takes only the top's own memories as
+       their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
+       own check ``memory-landings`` stands in for it. All 3,130 such landings in the pool lie on a
+       bar of their own net (O-3).
+   * - Top layout after the RTL change
+     - ``eba_top``
+     - to be laid out and signed off again
+     - T-9 was laid out before the RTL change to top-level units that followed freeze
+       (Zither-EBA specification, RTL freeze). The pool and P-5 stand. The top's figures in
+       this note and in Rebanking of the payload memory come from T-9 until the new run
+       replaces them.
+   * - Eviction list test gap
+     - ``eba_pool``
+     - open in the tests
+     - One mutant of the eviction list's unlisted-bitmap search survives. It shows only in a
+       state with the 48-entry list full that the bench does not reach (T-9).

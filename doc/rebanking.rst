@@ -1,0 +1,229 @@
+Rebanking of the payload memory
+===============================
+
+Each pool keeps the payload of its 128 slots in SRAM macros, two 256-bit beats a slot, with
+eight SEC-DED check bits for every 64-bit word. The architecture was drawn on 256x64 payload
+macros, four across a beat, so that one macro row held one beat of one slot. The new memory
+release withdrew the 256x64 shape. Our technology set-up copies the kit's platform without
+``fakeram_256x64`` and stops if any file of that name is left, so neither synthesis nor the
+layout can pick it.
+
+Banks
+-----
+
+Four 128x64 macros across a beat hold only 64 slots, so each pool's payload is now two banks
+deep. Slot index bit 6 picks the bank, and the row within a bank is {index[5:0], beat}. The check
+bits stay in one 256x32 macro, which holds every slot and needs no bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances in each pool
+     - Row
+     - Contents
+   * - ``fakeram7_128x64``, bank 0
+     - 4 (``u_store.g_bank[0].g_lane[0..3]``)
+     - {index[5:0], beat}
+     - 64-bit lanes 0 to 3 of slots 0 to 63
+   * - ``fakeram7_128x64``, bank 1
+     - 4 (``u_store.g_bank[1].g_lane[0..3]``)
+     - {index[5:0], beat}
+     - 64-bit lanes 0 to 3 of slots 64 to 127
+   * - ``fakeram7_256x32``
+     - 1 (``u_store.u_check``)
+     - {index[6:0], beat}
+     - 8 check bits of each lane, every slot
+
+That is nine macros a pool, 36 in the four pools and 39 with the top's three. Bank 0 stands in a
+column on the pool's west edge and bank 1 on its east edge. Each lane's logic sits in a row
+between its two macros, and the check macro stands in the middle (Zither-EBA specification,
+Floorplan).
+
+Bank select and mux
+-------------------
+
+A read request is registered in R1 at E1. During the next cycle the pool drives the beat's
+address to both banks and the check macro, but enables only the bank that index bit 6 selects,
+so the other bank stays idle. At E2 the macros take the address, and four select flops
+(``lane_bank``, one for each lane) take bit 6 with the request. Between E2 and E3 each lane's 64
+bits pass a 2:1 mux, one AND-OR gate a bit, into the 256-bit read data register (``raw_data``),
+whose clock is gated by the pending read. The check bits go from their macro straight into
+``raw_check``.
+
+ECC correction has the cycle from E3 to E4 to itself, so the rebanking adds no cycle to a
+release, and the release-to-egress limit of 7 cycles has none to spare. Muxing ahead of the
+correction also keeps four (72,64) decoders a pool rather than eight. The Zither-EBA
+specification, Rebanking, gives the reasons in full.
+
+Read cycle
+----------
+
+The figures below are from the P-5 layout, ``make read-path-pool``, which times the final
+database with its extracted parasitics and the functional constraints, in one session at the
+slow corner (SS, 0.63 V, 100 C) and one at the fast corner (FF), with propagated clocks and 5%
+OCV. The memory views are typical-only, so the constraints give the macros a 10% derate, and
+every figure that passes through a macro is an estimate. The worst read at the slow corner, from
+bank 1, lane 3, is this:
+
+.. list-table:: Worst payload read at SS (estimate), from the P-5 layout, make read-path-pool
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ps)
+     - Time (ps)
+   * - Clock at the macro (E2)
+     - 270.6
+     - 270.6
+   * - Macro clock-to-output (218 ps typical with the 10% derate)
+     - 239.8
+     - 510.4
+   * - Wire to the bank mux
+     - 3.0
+     - 513.4
+   * - Bank mux (``AO32x1``)
+     - 101.6
+     - 615.0
+   * - Wire to the read data register
+     - 7.6
+     - 622.6
+   * - Clock at the read data register (E3), one period plus 189.4
+     -
+     - 1,300.4
+   * - Setup uncertainty, less clock reconvergence pessimism (30.0 - 10.4)
+     - -19.6
+     - 1,280.9
+   * - Register setup
+     - -60.3
+     - 1,220.6
+   * - Slack
+     -
+     - 598.0
+
+The macro's clock arrives 81 ps after the read data register's, because each bank 1 macro, far
+from the register tree's free leaves, is clocked through a buffer of its own, and the read pays
+that skew. From the
+macro's output to the register's input the layout uses 112 ps, where the plan left about 700 ps.
+
+.. list-table:: Paths of the read cycle, from the P-5 layout, make read-path-pool
+   :header-rows: 1
+
+   * - Path
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - Payload macro, bank mux, read data register (estimate)
+     - 598.0
+     - 196.3
+   * - The same, bank 0 only (estimate)
+     - 611.6
+     - 196.3
+   * - The same, bank 1 only (estimate)
+     - 598.0
+     - 208.2
+   * - Check macro to ``raw_check`` (estimate)
+     - 754.1
+     - 173.1
+   * - Bank select flop, through the mux, to the read data register
+     - 360.3
+     - 50.6
+   * - Address and bank enable into the payload macros, E1 to E2 (estimate)
+     - 311.9
+     - 21.0
+   * - Worst path of the whole pool, for comparison
+     - 65.8
+     - 9.5
+
+Note that the bank select, not the memory, is the longest path into the read data register.
+Each select flop drives the 64 mux gates of its lane through a buffer tree five stages deep, so
+the select settles about 640 ps after its clock edge, where the data settle about 350 ps after
+the macro's. The macro's 240 ps runs in parallel with that tree, and the read cycle keeps 360 ps
+in hand.
+
+The report reads the flow's own extraction of the final database. That extraction gives the
+pool a worst setup slack of 65.8 ps, where the sign-off run, with its own extraction, gives
+80.3 ps (P-5), so the two differ by some picoseconds on any one path. The pool's worst path runs
+through ECC correction (P-5), not through the read cycle.
+
+The far pool at the top
+-----------------------
+
+The pool farthest from the release unit is ``u_pool3``. Its request pins stand at the west end
+of its north edge, about 270 um east of the release unit's last gate in the north band, and the
+request must arrive there in the cycle from E0 to E1. Its read beats leave from its south edge
+and run about 285 um west along the south band to the egress merge at the centre, in the cycle
+from E4 to E5. Every pool port is registered at the pool's boundary, so neither path reaches
+into the read cycle, and the rebanking leaves them as they were.
+
+The table below holds every top-level figure of this note, from the T-9 layout,
+``make read-path-top``. That layout times each pool with the timing views of P-5, and the
+figures rest on no memory view. The top is to be laid out again from the RTL change that followed
+freeze (Zither-EBA specification, RTL freeze). That change is in top-level units only, so the pool
+and its figures above stand, and the new top run replaces this table.
+
+.. list-table:: Far pool at the top, from the T-9 layout, make read-path-top
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Release path into ``u_pool3`` (``rd_*``)
+     - Read beats from ``u_pool3`` (``rsp_data``)
+   * - Launching clock at SS
+     - 485.9 at the release unit's request register
+     - 279.5 at the pool's clock pin
+   * - Launching cell at SS
+     - 81.3, register clock-to-output
+     - 408.1, pool clock-to-output in its timing view
+   * - Logic at the launching end at SS
+     - 570.3, release scheduling
+     -
+   * - Buffers and wires along the strip at SS
+     - 152.7
+     - 283.4
+   * - Logic at the capturing end at SS
+     -
+     - 425.0, egress merge into ``egr_data``
+   * - Arrival at SS
+     - 1,290.2
+     - 1,395.9
+   * - Capturing clock at SS, after one period
+     - 239.1 at the pool's clock pin
+     - 407.2 at the egress output register
+   * - Setup at SS
+     - -34.0, from the pool's timing view
+     - 31.2
+   * - Setup slack at SS
+     - 75.5
+     - 72.7
+   * - Hold slack at FF
+     - 192.9
+     - 116.5
+   * - Setup slack at SS, ``u_pool0``, ``u_pool1``, ``u_pool2``
+     - 104.2, 146.9, 86.6
+     - 77.6, 204.5, 220.5
+   * - Hold slack at FF, ``u_pool0``, ``u_pool1``, ``u_pool2``
+     - 104.2, 92.8, 154.2
+     - 136.6, 66.6, 54.5
+   * - Setup slack at SS from any pool output to egress, ``u_pool0`` to ``u_pool3``
+     -
+     - 35.6, 146.1, 63.2, 38.5 (``rsp_keep``, which gates each beat into ``egr_data``)
+   * - Worst of the whole top, setup at SS and hold at FF
+     - 7.7 and 5.1 (sign-off's extraction gives 9.9 and 2.6, T-9)
+     -
+
+Of the four pools, ``u_pool3`` has the tightest release path, because its request pins are the
+farthest from the release unit. Its read beats fare about as well as those of ``u_pool0``, which
+lies as far from the merge on the other side. On both paths most of the cycle goes into logic
+(the release unit's scheduling, or the pool's output timing and the merge) rather than into the
+wires along the strip. Hold at the fast corner is met on all of them.
+
+No trace of the old shape
+-------------------------
+
+The project's own check ``no-256x64`` (``make own-check-no-256x64``) reads every netlist of both
+levels, from synthesis to the sign-off run's final netlists, and every LEF and Liberty file
+that the levels use. It fails if any of them names a 256x64 macro, or if a file holds no
+instance, macro or cell that it can recognize. Its last
+result, on the layouts of P-5 and T-9 (run O-3), is a pass on 44 files: 10 netlists, 8 LEF files
+and 26 Liberty files, with no 256x64 among them. The same run showed the check failing, as it
+must, on a copy of the pool's netlist with one memory of the withdrawn shape and on the kit's
+own lists, which still hold it. The clean ``make signoff`` from a fresh checkout (run S-3)
+passed it again.
