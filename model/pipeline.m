@@ -6,21 +6,30 @@ const
   MAX_WEIGHT : 1;
   MAX_WORD : 15;
   NOTICE_DEPTH : 4;
-  WEIGHT_WRITES : 1;
+
+  -- The caps are twice the weights, so a budget of half the slots lets every peer reach its
+  -- cap, as 256 does for 512 slots. weight_sum is 16 bits and wraps.
+  BUDGET : SLOTS / 2;
+  SUM_RANGE : 65536;
 
   -- 1 as designed, 0 for the variant that shows why
   COMMIT_FORWARD : 1;
   CREDIT_BYPASS : 1;
   DESC_FORWARD : 1;
+  WEIGHT_REFUSAL : 1;
+  RECLAIM_BYPASS : 1;
+  REGISTERS_AFTER_CLEAR : 1;
 
 type
   slot_t : 0..SLOTS-1;
   peer_t : 0..PEERS-1;
   serial_t : 0..1;
   count_t : 0..SLOTS;
+  sender_t : 0..2*SLOTS;
   weight_t : 0..MAX_WEIGHT;
+  sum_t : 0..SUM_RANGE-1;
   state_t : enum { FREE, HELD, EVICTED };
-  op_t : enum { OP_RELEASE, OP_ARRIVAL, OP_GRANT, OP_WEIGHT };
+  op_t : enum { OP_RELEASE, OP_ARRIVAL, OP_GRANT, OP_WEIGHT, OP_RECLAIM };
   phase_t : enum { IDLE, WAIT_CHECK, CHECKING, STEERING };
 
   entry_t : record
@@ -59,11 +68,14 @@ type
     peer : peer_t;
     legal : boolean;
     value : weight_t;
+    sum : sum_t;
     read : entry_t;
+    before_clear : boolean;
   end;
 
   write_rec : record
     valid : boolean;
+    reclaim : boolean;
     peer : peer_t;
     value : entry_t;
   end;
@@ -131,6 +143,8 @@ var
 
   -- top: credit unit
   table : array [peer_t] of entry_t;
+  clear_left : 0..PEERS;
+  weight_sum : sum_t;
   free_credits : count_t;
   rmw : rmw_rec;
   last_write : write_rec;
@@ -139,15 +153,16 @@ var
   grant_pointer : peer_t;
 
   -- senders and matcher
-  available : array [peer_t] of count_t;
+  available : array [peer_t] of sender_t;
+  stale : array [peer_t] of sender_t;
   owed : array [slot_t] of boolean;
   owed_peer : array [slot_t] of peer_t;
   owed_serial : array [slot_t] of serial_t;
   known : array [slot_t] of boolean;
   known_serial : array [slot_t] of serial_t;
   known_evicted : array [slot_t] of boolean;
-  errant_left : 0..1;
-  weight_writes_left : 0..WEIGHT_WRITES;
+  -- one errant release or one register write in a run, not both
+  extra_left : 0..1;
 
   -- ghost state of the message in each slot
   owner : array [slot_t] of peer_t;
@@ -200,6 +215,34 @@ begin
     return credit_word.count;
   endif;
   return 0;
+end;
+
+function weights_total() : 0..PEERS*MAX_WEIGHT;
+var n : 0..PEERS*MAX_WEIGHT;
+begin
+  n := 0;
+  for p : peer_t do
+    n := n + table[p].weight;
+  endfor;
+  return n;
+end;
+
+function credits_total() : 0..PEERS*SLOTS;
+var n : 0..PEERS*SLOTS;
+begin
+  n := 0;
+  for p : peer_t do
+    n := n + table[p].granted;
+  endfor;
+  return n;
+end;
+
+-- a register write is answered once its table update is done, and the port takes the next
+-- access only after that
+function register_busy() : boolean;
+begin
+  return (table_request.valid & (table_request.op = OP_WEIGHT | table_request.op = OP_RECLAIM))
+       | (rmw.valid & (rmw.op = OP_WEIGHT | rmw.op = OP_RECLAIM));
 end;
 
 procedure clear_release(var r : release_rec);
@@ -277,13 +320,16 @@ end;
 -- one update of the per-peer entry e by the operation in the read-modify-write stage
 procedure table_update(e : entry_t; check : boolean; var updated : entry_t;
                        var wrote : boolean; var word : word_rec;
-                       var next_free : count_t; var pass : boolean);
+                       var next_free : count_t; var pass : boolean;
+                       var next_sum : sum_t; var refused : boolean);
 var grant : 0..MAX_WORD;
 begin
   updated := e;
   wrote := false;
   pass := false;
+  refused := false;
   next_free := free_credits;
+  next_sum := weight_sum;
   undefine word;
   word.valid := false;
   switch rmw.op
@@ -307,7 +353,7 @@ begin
       endif;
     case OP_ARRIVAL:
       if check then
-        assert e.outstanding < e.granted "credited message fails its check";
+        assert e.outstanding < e.granted | stale[rmw.peer] > 0 "credited message fails its check";
       endif;
       if e.outstanding < e.granted then
         updated.outstanding := e.outstanding + 1;
@@ -325,7 +371,23 @@ begin
         wrote := true;
       endif;
     case OP_WEIGHT:
-      updated.weight := rmw.value;
+      -- rmw.sum is weight_sum plus the new weight, registered at the read
+      if WEIGHT_REFUSAL = 1 & rmw.sum > BUDGET + e.weight then
+        if check then
+          assert rmw.value > e.weight "lowered weight refused";
+        endif;
+        refused := true;
+      else
+        updated.weight := rmw.value;
+        next_sum := (rmw.sum + SUM_RANGE - e.weight) % SUM_RANGE;
+        wrote := true;
+      endif;
+    case OP_RECLAIM:
+      if check then
+        assert e.outstanding <= e.granted "reclaim of a peer holding more than its total";
+      endif;
+      updated.granted := e.outstanding;
+      next_free := free_credits + e.granted - e.outstanding;
       wrote := true;
   endswitch;
 end;
@@ -354,6 +416,12 @@ var
   true_word : word_rec;
   true_free : count_t;
   true_pass : boolean;
+  next_sum : sum_t;
+  true_sum : sum_t;
+  refused : boolean;
+  true_refused : boolean;
+  after_reclaim : boolean;
+  reclaimed : 0..SLOTS;
   macros_free : boolean;
   issue_release : boolean;
   issue_evict : boolean;
@@ -418,31 +486,55 @@ begin
   endif;
 
   -- per-peer read-modify-write with the same-word bypass, whose outcome must equal
-  -- the outcome from the table's true contents
+  -- the outcome from the table's true contents. A read taken before the clear reached its
+  -- word is left to the invariants.
   wrote := false;
   arrival_pass := false;
+  refused := false;
+  reclaimed := 0;
   next_free := free_credits;
+  next_sum := weight_sum;
   undefine word;
   word.valid := false;
   if rmw.valid then
+    after_reclaim := last_write.valid & last_write.peer = rmw.peer & last_write.reclaim;
     cover "release then arrival of one peer back to back"
       last_write.valid & last_write.peer = rmw.peer & rmw.op = OP_ARRIVAL;
     cover "arrival then release of one peer back to back"
       last_write.valid & last_write.peer = rmw.peer & rmw.op = OP_RELEASE;
     cover "grant right after another update of its peer"
       last_write.valid & last_write.peer = rmw.peer & rmw.op = OP_GRANT;
-    if CREDIT_BYPASS = 1 & last_write.valid & last_write.peer = rmw.peer then
+    cover "arrival right after a reclaim of its peer"
+      after_reclaim & rmw.op = OP_ARRIVAL;
+    cover "release right after a reclaim of its peer"
+      after_reclaim & rmw.op = OP_RELEASE & rmw.legal;
+    if CREDIT_BYPASS = 1 & last_write.valid & last_write.peer = rmw.peer
+       & !(RECLAIM_BYPASS = 0 & last_write.reclaim) then
       effective := last_write.value;
     else
       effective := rmw.read;
     endif;
-    table_update(table[rmw.peer], true, true_updated, true_wrote, true_word, true_free, true_pass);
-    table_update(effective, false, updated, wrote, word, next_free, arrival_pass);
-    assert wrote = true_wrote & (wrote -> updated = true_updated)
+    table_update(table[rmw.peer], true, true_updated, true_wrote, true_word, true_free, true_pass,
+                 true_sum, true_refused);
+    table_update(effective, false, updated, wrote, word, next_free, arrival_pass,
+                 next_sum, refused);
+    if !rmw.before_clear & !(wrote = true_wrote & (wrote -> updated = true_updated)
          & word.valid = true_word.valid
          & (word.valid -> (word.peer = true_word.peer & word.count = true_word.count))
          & next_free = true_free & arrival_pass = true_pass
-      "back-to-back updates of one peer see each other";
+         & next_sum = true_sum & refused = true_refused) then
+      if after_reclaim & (rmw.op = OP_RELEASE | rmw.op = OP_ARRIVAL) then
+        error "release or arrival after a reclaim sees its result";
+      endif;
+      error "back-to-back updates of one peer see each other";
+    endif;
+    cover "weight write over the budget refused" refused;
+    cover "late message of a reclaimed peer dropped"
+      rmw.op = OP_ARRIVAL & !arrival_pass;
+    if rmw.op = OP_RECLAIM then
+      reclaimed := table[rmw.peer].granted - table[rmw.peer].outstanding;
+      cover "reclaim of unspent credits" reclaimed > 0;
+    endif;
   endif;
 
   -- macro port: beats 0 and 1 of a request are read at the edges that load R2 and R3
@@ -521,8 +613,14 @@ begin
     next_rmw.valid := true;
     next_rmw.op := table_request.op;
     next_rmw.peer := table_request.peer;
-    if table_request.op = OP_WEIGHT then next_rmw.value := table_request.value; endif;
+    if table_request.op = OP_WEIGHT then
+      next_rmw.value := table_request.value;
+      next_rmw.sum := (weight_sum + table_request.value) % SUM_RANGE;
+    endif;
     next_rmw.read := table[table_request.peer];
+  endif;
+  if next_rmw.valid then
+    next_rmw.before_clear := clear_left > 0 & next_rmw.peer >= PEERS - clear_left;
   endif;
 
   ---------------------------------------------------------------- the edge
@@ -617,6 +715,7 @@ begin
   if wrote then
     table[rmw.peer] := updated;
     last_write.valid := true;
+    last_write.reclaim := rmw.op = OP_RECLAIM;
     last_write.peer := rmw.peer;
     last_write.value := updated;
   else
@@ -624,17 +723,38 @@ begin
     last_write.valid := false;
   endif;
   free_credits := next_free;
+  weight_sum := next_sum;
+  if reclaimed > 0 then
+    stale[rmw.peer] := stale[rmw.peer] + reclaimed;
+  endif;
   if arrival_pass then
     assert phase = CHECKING "arrival check out of step";
     phase := STEERING;
+  elsif rmw.valid & rmw.op = OP_ARRIVAL then
+    stale[rmw.peer] := stale[rmw.peer] - 1;
+    phase := IDLE;
+    undefine ingress_peer;
   endif;
   if next_rmw.valid & next_rmw.op = OP_ARRIVAL then
     phase := CHECKING;
   endif;
-  if next_rmw.valid & (next_rmw.op = OP_GRANT | next_rmw.op = OP_WEIGHT) then
+  if next_rmw.valid & (next_rmw.op = OP_GRANT | next_rmw.op = OP_WEIGHT | next_rmw.op = OP_RECLAIM) then
     undefine table_request;
     table_request.valid := false;
   endif;
+
+  -- The clear writes one word an edge. Without REGISTERS_AFTER_CLEAR an update can meet it,
+  -- and then takes the write port and the clear waits a cycle.
+  if clear_left > 0 & !wrote then
+    table[PEERS - clear_left].granted := 0;
+    table[PEERS - clear_left].outstanding := 0;
+    table[PEERS - clear_left].weight := 0;
+    clear_left := clear_left - 1;
+    if clear_left = 0 then
+      extra_left := 0;
+    endif;
+  endif;
+
   rmw := next_rmw;
   if table_request.valid then
     table_request.waited := true;
@@ -642,7 +762,7 @@ begin
   if request.valid then
     table_request := request;
     table_request.waited := false;
-  elsif !table_request.valid & next_free > 0 then
+  elsif !table_request.valid & next_free > 0 & clear_left = 0 then
     for i : 0..PEERS-1 do
       candidate := (grant_pointer + i) % PEERS;
       if !table_request.valid
@@ -690,7 +810,7 @@ begin
       rel0.serial := owed_serial[rel_slot];
       owed[rel_slot] := false;
     else
-      errant_left := errant_left - 1;
+      extra_left := 0;
     endif;
   endif;
 
@@ -704,32 +824,55 @@ end;
 
 -- inputs of one cycle
 
+function owed_to(s : slot_t; p : peer_t) : boolean;
+begin
+  return owed[s] & owed_peer[s] = p;
+end;
+
 function release_ok(s : slot_t; p : peer_t) : boolean;
 begin
   if rel0.valid then return false; endif;
-  if owed[s] & owed_peer[s] = p then return true; endif;
-  return errant_left > 0 & !holds(s, p) & !(alloc_ok(s) & ingress_peer = p);
+  if owed_to(s, p) then return true; endif;
+  return extra_left > 0 & !holds(s, p) & !(alloc_ok(s) & ingress_peer = p);
+end;
+
+-- register_in is 0 for none, then a weight write of each peer and value, then a RECLAIM of
+-- each peer
+function register_ok(n : 0..PEERS*(MAX_WEIGHT+2)) : boolean;
+begin
+  if n = 0 then return true; endif;
+  if table_request.valid | register_busy() | extra_left = 0 then return false; endif;
+  if REGISTERS_AFTER_CLEAR = 1 & clear_left > 0 then return false; endif;
+  if n <= PEERS*(MAX_WEIGHT+1) then
+    return table[(n - 1) / (MAX_WEIGHT+1)].weight != (n - 1) % (MAX_WEIGHT+1);
+  endif;
+  return true;
 end;
 
 ruleset release_in : 0..SLOTS*PEERS; send_in : 0..PEERS; evict_now : boolean;
-        weight_in : 0..PEERS*(MAX_WEIGHT+1) do
+        register_in : 0..PEERS*(MAX_WEIGHT+2) do
   rule "core_clk edge"
     (send_in = 0 | (phase = IDLE & available[send_in - 1] > 0))
     & (!evict_now | (list_count > 0 & !evict_outstanding))
-    & (weight_in = 0 | (!table_request.valid & weight_writes_left > 0
-        & table[(weight_in - 1) / (MAX_WEIGHT+1)].weight != (weight_in - 1) % (MAX_WEIGHT+1)))
-    & (release_in = 0 | release_ok((release_in - 1) / PEERS, (release_in - 1) % PEERS))
+    & register_ok(register_in)
+    & (release_in = 0 | (clear_left = 0 & release_ok((release_in - 1) / PEERS, (release_in - 1) % PEERS)))
+    & (register_in = 0 | release_in = 0 | owed_to((release_in - 1) / PEERS, (release_in - 1) % PEERS))
   ==>
   var request : table_request_rec; rs : slot_t; rp : peer_t; sp : peer_t;
   begin
     undefine request;
     request.valid := false;
-    if weight_in > 0 then
+    if register_in > 0 then
       request.valid := true;
-      request.op := OP_WEIGHT;
-      request.peer := (weight_in - 1) / (MAX_WEIGHT+1);
-      request.value := (weight_in - 1) % (MAX_WEIGHT+1);
-      weight_writes_left := weight_writes_left - 1;
+      if register_in <= PEERS*(MAX_WEIGHT+1) then
+        request.op := OP_WEIGHT;
+        request.peer := (register_in - 1) / (MAX_WEIGHT+1);
+        request.value := (register_in - 1) % (MAX_WEIGHT+1);
+      else
+        request.op := OP_RECLAIM;
+        request.peer := register_in - 1 - PEERS*(MAX_WEIGHT+1);
+      endif;
+      extra_left := 0;
     endif;
     undefine rs;
     undefine rp;
@@ -743,7 +886,8 @@ ruleset release_in : 0..SLOTS*PEERS; send_in : 0..PEERS; evict_now : boolean;
   end;
 endruleset;
 
-startstate "after core reset"
+-- pipeline, pool, matcher and senders as a core reset leaves them
+procedure reset_all();
 begin
   clear_release(rel0);
   clear_release(top_e1);
@@ -783,9 +927,12 @@ begin
   for p : peer_t do
     table[p].granted := 0;
     table[p].outstanding := 0;
-    table[p].weight := MAX_WEIGHT;
+    table[p].weight := 0;
     available[p] := 0;
+    stale[p] := 0;
   endfor;
+  clear_left := 0;
+  weight_sum := 0;
   free_credits := SLOTS;
   undefine rmw;
   rmw.valid := false;
@@ -796,23 +943,65 @@ begin
   undefine table_request;
   table_request.valid := false;
   grant_pointer := 0;
-  errant_left := 1;
-  weight_writes_left := WEIGHT_WRITES;
+  extra_left := 0;
 end;
 
--- properties
+-- Peer 1 was lowered to 0 while its sender held a credit, and peer 0 was given the whole
+-- budget. Peer 0 gets its credits from the free count and from peer 1's release.
+startstate "after weight writes"
+begin
+  reset_all();
+  table[0].weight := 1;
+  table[1].weight := 0;
+  table[1].granted := 1;
+  available[1] := 1;
+  free_credits := SLOTS - 1;
+  weight_sum := 1;
+  extra_left := 1;
+end;
+
+-- The table keeps the words of the last epoch until its clear reaches them. Traffic after the
+-- clear is that of the other start state once software has written weights, so these start
+-- states offer register writes only while the clear runs.
+ruleset stale_granted0 : count_t; stale_granted1 : count_t;
+        stale_weight0 : weight_t; stale_weight1 : weight_t do
+startstate "during the table clear after a core reset"
+begin
+  reset_all();
+  table[0].weight := stale_weight0;
+  table[1].weight := stale_weight1;
+  table[0].granted := stale_granted0;
+  table[1].granted := stale_granted1;
+  clear_left := PEERS;
+  extra_left := 1;
+end;
+endruleset;
+
+-- properties, of the table once its clear is done
 
 invariant "totals and free credits add up to the slots"
-  table[0].granted + table[1].granted + free_credits = SLOTS;
+  clear_left = 0 -> credits_total() + free_credits = SLOTS;
+
+invariant "no peer has more outstanding than granted"
+  clear_left = 0 -> forall p : peer_t do table[p].outstanding <= table[p].granted endforall;
+
+invariant "weight_sum equals the sum of the weights"
+  clear_left = 0 -> weight_sum = weights_total();
+
+invariant "the caps fit in the slots"
+  clear_left = 0 -> 2 * weights_total() <= SLOTS;
 
 invariant "outstanding counts the messages in slots and in steering"
+  clear_left = 0 ->
   forall p : peer_t do
     table[p].outstanding = messages_of(p) + (phase = STEERING & ingress_peer = p ? 1 : 0)
   endforall;
 
+-- a sender keeps the credits that a RECLAIM took from it as stale ones until it spends them
 invariant "unspent credits agree between block and sender"
+  clear_left = 0 ->
   forall p : peer_t do
-    table[p].granted - table[p].outstanding
+    table[p].granted - table[p].outstanding + stale[p]
       = available[p] + word_for(p)
         + ((phase = WAIT_CHECK | phase = CHECKING) & ingress_peer = p ? 1 : 0)
   endforall;
