@@ -897,7 +897,9 @@ The release, eviction and credit protocol was model-checked before the release a
 with two Murphi models in ``model/`` that ``make model`` checks with Rumur. Both use one pool of
 two slots and two peers, the smallest size at which requests for one slot or one table word
 collide. Each has a switch for each mechanism that it found necessary. Set to 0, the switch removes
-the mechanism and the model must find its counterexample, so the checks are seen to fail.
+the mechanism and the model must find its counterexample, so the checks are seen to fail. The
+pipeline model gained the weight budget, ``RECLAIM`` and the table clear with the RTL change after
+freeze.
 
 The message model has arrivals with their credit check, arrival notices, releases, eviction
 grants and their commits, eviction notices, credit words, grants and weight writes that lower a
@@ -906,21 +908,45 @@ slot holds one message and is reused only after its release, that a release deli
 that its slot held and an eviction the same, that no eviction notice comes before its arrival
 notice, that each message leaves egress at most once, that the totals and the free count add up
 to the slots, and that from every state all messages can leave and all slots can be freed. The
-eviction list has one entry, so that the second candidate waits in the unlisted bitmap.
+eviction list has one entry, so that the second candidate waits in the unlisted bitmap. Its
+weight writes are not held to the budget, which none of its checks needs.
 
 The pipeline model steps one clock edge at a time. It holds the release register, the top's E1
 and E2 stages with the descriptor macro and its write holding register, the pool's R1 to R3
 with the slot-state array, the candidate list and the registered eviction request, the write
 buffer, the notice FIFO, and the credit unit with the per-peer word of both peers, its
-read-modify-write stage, the bypass, the free count and the credit word. It has only the stalls
-and bypasses named in this specification. It checks that a slot is never both matched and
-evicted, that no release frees a slot twice or frees a message that it was not sent for, that
-the per-peer counts always match the slots and the senders' credits, that back-to-back updates
-of one peer see each other, that a credited message always finds a slot, and that a release
-waits at most one cycle for its pool. The same liveness property as in the message model stands
-for deadlock.
+read-modify-write stage, the bypass, the free count, ``weight_sum``, the credit word and the table
+clear. It has only the stalls and bypasses named in this specification. The register port takes
+one access at a time and answers it once its table update is done. An access is either a weight
+write, which registers ``weight_sum`` plus the new weight at its read and is refused in the update
+cycle if that is above the budget plus the old weight, or a ``RECLAIM`` of either peer.
 
-.. list-table:: Results of ``make model`` (Rumur 2025.02.02, two threads, variants on one thread)
+It checks that a slot is never both matched and evicted, that no release frees a slot twice or
+frees a message that it was not sent for, that the per-peer counts always match the slots and the
+senders' credits, that back-to-back updates of one peer see each other, that a credited message
+always finds a slot, and that a release waits at most one cycle for its pool. For the credit
+budget it checks after every step that ``weight_sum`` equals the sum of the weights, that the caps
+fit in the slots, that the totals and the free count add up to the slots, and that no peer's
+``outstanding`` is above its ``granted``. It also checks that a lowered weight is never refused
+and that a release or arrival of a peer in the cycle after its ``RECLAIM`` sees the new total.
+After a core reset these hold once the clear is done. The same liveness property as in the
+message model stands for deadlock.
+
+A cap is twice the weight, so the budget is half the slots: 256 for the block's 512 slots, and 1
+for the model's two. With weights of 0 or 1 only one peer can have weight 1 at a time, and a
+write of 1 to the other peer is refused. A budget equal to the slots would let each cap take both
+slots, which is the fault that the budget fixes. ``weight_sum`` is 16 bits in the model. The clear
+writes one peer's word at each edge, so it takes two cycles where the block takes 128.
+
+The pipeline model has two kinds of start state. In the first, software has lowered peer 1 to
+weight 0 while its sender held one credit and has given peer 0 the whole budget, so both peers
+have traffic and peer 1 holds a credit that a ``RECLAIM`` can move to the free count. The others
+are the state after a core reset, in which each peer's word still holds an old weight (0 or 1)
+and an old total (0 to 2), ``weight_sum`` is 0 and the clear is about to start. A sender may go on
+spending credits that a ``RECLAIM`` took from it. Such a message finds no credit and is dropped,
+and the model counts those credits apart so that the senders' credits still match the table.
+
+.. list-table:: Results of ``make model`` (Rumur 2025.02.02, one thread)
    :header-rows: 1
 
    * - Model
@@ -933,13 +959,13 @@ for deadlock.
      -
      - 1,606,200
      - 11,430,392
-     - 41.1
+     - 63.4
      - no error
    * - pipeline
      -
-     - 826,064
-     - 2,128,844
-     - 59.7
+     - 477,356
+     - 1,110,732
+     - 64.1
      - no error
    * - messages
      - ``CREDIT_BEFORE_STEERING``
@@ -955,25 +981,44 @@ for deadlock.
      - eviction takes a message before its arrival notice
    * - pipeline
      - ``COMMIT_FORWARD``
-     - 30,431
-     - 67,226
-     - 0.9
+     - 12,147
+     - 22,708
+     - 0.5
      - message both matched and evicted
    * - pipeline
      - ``CREDIT_BYPASS``
-     - 121
-     - 120
+     - 233
+     - 232
      - 0.0
      - back-to-back updates of one peer see each other
    * - pipeline
      - ``DESC_FORWARD``
-     - 4,205
-     - 6,458
-     - 0.1
+     - 682
+     - 901
+     - 0.0
      - errant release frees a slot
+   * - pipeline
+     - ``WEIGHT_REFUSAL``
+     - 131
+     - 130
+     - 0.0
+     - the caps fit in the slots
+   * - pipeline
+     - ``RECLAIM_BYPASS``
+     - 244
+     - 247
+     - 0.0
+     - release or arrival after a reclaim sees its result
+   * - pipeline
+     - ``REGISTERS_AFTER_CLEAR``
+     - 226
+     - 376
+     - 0.0
+     - ``weight_sum`` equals the sum of the weights
 
-Run times vary with the machine's load. Every cover point of both models is reached in these
-runs, and ``make model`` fails if one is not.
+Run times vary with the machine's load. The whole of ``make model`` took 3 minutes 22 seconds,
+of which about a third went to generating and compiling the ten verifiers. Every cover point of
+both models is reached in these runs, and ``make model`` fails if one is not.
 
 Rules from the models
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1002,7 +1047,7 @@ the counterexample that shows why, and the bench run, or the phase of a run, tha
      - ``evict_race``
    * - The per-peer update bypasses the previous cycle's write, half by half.
      - A register write lowers peer 0's weight to 0, and a grant to peer 0 takes the table in
-       the next cycle. The grant reads the old weight and gives two credits over the new cap of 0
+       the next cycle. The grant reads the old weight and gives a credit over the new cap of 0
        (``CREDIT_BYPASS``).
      - ``regs`` (phase ``credit_back_to_back``)
    * - The peer check compares with a descriptor write of the slot that is still waiting, if
@@ -1012,6 +1057,26 @@ the counterexample that shows why, and the bench run, or the phase of a run, tha
        old peer, the lookup sees held, and the release frees peer 1's message
        (``DESC_FORWARD``).
      - ``rel_errors`` (phase ``release_on_alloc``)
+   * - A weight write is taken only if ``weight_sum`` less the old weight plus the new one is
+       within the budget.
+     - Peer 0 has weight 1, the model's whole budget, and a write of 1 to peer 1 is taken. The caps
+       then add up to four credits for two slots, in which state one peer can keep every credit
+       while the other gets none (``WEIGHT_REFUSAL``).
+     - ``budget``
+   * - The write of a ``RECLAIM`` is bypassed to the next update of its peer like any other
+       write.
+     - A ``RECLAIM`` of peer 1 (weight 0, one unspent credit) reads the word as peer 1's sender
+       spends that credit. The arrival reads the word at the edge of the ``RECLAIM``'s write and
+       gets the old total, so it passes, and peer 1 would have ``outstanding`` 1 with ``granted``
+       0 (``RECLAIM_BYPASS``).
+     - ``reclaim``
+   * - No register write reaches the table before the clear after a core reset is done, because
+       the register port answers ERROR until then.
+     - Peer 1's word holds weight 1 from before the reset. A write of 0 to peer 1 is taken at the
+       first edge of the clear and reads the word at the edge at which the clear reaches it, so
+       it gets the old weight. The write is accepted and leaves ``weight_sum`` at 0 - 1 (65,535
+       in 16 bits) while the weights add up to 0 (``REGISTERS_AFTER_CLEAR``).
+     - ``clear_access``
    * - The slot state change and the per-peer update of a release take place at the same edge.
      - (decision) ``outstanding`` would differ from the slots held for a cycle, and a credited
        message could find no slot.
@@ -1023,14 +1088,28 @@ the counterexample that shows why, and the bench run, or the phase of a run, tha
    * - A release waits at most one cycle behind an eviction grant.
      - (decision) credit return is 6 cycles under load, not 5.
      - ``latency``
+   * - The register port takes its next access only once the update of the last one is done,
+       after a fabric reset alone too.
+     - (assumed by the model) a weight write read before the previous one's update would
+       register an old ``weight_sum``, and two raises could both be taken.
+     - ``reg_resets``
 
-Two further decisions were needed to write the models. A second release by the same peer after
+With ``REGISTERS_AFTER_CLEAR`` at 0, a register write takes the table during the clear like any
+other user, and the clear waits a cycle when the write's update needs the write port. A write
+taken in this way also brings back an old total when the word holds one, so the credits no longer
+add up to the slots. The clear's own priority over every other user of the table keeps such a write off the
+table as well, and the model does not tell the two apart.
+
+Three further decisions were needed to write the models. A second release by the same peer after
 its slot was given to a new message of that peer can't be told from a legal one, and the
 Zither-EBA interface specification leaves its outcome undefined. The models therefore keep
 steering off a slot while an errant release of that slot by the new message's peer is on its
 way, and no other errant release is restricted. The liveness property asks that every message
 can leave and every slot can be freed, but not that every credit comes back, because credits
-held unspent by a peer whose weight was lowered return only when the peer spends them.
+held unspent by a peer whose weight was lowered return only when the peer spends them or a
+``RECLAIM`` moves them. The pipeline model compares each update with the one that the table's true
+contents give, which checks the bypass. A read taken before the clear has reached its word is
+left out of that compare, because the clear has no bypass, and the invariants judge its result.
 
 The counterexample of ``COMMIT_FORWARD``, with edges counted from the release:
 
@@ -1086,12 +1165,62 @@ The counterexample of ``DESC_FORWARD``, with edges counted from the errant relea
      - error: the release frees peer 1's message
      -
 
+The counterexample of ``RECLAIM_BYPASS``, with edges counted from the ``RECLAIM``'s table
+request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Table
+     - Peer 1's word
+   * - E0
+     - ``RECLAIM`` of peer 1 waits for the table, peer 1's sender holds one credit
+     - ``granted`` 1, ``outstanding`` 0, weight 0
+   * - E1
+     - ``RECLAIM`` reads the word, ingress takes peer 1's message
+     - unchanged
+   * - E2
+     - ``RECLAIM`` writes and the free count becomes 2, the arrival reads the old word
+     - ``granted`` 0, ``outstanding`` 0
+   * - E3
+     - error: without the bypass the arrival passes on ``granted`` 1
+     -
+
+The counterexample of ``REGISTERS_AFTER_CLEAR``, with edges counted from the first edge of the
+clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Table and clear
+     - Peer 1's weight and ``weight_sum``
+   * - E0
+     - write of weight 0 to peer 1 taken, clear writes peer 0's word
+     - 1 (old), 0
+   * - E1
+     - the write reads peer 1's word as the clear writes it, and gets the old word
+     - 0, 0
+   * - E2
+     - error: the write is accepted (0 is at most 1 + 1) and takes the old weight off the sum
+     - 0, 65,535
+
 The models leave out the data beats and ECC, the egress merge and skid buffer (egress latency is
 checked only as far as the pool's response), all pools but one, the offer queue (steering takes
 the lowest free slot), framing errors, the watermark and age arithmetic (the eviction condition
-is a free input each cycle), resets and the register crossing, and the second descriptor macro.
-Weights are 0 or 1, so a cap is 0 or both slots. In the pipeline model the weights start at 1
-with one weight write allowed, the grant engine runs round robin on its own, a waiting table
-request holds ingress after one cycle (standing for once in 128), the matcher takes every notice
-in the cycle it is offered, and one errant release is allowed in each run. These limits keep
-each model within five minutes.
+is a free input each cycle), the register crossing with its answers and the fabric reset, and the
+second descriptor macro. Weights are 0 or 1, so a cap is 0 or both slots. In the pipeline model
+each peer has a word of its own, so the write mask is not modeled, and the free count changes at
+the edge of the table write rather than a cycle later. The grant engine runs round robin on its
+own, a waiting table request holds ingress after one cycle (standing for once in 128), and the
+matcher takes every notice in the cycle it is offered.
+
+Each run of the pipeline model makes one errant release or one register write, not both, so two
+register writes never meet and the rule that the port takes one access at a time is assumed. The
+core-reset start states offer their register write only during the clear and have no traffic
+after it, because traffic after the clear is that of the other start state once software has
+written weights. A core reset in mid-traffic, the credits that senders still hold after it, and
+a second ``RECLAIM`` are not modeled. These limits keep each model within five minutes. With two
+register writes in a run, the pipeline model has about 2.1 million states and runs for more than
+six minutes.
