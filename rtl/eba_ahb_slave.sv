@@ -1,9 +1,9 @@
 // AHB-Lite slave on fabric_clk and the fabric half of the register crossing.
 // A word access raises a request level that holds its address and data steady until the core
-// raises its acknowledge, which carries the read data, and the request then falls. Another size,
-// or a core that is in reset, gets a two-cycle ERROR response, and so does an access whose core
-// goes into reset before it is acknowledged. A new request waits until the last acknowledge has
-// fallen.
+// raises its acknowledge, which carries the answer, and the request then falls. Another size, a
+// core that is in reset or clearing its table, or an answer with its error bit set gets a
+// two-cycle ERROR response, and so does an access whose core goes into reset before it is
+// acknowledged. A new request waits until the last acknowledge has fallen.
 module eba_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,7 +29,7 @@ module eba_ahb_slave (
   output logic        request_write,
   output logic [17:0] request_data,
   input  logic        core_acknowledge,
-  input  logic [31:0] core_data,
+  input  logic [32:0] core_data,
   input  logic        core_alive
 );
 
@@ -85,7 +85,11 @@ module eba_ahb_slave (
           end
         end
         WAIT: begin
-          if (acknowledge) begin
+          if (acknowledge && core_data[32]) begin
+            request <= 1'b0;
+            ahb_hresp <= 1'b1;
+            state <= ERROR;
+          end else if (acknowledge) begin
             request <= 1'b0;
             ahb_hreadyout <= 1'b1;
             state <= IDLE;
@@ -103,9 +107,10 @@ module eba_ahb_slave (
     end
   end
 
-  // address phase and write data
+  // Address phase and write data. Nothing is captured in reset, because the core may still be
+  // taking the request that the reset cut.
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && accept) begin
+    if (rst_n && (state == IDLE) && accept) begin
       request_address <= ahb_haddr[11:2];
       request_write <= ahb_hwrite;
     end
@@ -119,7 +124,7 @@ module eba_ahb_slave (
     if (!rst_n) begin
       ahb_hrdata <= '0;
     end else if ((state == WAIT) && acknowledge) begin
-      ahb_hrdata <= request_write ? 32'd0 : core_data;
+      ahb_hrdata <= request_write ? 32'd0 : core_data[31:0];
     end else if (accept) begin
       ahb_hrdata <= '0;
     end

@@ -2,11 +2,13 @@
 // credit port. An update reads a word (two peers) at one edge and the next edge writes its half
 // back and registers the result, with the previous cycle's write bypassed into the read data.
 // Releases go first, then arrivals, then register accesses and grants, which may take one
-// arrival's cycle once in 128 cycles. The table is cleared in the 128 cycles after a core reset.
+// arrival's cycle once in 128 cycles. A weight write is refused if the weights would add up to
+// more than 256, and a reclaim moves a peer's unspent credits back to the free count.
 module eba_credit (
   input  logic        clk,
   input  logic        rst_n,
   output logic        core_ready,
+  output logic        register_ready,
 
   // release: table read at E3, legality at E3 for the update at E4
   input  logic        release_read,
@@ -19,12 +21,15 @@ module eba_credit (
   output logic        arrival_result,
   output logic        arrival_pass,
 
-  // register access to PEER[p], held until done
+  // register access to PEER[p] or RECLAIM, held until done
   input  logic        access_request,
   input  logic        access_write,
+  input  logic        access_reclaim,
   input  logic [7:0]  access_peer,
   input  logic [7:0]  access_weight,
+  output logic        access_issued,
   output logic        access_done,
+  output logic        access_refused,
   output logic [27:0] access_data,
 
   // credit port
@@ -33,6 +38,7 @@ module eba_credit (
   output logic [3:0]  crd_count,
 
   output logic [9:0]  free_credits,
+  output logic [8:0]  weight_sum,
   output logic        no_credit
 );
 
@@ -41,19 +47,26 @@ module eba_credit (
   localparam logic [2:0] OP_GRANT = 3'd2;
   localparam logic [2:0] OP_READ = 3'd3;
   localparam logic [2:0] OP_WRITE = 3'd4;
+  localparam logic [2:0] OP_RECLAIM = 3'd5;
 
   // table clear after reset
   logic       clearing;
   logic [6:0] clear_row;
 
+  // The register port opens 8 cycles ahead of the others, because the slave sees this level
+  // through a synchronizer. The register block holds an early access until core_ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_row <= '0;
       core_ready <= 1'b0;
+      register_ready <= 1'b0;
     end else begin
       if (clearing) begin
         clear_row <= clear_row + 7'd1;
+      end
+      if (clearing && (clear_row == 7'd119)) begin
+        register_ready <= 1'b1;
       end
       if (clearing && (clear_row == 7'd127)) begin
         clearing <= 1'b0;
@@ -76,7 +89,6 @@ module eba_credit (
   assign arrival_next = (queue_count != 3'd0) ? queue_peer[queue_head] : arrival_peer;
 
   // low-priority requests: register access first, then the grant engine
-  logic       access_issued;
   logic       access_wanted;
   logic       grant_wanted;
   logic       low_wanted;
@@ -113,7 +125,7 @@ module eba_credit (
       read_op = OP_ARRIVAL;
     end else if (access_wanted) begin
       read_peer = access_peer;
-      read_op = access_write ? OP_WRITE : OP_READ;
+      read_op = access_reclaim ? OP_RECLAIM : (access_write ? OP_WRITE : OP_READ);
     end else begin
       read_peer = candidate;
       read_op = OP_GRANT;
@@ -194,6 +206,17 @@ module eba_credit (
     update_weight <= access_weight;
   end
 
+  // The sum with the new weight is formed as the write is issued, so that the update cycle only
+  // compares it with 256 plus the old weight. Register writes are serialized, so weight_sum is
+  // current at that point.
+  logic [8:0] weight_raised;
+
+  always_ff @(posedge clk) begin
+    if (select_low && access_wanted) begin
+      weight_raised <= weight_sum + {1'b0, access_weight};
+    end
+  end
+
   // The peer compare for the bypass is made a cycle early, so that only the previous update's
   // own outcome (did it write) is left for the update cycle.
   logic same_peer;
@@ -241,6 +264,11 @@ module eba_credit (
   assign granted = half[17:8];
   assign outstanding = half[27:18];
   assign cap = {1'b0, weight, 1'b0};
+
+  // weight budget
+  logic weight_fits;
+
+  assign weight_fits = weight_raised <= {1'b1, weight};
 
   // release
   logic       within_cap;
@@ -312,6 +340,10 @@ module eba_credit (
       end
       OP_WRITE: begin
         weight_next = update_weight;
+        write_update = weight_fits;
+      end
+      OP_RECLAIM: begin
+        granted_next = outstanding;
         write_update = 1'b1;
       end
       default: begin
@@ -338,21 +370,41 @@ module eba_credit (
     last_half <= half_next[27:0];
   end
 
-  // The free count follows a cycle after the update, which only grants read. A grant is never
-  // followed by another one within three cycles, and a release's credit reaches the next grant
-  // one cycle later.
-  logic       free_pending_up;
-  logic [3:0] free_pending_down;
+  // The free count and the weight sum follow a cycle after the update, from pending registers
+  // and the old word as it was read, to keep their sums out of the update cycle. Only grants
+  // read the free count and only grants lower it. A grant is never followed by another one
+  // within three cycles, so it never sees a count that is too high, and the credits of a
+  // release or a reclaim reach the next grant one cycle later.
+  logic        free_pending_up;
+  logic [3:0]  free_pending_down;
+  logic        reclaim_pending;
+  logic        weight_pending;
+  logic [27:0] old_half;
+  logic [9:0]  reclaimed;
+
+  always_ff @(posedge clk) begin
+    old_half <= half;
+  end
+
+  assign reclaimed = reclaim_pending ? old_half[17:8] - old_half[27:18] : 10'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_pending_up <= 1'b0;
       free_pending_down <= '0;
+      reclaim_pending <= 1'b0;
+      weight_pending <= 1'b0;
       free_credits <= 10'd512;
+      weight_sum <= '0;
     end else begin
       free_pending_up <= update_valid && free_up;
       free_pending_down <= update_valid ? free_down : 4'd0;
-      free_credits <= free_credits + 10'(free_pending_up) - 10'(free_pending_down);
+      reclaim_pending <= update_valid && (update_op == OP_RECLAIM);
+      weight_pending <= update_valid && (update_op == OP_WRITE) && weight_fits;
+      free_credits <= free_credits + 10'(free_pending_up) + reclaimed - 10'(free_pending_down);
+      if (weight_pending) begin
+        weight_sum <= weight_raised - {1'b0, old_half[7:0]};
+      end
     end
   end
 
@@ -373,15 +425,18 @@ module eba_credit (
       arrival_result <= update_arrival;
       arrival_pass <= update_arrival && credit_available;
       no_credit <= update_arrival && !credit_available;
-      access_done <= update_valid && ((update_op == OP_READ) || (update_op == OP_WRITE));
+      access_done <= update_valid && ((update_op == OP_READ) || (update_op == OP_WRITE)
+                                      || (update_op == OP_RECLAIM));
     end
   end
 
   always_ff @(posedge clk) begin
     crd_peer <= update_peer;
     crd_count <= word_count;
-    access_data <= half;
+    access_refused <= (update_op == OP_WRITE) && !weight_fits;
   end
+
+  assign access_data = old_half;
 
   // Peers below their cap, updated a cycle after each write from the registered write data to
   // keep the compare out of the update cycle.

@@ -1,9 +1,11 @@
-// Register block: the AHB-Lite slave on fabric_clk, the registers on core_clk and the crossing
-// between them. The core side takes a request when its synchronized level rises, captures the
-// address and data, reads or writes the register (a PEER access goes through the credit unit's
-// table port) and raises its acknowledge with the read data until the request falls. After a
-// core reset it first waits for the request to be low, so an access cut by the reset is never
-// done twice. It also keeps the event counters and the tick count.
+// Register block: the AHB-Lite slave on fabric_clk, the registers, event counters and tick count
+// on core_clk and the crossing between them. The core side takes a request when its synchronized
+// level rises, does the access (PEER and RECLAIM through the credit unit's table port) and holds
+// its acknowledge with the answer until the request falls. An access whose request falls first,
+// which only a fabric reset does, is done in full or not at all and never acknowledged, so its
+// answer cannot reach the next access. After a core reset the core side waits for the request to
+// be low, so a cut access is not done twice, and takes no access until the per-peer table is
+// cleared, while the slave answers ERROR.
 module eba_regs (
   input  logic             fabric_clk,
   input  logic             fabric_rst_n,
@@ -24,7 +26,9 @@ module eba_regs (
 
   // status
   input  logic             core_ready,
+  input  logic             register_ready,
   input  logic [9:0]       free_credits,
+  input  logic [8:0]       weight_sum,
   input  logic [3:0][7:0]  st_free_count,
   input  logic [3:0][7:0]  st_evicted_count,
 
@@ -36,12 +40,15 @@ module eba_regs (
   input  logic [2:0]       ecc_uncorrected,
   input  logic             evict_event,
 
-  // PEER access through the credit unit
+  // PEER and RECLAIM access through the credit unit
   output logic             access_request,
   output logic             access_write,
+  output logic             access_reclaim,
   output logic [7:0]       access_peer,
   output logic [7:0]       access_weight,
+  input  logic             access_issued,
   input  logic             access_done,
+  input  logic             access_refused,
   input  logic [27:0]      access_data,
 
   // configuration
@@ -64,7 +71,7 @@ module eba_regs (
   logic        request_write;
   logic [17:0] request_data;
   logic        acknowledge;
-  logic [31:0] response;
+  logic [32:0] response;
   logic        alive;
 
   eba_ahb_slave u_ahb (
@@ -93,6 +100,8 @@ module eba_regs (
   logic       request_seen;
   logic       armed;
   logic       busy;
+  logic       abandoned;
+  logic       withdrawing;
   logic       start;
   logic       perform;
   logic [9:0] address;
@@ -105,17 +114,17 @@ module eba_regs (
     .q   (request_seen)
   );
 
-  assign start = request_seen && armed && !busy && !acknowledge;
+  assign start = request_seen && armed && !busy && !acknowledge && core_ready;
 
   // counters cleared by this write, decoded as the request is taken
-  logic [5:0] clear;
+  logic [6:0] clear;
 
   always_ff @(posedge clk) begin
     if (start) begin
       address <= request_address;
       write <= request_write;
       data <= request_data;
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 7; k++) begin
         clear[k] <= request_write && (request_address == 10'(8 + k));
       end
     end
@@ -123,10 +132,22 @@ module eba_regs (
 
   // decode
   logic peer_access;
+  logic table_access;
   logic write_now;
 
   assign peer_access = address[9:8] == 2'b01;
+  assign table_access = peer_access || (write && (address == 10'h010));
   assign write_now = perform && write;
+
+  // An abandoned access that still waits for its table cycle is withdrawn, and is done only if
+  // the table has already taken it. The next access then waits for one table cycle, not two.
+  logic withdraw;
+  logic finish;
+  logic answer;
+
+  assign withdraw = abandoned && access_request && !access_done;
+  assign finish = (perform && !table_access) || access_done || (withdrawing && !access_issued);
+  assign answer = finish && request_seen && !abandoned;
 
   // registers
   logic [3:0][7:0] pool_free;
@@ -137,6 +158,7 @@ module eba_regs (
   logic [15:0]     count_corrected;
   logic [15:0]     count_uncorrected;
   logic [15:0]     count_evict;
+  logic [15:0]     count_refused;
   logic            frame_event;
   logic [2:0]      corrected_event;
   logic [2:0]      uncorrected_event;
@@ -182,6 +204,7 @@ module eba_regs (
       count_corrected <= '0;
       count_uncorrected <= '0;
       count_evict <= '0;
+      count_refused <= '0;
       prescale <= '0;
       cfg_time <= '0;
     end else begin
@@ -206,6 +229,7 @@ module eba_regs (
       count_corrected <= count(count_corrected, corrected_event, perform && clear[3]);
       count_uncorrected <= count(count_uncorrected, uncorrected_event, perform && clear[4]);
       count_evict <= count(count_evict, 3'(evict_event), perform && clear[5]);
+      count_refused <= count(count_refused, 3'(access_done && access_refused), perform && clear[6]);
       prescale <= prescale + 8'd1;
       if (prescale == 8'hFF) begin
         cfg_time <= cfg_time + 8'd1;
@@ -233,6 +257,8 @@ module eba_regs (
       10'h00B: read_value = {16'd0, count_corrected};
       10'h00C: read_value = {16'd0, count_uncorrected};
       10'h00D: read_value = {16'd0, count_evict};
+      10'h00E: read_value = {16'd0, count_refused};
+      10'h00F: read_value = {23'd0, weight_sum};
       default: read_value = 32'd0;
     endcase
   end
@@ -243,25 +269,34 @@ module eba_regs (
       armed <= 1'b0;
       perform <= 1'b0;
       busy <= 1'b0;
+      abandoned <= 1'b0;
+      withdrawing <= 1'b0;
       acknowledge <= 1'b0;
       access_request <= 1'b0;
       alive <= 1'b0;
     end else begin
-      alive <= 1'b1;
+      alive <= register_ready;
       if (!request_seen) begin
         armed <= 1'b1;
       end
       perform <= start;
       if (start) begin
         busy <= 1'b1;
+      end else if (finish) begin
+        busy <= 1'b0;
       end
-      if (perform && peer_access) begin
+      if (finish) begin
+        abandoned <= 1'b0;
+      end else if (busy && !request_seen) begin
+        abandoned <= 1'b1;
+      end
+      withdrawing <= withdraw;
+      if (perform && table_access) begin
         access_request <= 1'b1;
-      end else if (access_done) begin
+      end else if (access_done || withdraw) begin
         access_request <= 1'b0;
       end
-      if ((perform && !peer_access) || access_done) begin
-        busy <= 1'b0;
+      if (answer) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
@@ -269,16 +304,18 @@ module eba_regs (
     end
   end
 
+  // answer, with the refusal of a weight write in bit 32
   always_ff @(posedge clk) begin
-    if (perform && !peer_access) begin
-      response <= read_value;
+    if (perform && !table_access) begin
+      response <= {1'b0, read_value};
     end else if (access_done) begin
-      response <= {4'd0, access_data};
+      response <= {access_refused, 4'd0, access_data};
     end
   end
 
   assign access_write = write;
-  assign access_peer = address[7:0];
+  assign access_reclaim = !peer_access;
+  assign access_peer = peer_access ? address[7:0] : data[7:0];
   assign access_weight = data[7:0];
 
 endmodule

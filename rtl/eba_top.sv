@@ -329,6 +329,7 @@ module eba_top (
 
   // unit connections
   logic             core_ready;
+  logic             register_ready;
   logic             credit_request;
   logic [7:0]       credit_peer;
   logic             credit_result;
@@ -377,11 +378,15 @@ module eba_top (
   logic             release_error;
   logic             access_request;
   logic             access_write;
+  logic             access_reclaim;
   logic [7:0]       access_peer;
   logic [7:0]       access_weight;
+  logic             access_issued;
   logic             access_done;
+  logic             access_refused;
   logic [27:0]      access_data;
   logic [9:0]       free_credits;
+  logic [8:0]       weight_sum;
   logic             no_credit;
   logic [2:0]       ecc_corrected;
   logic [2:0]       ecc_uncorrected;
@@ -508,6 +513,7 @@ module eba_top (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .core_ready      (core_ready),
+    .register_ready  (register_ready),
     .release_read    (credit_read),
     .release_peer    (credit_read_peer),
     .release_legal   (credit_legal),
@@ -517,14 +523,18 @@ module eba_top (
     .arrival_pass    (credit_pass),
     .access_request  (access_request),
     .access_write    (access_write),
+    .access_reclaim  (access_reclaim),
     .access_peer     (access_peer),
     .access_weight   (access_weight),
+    .access_issued   (access_issued),
     .access_done     (access_done),
+    .access_refused  (access_refused),
     .access_data     (access_data),
     .crd_valid       (crd_valid),
     .crd_peer        (crd_peer),
     .crd_count       (crd_count),
     .free_credits    (free_credits),
+    .weight_sum      (weight_sum),
     .no_credit       (no_credit)
   );
 
@@ -612,7 +622,9 @@ module eba_top (
     .ahb_hrdata       (ahb_hrdata),
     .ahb_hresp        (ahb_hresp),
     .core_ready       (core_ready),
+    .register_ready   (register_ready),
     .free_credits     (free_credits),
+    .weight_sum       (weight_sum),
     .st_free_count    (st_free_count),
     .st_evicted_count (st_evicted_count),
     .release_error    (release_error),
@@ -623,9 +635,12 @@ module eba_top (
     .evict_event      (evict_notice),
     .access_request   (access_request),
     .access_write     (access_write),
+    .access_reclaim   (access_reclaim),
     .access_peer      (access_peer),
     .access_weight    (access_weight),
+    .access_issued    (access_issued),
     .access_done      (access_done),
+    .access_refused   (access_refused),
     .access_data      (access_data),
     .cfg_watermark    (cfg_watermark),
     .cfg_age_limit    (cfg_age_limit),
