@@ -84,9 +84,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 
-# Hold is repaired to 5 ps. Each port input is timed from the mean clock arrival, so every
-# ingress bit misses hold by some 50 ps at the slow corner before repair; a margin of 20 ps
-# took 5,700 buffers there and reached the repair's cap.
+# Hold margin of the flow's own repair steps. The top's hold is repaired once, on the extracted
+# routes, to TOP_ROUTE_HOLD_MARGIN (route_repair.tcl). Each port input is timed from the mean
+# clock arrival, and the ingress registers' gated branches arrive 35 to 55 ps after it at the
+# fast corner, so every ingress bit misses hold by about that much before repair.
 export HOLD_SLACK_MARGIN      = 5
 
 # Clock cells placed by hand: each memory's own leaf buffer, and the chain in front of each
@@ -109,8 +110,11 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
 export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_repair.tcl
-export TOP_ROUTE_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
-export TOP_ROUTE_SETUP_MARGIN  = 15
+# The router's extraction reads slack better than the sign-off's: by up to 42 ps of setup on the
+# ingress enable net into the entries' clock gates, and by 6 ps of hold (trials on T-9's
+# netlist, recorded in T-10). The repair on the detailed routes aims past that.
+export TOP_ROUTE_HOLD_MARGIN   = 12
+export TOP_ROUTE_SETUP_MARGIN  = 45
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis (PSM-0021).

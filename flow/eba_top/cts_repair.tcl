@@ -94,6 +94,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 global_connect
 detailed_placement
 
@@ -120,9 +122,9 @@ report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -digits 1
 
 # setup repair
-# Hold waits for the global routes (grt_repair.tcl). On the placement's estimates the tree looked
-# balanced to 22 ps, and on the global routes 92 ps; the 3,400 hold buffers placed here went to
-# the wrong ends, and the global route stage added 5,000 more.
+# Hold waits for the detailed routes (route_repair.tcl). On the placement's estimates the tree
+# looked balanced to 22 ps, and on the global routes 92 to 157 ps, against 48 ps extracted; the
+# 3,400 hold buffers once placed here went to the wrong ends.
 repair_timing_helper -setup {*}$::layout_repair_args
 detailed_placement
 check_placement -verbose

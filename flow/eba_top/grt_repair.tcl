@@ -1,7 +1,6 @@
 # eba_top timing repair on the global routes
-# The flow's own repair in this stage is skipped (SKIP_INCREMENTAL_REPAIR) and made here in the
-# same order, so that hold repair may use the hold buffers that the list of weak cells bars.
-# With BUFx2 alone it took 4,300 buffers here, and the hold buffers came to 10.8% of the cell area.
+# The flow's own repair in this stage is skipped (SKIP_INCREMENTAL_REPAIR) and made here: slew,
+# load and fanout, then setup. Hold waits for the detailed routes (route_repair.tcl).
 
 # settings of the place-and-route tool's own
 set ::layout_repair_args {}
@@ -13,26 +12,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # clock tree on the global routes
-# The tree was balanced on estimates of the placement. On the global routes the top's registers
-# spread over 92 ps (slow corner), so the tree is evened out once more before timing repair, and
-# then held again.
-source [file join [file dirname [info script]] clock_cells.tcl]
-proc hold_clock_trees {hold} {
-  foreach port {core_clk fabric_clk} {
-    foreach inst [clock_tree_cells $port] {
-      $inst setDoNotTouch $hold
-    }
-  }
-}
-hold_clock_trees 0
-global_route -start_incremental
-if {[info commands layout_even_clock_trees] ne ""} {
-  layout_even_clock_trees $::env(TOP_CLOCK_MAX_SKEW)
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_tree.rpt
-hold_clock_trees 1
-estimate_parasitics -global_routing
+# The tree stays as built. An evening of the tree at this stage (repair of its skew on the global
+# routes' estimate) read 143 to 157 ps of skew where the extracted tree had 48 ps. In T-9 it
+# kept no change to core_clk, and in a trial with the scan hops in clock tree order it kept one
+# round, which took the routed top's register skew from 48 to 82 ps and the skew across the
+# hierarchy over its 100 ps limit.
 
 # slew, load and fanout
 repair_design_helper
@@ -40,12 +24,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# setup, then hold
+# setup
+# Hold is not repaired here. The global routes' estimate of the clock nets read the core clock's
+# skew as 143 ps where the extracted tree had 48 ps, so the repair here answered misses that the
+# routed layout does not have: 6,243 buffers in T-9, of which some paths kept over 100 ps of
+# hold slack at the fast corner. Repaired once on the extracted routes, hold took 1,443.
 estimate_parasitics -global_routing
 repair_timing_helper -setup {*}$::layout_repair_args
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

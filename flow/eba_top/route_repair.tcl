@@ -1,8 +1,9 @@
 # eba_top timing repair on the detailed routes
-# On the sign-off's extraction hold missed by 1 to 3 ps at three scan hops among the ingress
-# registers, under the global routes' estimate of them (T-7). The routed layout is extracted,
-# repaired and routed again where it changed. The router's extraction read setup 12 ps better
-# than the sign-off's at one path into the release unit, so setup is repaired to 15 ps.
+# The routed layout is extracted, repaired and routed again where it changed, in rounds. This is
+# the only hold repair of the top, since only the extracted clock tree gives the registers' real
+# arrivals (grt_repair.tcl). Hold buffers may use the HB delay cells that the list of weak cells
+# bars; with BUFx2 alone the hold buffers once came to 10.8% of the cell area. The margins are
+# set in the top's settings, above what the router's extraction and the sign-off's differ by.
 
 set ::layout_repair_args {}
 if {[info exists ::env(LAYOUT_TOOL_TCL)]} {

@@ -145,13 +145,13 @@ early-drop-top-bad: $(TOP_RESULTS)/3_place.def flow/scripts/early_drop.tcl scrip
 	! $(MAKE) --no-print-directory early-drop-top DROP_POINTS=9 DROP_TAG=_bad
 
 # clock tree, global and detailed routing, fill cells, final report and GDS
-TOP_CTS_SCRIPTS := flow/eba_top/cts.tcl flow/eba_top/cts_repair.tcl flow/eba_top/clock_cells.tcl tools/layout_top.tcl
+TOP_CTS_SCRIPTS := flow/eba_top/cts.tcl flow/eba_top/cts_repair.tcl flow/eba_top/scan_restitch.tcl \
+                   flow/eba_top/clock_cells.tcl tools/layout_top.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
 	$(call TOP_LAYOUT,do-4_1_cts do-4_cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/eba_top/grt_repair.tcl \
-                            flow/eba_top/clock_cells.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/eba_top/grt_repair.tcl
 	$(call TOP_LAYOUT,do-5_1_grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/eba_top/route_repair.tcl
