@@ -17,11 +17,6 @@ if {$::env(TOP_NOISE_CURES) == 0} {
 # -few_cells it changes the cells of failing paths alone.
 set ::layout_repair_args {-few_cells}
 
-# Evens out the clock trees on the global routes (flow/eba_top/grt_repair.tcl).
-proc layout_even_clock_trees {max_skew} {
-  repair_clock_tree -max_skew $max_skew
-}
-
 # Timing repair on the detailed routes, with extraction (flow/eba_top/route_repair.tcl).
 proc layout_repair_routed_timing {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
