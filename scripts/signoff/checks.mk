@@ -17,7 +17,7 @@ OWN_DIR := build/own_checks
 OWN_BAD := $(OWN_DIR)/bad
 
 OWN_CHECKS := no-256x64 utilization channels slvt-share hold-buffers flat-timing four-state-reset \
-              scan-shift-pool scan-shift-top scan-inputs memory-landings
+              scan-shift-pool scan-shift-top scan-inputs memory-landings pin-order
 
 .PHONY: own-checks own-checks-bad $(addprefix own-check-,$(OWN_CHECKS)) $(addsuffix -bad,$(addprefix own-check-,$(OWN_CHECKS)))
 
@@ -93,6 +93,19 @@ own_report = mkdir -p $(OWN_DIR) && $(2) 2>&1 | grep "^ok \|^FAIL \|^      \|pas
   status=$${PIPESTATUS[0]}; tail -1 $(OWN_DIR)/$(1).txt | grep -q " passed, 0 failed$$" && test $$status -eq 0
 own_refused = mkdir -p $(OWN_BAD) && ! { $(2) 2>&1 | grep "^ok \|^FAIL \|^      \|passed, .* failed" | tee $(OWN_BAD)/$(1).txt; \
   status=$${PIPESTATUS[0]}; tail -1 $(OWN_BAD)/$(1).txt | grep -q " passed, 0 failed$$" && test $$status -eq 0; }
+
+# pin order of both levels against the tables that the hand-off carries
+own-check-pin-order: $(OWN_POOL_DEF) $(OWN_TOP_DEF)
+	@$(call own_report,pin_order,$(PYTHON) scripts/check_pin_order.py $(OWN_POOL_DEF) flow/eba_pool/pin_order.csv \
+	  && $(PYTHON) scripts/check_pin_order.py $(OWN_TOP_DEF) flow/eba_top/pin_order.csv)
+
+# The broken input: the pool's layout with the first two pins of its north edge swapped.
+own-check-pin-order-bad: $(OWN_POOL_DEF)
+	mkdir -p $(OWN_BAD)
+	$(PYTHON) scripts/swap_def_pins.py $(OWN_POOL_DEF) $(OWN_BAD)/eba_pool_pins_swapped.def \
+	  $$(awk -F, '$$1 == "north" && ($$2 == "0" || $$2 == "1") { print $$3 }' flow/eba_pool/pin_order.csv)
+	@$(call own_refused,pin_order,$(PYTHON) scripts/check_pin_order.py $(OWN_BAD)/eba_pool_pins_swapped.def \
+	  flow/eba_pool/pin_order.csv)
 
 # withdrawn 256x64 shape
 OWN_NETLISTS = $(POOL_SYNTH) $(POOL_RESULTS)/1_2_yosys.v $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v \
