@@ -58,7 +58,12 @@
       "+test=ecc",
       "+test=regs",
       "+test=resets",
-      "+test=all_evicted"
+      "+test=all_evicted",
+      "+test=budget",
+      "+test=reclaim",
+      "+test=clear_access",
+      "+test=reg_resets",
+      "+test=stale_credit"
     ]
   },
   "spec": "doc/interface.rst",

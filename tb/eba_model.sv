@@ -25,6 +25,9 @@ package eba_model_pkg;
   localparam logic [11:0] REG_ECC_CORR     = 12'h02C;
   localparam logic [11:0] REG_ECC_UNCORR   = 12'h030;
   localparam logic [11:0] REG_EVICT_COUNT  = 12'h034;
+  localparam logic [11:0] REG_REFUSED      = 12'h038;
+  localparam logic [11:0] REG_WEIGHT_SUM   = 12'h03C;
+  localparam logic [11:0] REG_RECLAIM      = 12'h040;
   localparam logic [11:0] REG_PEER_BASE    = 12'h400;
 
   localparam logic [31:0] ID_VALUE = 32'h4542_4101;
@@ -36,13 +39,27 @@ package eba_model_pkg;
   localparam int CNT_ECC_CORR   = 3;
   localparam int CNT_ECC_UNCORR = 4;
   localparam int CNT_EVICT      = 5;
-  localparam int COUNTERS       = 6;
+  localparam int CNT_REFUSED    = 6;
+  localparam int COUNTERS       = 7;
+
+  // weight budget and the table clear after a core reset
+  localparam int WEIGHT_BUDGET = 256;
+  localparam int CLEAR_CYCLES = 128;
+
+  // outcome of a register write as seen at the bus
+  localparam int WRITE_REFUSED = 0;
+  localparam int WRITE_DONE    = 1;
+  localparam int WRITE_UNKNOWN = 2;
+  localparam int WRITE_VOID    = 3;
 
   // epoch origin candidates, relative to the release of the core reset
   localparam int ORIGIN_FIRST = -8;
   localparam int ORIGIN_COUNT = 272;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  // cycles by which a pool's age stamp may follow the arrival notice at the port
+  localparam int STAMP_SLACK = 4;
 
   // small deterministic generator, so that every simulator draws the same stimulus
   class eba_random;
@@ -109,6 +126,10 @@ package eba_model_pkg;
     int inject_word;
     int inject_bit0;
     int inject_bit1;
+    // Arrived while a RECLAIM of its peer was on its way (cross), and still unsure when the model
+    // applied that RECLAIM (fix), so a credit that it turns out to have taken was not reclaimed.
+    bit reclaim_cross;
+    bit reclaim_fix;
     // candidates of each pool removed before this message arrived, and whether it surely joined
     // its pool's ordered list when it became a candidate
     int removals_at_arrival[POOLS];
@@ -180,6 +201,15 @@ package eba_model_pkg;
     int outstanding[PEERS];
     int maybe_count[PEERS];
     int free_credits;
+    int weight_sum;
+    bit weight_accept[PEERS];
+    int weight_reset_count[PEERS];
+    // RECLAIM under way: its peer, the most it can free, and the reset count at its start
+    bit reclaim_active[PEERS];
+    int reclaim_most[PEERS];
+    int reclaim_reset_count[PEERS];
+    int reclaim_slack;
+    longint last_free_up_cyc;
     credit_return returns[$];
     longint reclaim_cyc[$];
 
@@ -220,6 +250,8 @@ package eba_model_pkg;
 
     // epoch origin
     longint reset_release_cyc;
+    longint reset_assert_cyc;
+    int reset_count;
     bit origin_alive[ORIGIN_COUNT];
 
     // register read window
@@ -230,6 +262,8 @@ package eba_model_pkg;
 
     function new();
       core_reset();
+      reset_assert_cyc = NEVER;
+      reset_count = 0;
     endfunction
 
     function void error(string text);
@@ -265,8 +299,13 @@ package eba_model_pkg;
         granted[p] = 0;
         outstanding[p] = 0;
         maybe_count[p] = 0;
+        weight_accept[p] = 0;
+        reclaim_active[p] = 0;
+        reclaim_most[p] = 0;
       end
       free_credits = TOTAL_CREDITS;
+      weight_sum = 0;
+      reclaim_slack = 0;
       foreach (counter[i]) counter[i] = 0;
       for (int h = 0; h < 64; h++) begin
         history_cyc[h] = -1;
@@ -291,6 +330,21 @@ package eba_model_pkg;
 
     function void core_reset_release(longint cyc);
       reset_release_cyc = cyc;
+    endfunction
+
+    // the first core edge that sees core_rst_n low
+    function void core_reset_start(longint cyc);
+      core_reset();
+      reset_assert_cyc = cyc;
+      reset_count++;
+    endfunction
+
+    // From the assertion of core_rst_n until the table clear is done every register access gets
+    // ERROR. The clear ends CLEAR_CYCLES after the synchronized reset, so counting from the edge
+    // that first sees the input high keeps this span inside the real one.
+    function bit access_must_fail(longint address_cyc);
+      if (reset_assert_cyc == NEVER || address_cyc < reset_assert_cyc) return 0;
+      return reset_release_cyc == NEVER || address_cyc < reset_release_cyc + CLEAR_CYCLES;
     endfunction
 
     // --------------------------------------------------------------------
@@ -370,6 +424,8 @@ package eba_model_pkg;
       int low = granted[p] - outstanding[p] - pending_returns(p) - maybe_count[p];
       int high = granted[p] - outstanding[p] + pending_optional(p) + (grant_possible(p) ? 15 : 0);
       eba_message m;
+      // the table may take the arrival before or after a RECLAIM on its way
+      if (reclaim_active[p] && low > 0) low = 0;
       if (low <= 0 && high <= 0) begin
         counter[CNT_NOCREDIT]++;
         return;
@@ -386,6 +442,7 @@ package eba_model_pkg;
       m.beat1 = beat1;
       m.first_cyc = ing_first_cyc;
       m.second_cyc = now;
+      m.reclaim_cross = reclaim_active[p];
       foreach (pool_removals[i]) m.removals_at_arrival[i] = pool_removals[i];
       if (low > 0) begin
         outstanding[p]++;
@@ -411,6 +468,11 @@ package eba_model_pkg;
       m.maybe = 0;
       maybe_count[m.peer]--;
       outstanding[m.peer]++;
+      // its credit was taken ahead of a RECLAIM that the model applied without it
+      if (m.reclaim_fix) begin
+        granted[m.peer]++;
+        free_credits--;
+      end
     endfunction
 
     // --------------------------------------------------------------------
@@ -536,6 +598,7 @@ package eba_model_pkg;
         granted[peer]--;
         free_credits++;
         reclaim_cyc.push_back(cyc);
+        last_free_up_cyc = cyc;
       end else begin
         // a weight change is under way: taken as a reclaim, undone if the word comes
         r = new();
@@ -592,7 +655,7 @@ package eba_model_pkg;
       if (granted[peer] + count > cap)
         error($sformatf("grant of %0d to peer %0d takes granted from %0d above its cap %0d",
                         count, peer, granted[peer], cap));
-      upper = free_credits;
+      upper = free_credits + reclaim_slack;
       if (count > upper)
         error($sformatf("grant of %0d to peer %0d exceeds the %0d free credits", count, peer, upper));
       wl = weight_lo[peer];
@@ -606,7 +669,7 @@ package eba_model_pkg;
       end
       granted[peer] += count;
       free_credits -= count;
-      if (free_credits < 0) begin
+      if (free_credits < -reclaim_slack) begin
         error("free credits below zero");
         free_credits = 0;
       end
@@ -808,13 +871,16 @@ package eba_model_pkg;
     // Each pool evicts its oldest candidate, and age order is exact among the ordered entries. An
     // older ordered candidate still waiting when a younger one is evicted must itself be evicted:
     // its grant came first, and only a release taken before it could cancel that grant.
+    // The queue is trimmed from its front only, so a candidate that has left it (a release taken
+    // at the port ahead of an eviction that the pool ordered first) is older than all that stay.
     function void check_eviction_order(eba_message m);
       int pool = pool_of(m.slot);
+      int position = -1;
       if (m.in_order) ordered_evictions++;
       m.owed = 0;
-      foreach (pool_candidates[pool][i]) begin
+      foreach (pool_candidates[pool][i]) if (pool_candidates[pool][i] == m && position < 0) position = i;
+      for (int i = 0; i < position; i++) begin
         eba_message x = pool_candidates[pool][i];
-        if (x == m) break;
         if (x.candidate && x.in_order && !x.owed) begin
           x.owed = 1;
           x.owed_by = m.tag;
@@ -885,17 +951,104 @@ package eba_model_pkg;
     // --------------------------------------------------------------------
     // configuration, seen by the model when the register write completes
 
+    // A write that keeps the weights within their budget, or lowers or keeps one, is accepted.
+    // Weight writes are serialized, so the sum is known when the write starts.
     function void weight_write_begin(int peer, int value);
       weight_next[peer] = value & 8'hff;
+      weight_accept[peer] = weight_next[peer] <= weight[peer]
+                            || weight_sum - weight[peer] + weight_next[peer] <= WEIGHT_BUDGET;
+      weight_reset_count[peer] = reset_count;
       weight_lo[peer] = weight[peer] < weight_next[peer] ? weight[peer] : weight_next[peer];
       weight_hi[peer] = weight[peer] > weight_next[peer] ? weight[peer] : weight_next[peer];
+      if (!weight_accept[peer]) weight_hi[peer] = weight[peer];
       weight_window_end[peer] = NEVER;
     endfunction
 
-    // done: the write took effect
-    function void weight_write_end(int peer, bit done);
-      if (done) weight[peer] = weight_next[peer];
+    function void set_weight(int peer, int value);
+      weight_sum += value - weight[peer];
+      weight[peer] = value;
+    endfunction
+
+    // outcome at the bus: WRITE_DONE (OKAY), WRITE_REFUSED (ERROR), WRITE_UNKNOWN (cut by a
+    // reset, resolved by weight_resolve) or WRITE_VOID (ERROR in the table clear); a core reset
+    // since the start voids the write
+    function void weight_write_end(int peer, int outcome);
+      if (weight_reset_count[peer] != reset_count) return;
+      if (outcome == WRITE_VOID) begin
+        weight_window_end[peer] = now + 16;
+        return;
+      end
+      if (outcome == WRITE_DONE && !weight_accept[peer])
+        error($sformatf("weight %0d for peer %0d answered OKAY, but WEIGHT_SUM %0d less %0d plus %0d is above %0d",
+                        weight_next[peer], peer, weight_sum, weight[peer], weight_next[peer], WEIGHT_BUDGET));
+      if (outcome == WRITE_REFUSED && weight_accept[peer])
+        error($sformatf("weight %0d for peer %0d answered ERROR, but it fits the budget (WEIGHT_SUM %0d, old weight %0d)",
+                        weight_next[peer], peer, weight_sum, weight[peer]));
+      if (outcome == WRITE_UNKNOWN) return;
+      // the model keeps to the budget whatever the answer was
+      if (weight_accept[peer]) set_weight(peer, weight_next[peer]);
+      else counter[CNT_REFUSED]++;
       weight_window_end[peer] = now + 16;
+    endfunction
+
+    // a write cut by a reset, resolved by a read of the weight: done in full or not at all
+    function void weight_resolve(int peer, int value);
+      if (weight_reset_count[peer] != reset_count) return;
+      if (value == weight_next[peer] && weight_accept[peer]) begin
+        set_weight(peer, value);
+      end else if (value != weight[peer]) begin
+        error($sformatf("peer %0d weight %0d after a write of %0d cut by a reset, expected %0d or %0d", peer, value,
+                        weight_next[peer], weight[peer], weight_accept[peer] ? weight_next[peer] : weight[peer]));
+      end
+      weight_window_end[peer] = now + 16;
+    endfunction
+
+    // RECLAIM of a peer: begin at least some cycles ahead of its address phase, end when answered
+    function void reclaim_begin(int peer);
+      if (reclaim_active[peer]) return;
+      reclaim_active[peer] = 1;
+      reclaim_most[peer] = granted[peer] - outstanding[peer] + maybe_count[peer];
+      if (reclaim_most[peer] < 0) reclaim_most[peer] = 0;
+      reclaim_reset_count[peer] = reset_count;
+      reclaim_slack += reclaim_most[peer];
+    endfunction
+
+    function void reclaim_apply(int peer);
+      free_credits += granted[peer] - outstanding[peer];
+      granted[peer] = outstanding[peer];
+      // arrivals still unsure were checked either before the RECLAIM or after it
+      foreach (arrivals[i]) if (arrivals[i].peer == peer && arrivals[i].maybe && arrivals[i].reclaim_cross) arrivals[i].reclaim_fix = 1;
+    endfunction
+
+    function void reclaim_close(int peer);
+      reclaim_active[peer] = 0;
+      reclaim_slack -= reclaim_most[peer];
+      reclaim_most[peer] = 0;
+    endfunction
+
+    // outcome as for weight writes; a RECLAIM is never refused by the budget
+    function void reclaim_end(int peer, int outcome);
+      if (!reclaim_active[peer]) return;
+      if (reclaim_reset_count[peer] != reset_count) begin
+        reclaim_close(peer);
+        return;
+      end
+      if (outcome == WRITE_UNKNOWN) return;
+      if (outcome == WRITE_DONE) reclaim_apply(peer);
+      else if (outcome == WRITE_REFUSED) error($sformatf("RECLAIM of peer %0d answered ERROR", peer));
+      reclaim_close(peer);
+    endfunction
+
+    // a RECLAIM cut by a reset, resolved by a read of the peer's granted total
+    function void reclaim_resolve(int peer, int granted_value);
+      if (!reclaim_active[peer]) return;
+      if (reclaim_reset_count[peer] == reset_count) begin
+        if (granted_value == outstanding[peer]) reclaim_apply(peer);
+        else if (granted_value != granted[peer])
+          error($sformatf("peer %0d granted %0d after a RECLAIM cut by a reset, expected %0d or %0d", peer,
+                          granted_value, granted[peer], outstanding[peer]));
+      end
+      reclaim_close(peer);
     endfunction
 
     function void watermark_write(int value, bit begin_write, bit done);
@@ -963,7 +1116,9 @@ package eba_model_pkg;
     function longint age_reached_cyc(eba_message m);
       longint latest = 0;
       longint origin, t;
-      longint stamp = m.notice_cyc;
+      // The pool stamps a candidate from its registered copies of the notice and of the tick
+      // count, which can be a few cycles behind the notice at the port.
+      longint stamp = m.notice_cyc + STAMP_SLACK;
       if (pool_crowded_until[pool_of(m.slot)] > stamp) stamp = pool_crowded_until[pool_of(m.slot)];
       if (m.age_sure_limit == age_limit && m.age_sure_stamp == stamp) return m.age_sure_cyc;
       for (int i = 0; i < ORIGIN_COUNT; i++) begin
@@ -1047,6 +1202,22 @@ package eba_model_pkg;
       if (grant_order_check) track_waiting();
       if (free_credits < watch_free_min) watch_free_min = free_credits;
       if (free_credits > watch_free_max) watch_free_max = free_credits;
+      check_invariants();
+    endfunction
+
+    // after every step: the weight sum is the sum of the weights and within its budget, and the
+    // totals and the free count add up to the number of slots
+    function void check_invariants();
+      int weights = 0;
+      int totals = free_credits;
+      for (int p = 0; p < PEERS; p++) begin
+        weights += weight[p];
+        totals += granted[p];
+      end
+      if (weights != weight_sum || weight_sum > WEIGHT_BUDGET)
+        error($sformatf("weight sum %0d, but the weights add up to %0d (budget %0d)", weight_sum, weights, WEIGHT_BUDGET));
+      if (totals != TOTAL_CREDITS)
+        error($sformatf("granted totals and free count add up to %0d, not %0d", totals, TOTAL_CREDITS));
     endfunction
 
     // the bench starts a window some cycles before a register read in traffic
@@ -1091,6 +1262,8 @@ package eba_model_pkg;
         REG_ECC_CORR: value = saturate(counter[CNT_ECC_CORR]);
         REG_ECC_UNCORR: value = saturate(counter[CNT_ECC_UNCORR]);
         REG_EVICT_COUNT: value = saturate(counter[CNT_EVICT]);
+        REG_REFUSED: value = saturate(counter[CNT_REFUSED]);
+        REG_WEIGHT_SUM: value = weight_sum;
         default: begin
           if (addr >= REG_PEER_BASE && addr < REG_PEER_BASE + 12'h400 && addr[1:0] == 0)
             value = peer_word((addr - REG_PEER_BASE) >> 2);
@@ -1107,6 +1280,7 @@ package eba_model_pkg;
         REG_ECC_CORR: return CNT_ECC_CORR;
         REG_ECC_UNCORR: return CNT_ECC_UNCORR;
         REG_EVICT_COUNT: return CNT_EVICT;
+        REG_REFUSED: return CNT_REFUSED;
         default: return -1;
       endcase
     endfunction

@@ -389,6 +389,14 @@ module eba_tb;
     ahb_busy = 0;
     ahb_wait_max_table = 0;
     ahb_wait_max_other = 0;
+    answer_max_table_ns = 0.0;
+    answer_max_other_ns = 0.0;
+    accesses_in_clear = 0;
+    access_address_cyc = NEVER;
+    access_address_ns = 0.0;
+    core_release_ns = 1.0e15;
+    access_reset_count = 0;
+    access_core_reset = 0;
     last_second_cyc = NEVER;
     last_second_tag = -1;
     last_rel_cyc = NEVER;
@@ -448,7 +456,7 @@ module eba_tb;
       core_release_edge = NEVER;
       core_phase = 2;
       core_resets++;
-      model.core_reset();
+      model.core_reset_start(cyc);
       reset_core_drivers();
     end else if (core_rst_n === 1'b1 && core_low_seen) begin
       core_low_seen = 0;
@@ -828,16 +836,33 @@ module eba_tb;
   // ---------------------------------------------------------------------------
   // AHB-Lite master
 
-  function automatic int ahb_wait_limit(logic [11:0] addr);
-    real table_ns = (128.0 + 16.0) * core_period;
-    real other_ns = 16.0 * core_period;
-    // a crossing each way within 16 core cycles, plus the wait for a table cycle
-    if (addr >= REG_PEER_BASE && addr < REG_PEER_BASE + 12'h400) return $rtoi(table_ns / FABRIC_PERIOD) + 9;
-    return $rtoi(other_ns / FABRIC_PERIOD) + 9;
+  // every access is answered within 150 core cycles plus 8 fabric cycles of its address phase
+  function automatic real ahb_answer_bound_ns();
+    return 150.0 * core_period + 8.0 * FABRIC_PERIOD;
   endfunction
 
   function automatic bit is_peer_addr(logic [11:0] addr);
     return addr >= REG_PEER_BASE && addr < REG_PEER_BASE + 12'h400;
+  endfunction
+
+  function automatic string response(bit error);
+    if (error) return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic string reset_name(int which);
+    if (which == 0) return "core";
+    if (which == 1) return "fabric";
+    return "both";
+  endfunction
+
+  function automatic string direction(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic bit is_table_access(logic [11:0] addr, bit write);
+    return is_peer_addr(addr) || (write && addr == REG_RECLAIM);
   endfunction
 
   task automatic ahb_lock();
@@ -853,6 +878,18 @@ module eba_tb;
   logic        seen_hresp;
   logic [31:0] seen_hrdata;
 
+  // the last transfer: core cycle of its address phase, the model's reset count then, and
+  // whether a core reset was asserted before its answer
+  longint      access_address_cyc;
+  real         access_address_ns;
+  real         core_release_ns;
+  int          access_reset_count;
+  bit          access_core_reset;
+  event        address_phase;
+  real         answer_max_table_ns;
+  real         answer_max_other_ns;
+  int          accesses_in_clear;
+
   task automatic fabric_edge();
     @(posedge fabric_clk);
     seen_hreadyout = ahb_hreadyout;
@@ -865,7 +902,7 @@ module eba_tb;
   task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error,
                               output int waits, output bit aborted, input bit bounded = 1, input bit align = 1);
-    int limit = ahb_wait_limit(addr);
+    real address_ns, answer_ns;
     error = 0;
     aborted = 0;
     waits = 0;
@@ -883,6 +920,11 @@ module eba_tb;
     ahb_hsize = size;
     ahb_hwdata = fabric_rng.next32();
     fabric_edge();
+    address_ns = $realtime - DRIVE_DELAY;
+    access_address_ns = address_ns;
+    access_address_cyc = cyc;
+    access_reset_count = model.reset_count;
+    -> address_phase;
     // the write data stays on the bus through the data phase, even if a reset cuts it short
     ahb_hwdata = wdata;
     if (fabric_rst_n !== 1'b1) begin
@@ -912,23 +954,43 @@ module eba_tb;
     end
     rdata = seen_hrdata;
     error = seen_hresp;
+    answer_ns = $realtime - DRIVE_DELAY;
+    access_core_reset = model.reset_count != access_reset_count;
     if (trace) $display("%0d ahb %s 0x%03h data 0x%08h resp %0d waits %0d", cyc, write ? "write" : "read", addr,
                         write ? wdata : rdata, error, waits);
     if (bounded) begin
-      if (is_peer_addr(addr)) begin
+      if (is_table_access(addr, write)) begin
         if (waits > ahb_wait_max_table) ahb_wait_max_table = waits;
+        if (answer_ns - address_ns > answer_max_table_ns) answer_max_table_ns = answer_ns - address_ns;
       end else begin
         if (waits > ahb_wait_max_other) ahb_wait_max_other = waits;
+        if (answer_ns - address_ns > answer_max_other_ns) answer_max_other_ns = answer_ns - address_ns;
       end
-      if (waits > limit)
-        bench_error($sformatf("AHB access to 0x%03h took %0d wait states, above the bound of %0d", addr, waits, limit));
+      if (answer_ns - address_ns > ahb_answer_bound_ns())
+        bench_error($sformatf("AHB %s of 0x%03h answered %0.2f ns after its address phase, above the bound of %0.2f ns (150 core and 8 fabric cycles)",
+                              direction(write), addr, answer_ns - address_ns, ahb_answer_bound_ns()));
     end
+    // From the assertion of core_rst_n until the table clear is done, every access gets ERROR.
+    // A slave still in its own reset ignores the transfer, which then shows no wait state.
+    if (model.access_must_fail(access_address_cyc) && !(waits == 0 && !error && fcyc <= fabric_release_edge + 4)) begin
+      accesses_in_clear++;
+      if (!error)
+        bench_error($sformatf("AHB %s of 0x%03h at core cycle %0d, during the core reset or the table clear (reset ended at %0d), answered OKAY",
+                              direction(write), addr, access_address_cyc, model.reset_release_cyc));
+    end
+    if (!error && !write && addr == REG_STATUS && !rdata[0])
+      bench_error("STATUS answered OKAY with bit 0 clear");
     ahb_hwdata = fabric_rng.next32();
   endtask
 
   function automatic void ahb_idle();
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
+  endfunction
+
+  function automatic void report_answer_times();
+    $display("AHB answers: at most %0.1f ns after the address phase for the per-peer table (%0d wait states), %0.1f ns for other registers (%0d); bound %0.1f ns",
+             answer_max_table_ns, ahb_wait_max_table, answer_max_other_ns, ahb_wait_max_other, ahb_answer_bound_ns());
   endfunction
 
   // register access with the model kept in step
@@ -941,19 +1003,26 @@ module eba_tb;
     write_begin(addr, data);
     ahb_transfer(1, addr, data, 3'd2, rdata, error, waits, aborted, bounded, align);
     ok = !error && !aborted;
-    write_end(addr, data, ok);
+    write_end(addr, data, error, aborted);
     ahb_busy = 0;
   endtask
 
   function automatic void write_begin(logic [11:0] addr, logic [31:0] data);
     if (is_peer_addr(addr)) model.weight_write_begin((addr - REG_PEER_BASE) >> 2, data[7:0]);
+    else if (addr == REG_RECLAIM) model.reclaim_begin(data[7:0]);
     else if (addr == REG_WATERMARK) model.watermark_write(data, 1, 0);
     else if (addr == REG_AGE_LIMIT) model.age_write(data, 1, 0);
   endfunction
 
-  function automatic void write_end(logic [11:0] addr, logic [31:0] data, bit ok);
+  // An access that a core reset answered (during the reset or the table clear, or asserted
+  // before its answer) leaves nothing for the model: the reset cleared it all.
+  function automatic void write_end(logic [11:0] addr, logic [31:0] data, bit error, bit aborted);
     int index = model.counter_index(addr);
-    if (is_peer_addr(addr)) model.weight_write_end((addr - REG_PEER_BASE) >> 2, ok);
+    bit ok = !error && !aborted;
+    int outcome = aborted ? WRITE_UNKNOWN : error ? WRITE_REFUSED : WRITE_DONE;
+    if (model.access_must_fail(access_address_cyc) && !aborted) outcome = WRITE_VOID;
+    if (is_peer_addr(addr)) model.weight_write_end((addr - REG_PEER_BASE) >> 2, outcome);
+    else if (addr == REG_RECLAIM) model.reclaim_end(data[7:0], outcome);
     else if (addr == REG_WATERMARK) model.watermark_write(data, 0, ok);
     else if (addr == REG_AGE_LIMIT) model.age_write(data, 0, ok);
     else if (addr == REG_INJECT && ok) model.inject_write(data);
@@ -1006,9 +1075,11 @@ module eba_tb;
   // resets
 
   task automatic core_reset_pulse(real length_ns);
+    core_release_ns = 1.0e15;
     core_rst_n = 0;
     #(length_ns);
     core_rst_n = 1;
+    core_release_ns = $realtime;
   endtask
 
   task automatic fabric_reset_pulse(real length_ns);
@@ -1018,11 +1089,13 @@ module eba_tb;
   endtask
 
   task automatic both_reset_pulse(real length_ns);
+    core_release_ns = 1.0e15;
     core_rst_n = 0;
     fabric_rst_n = 0;
     #(length_ns);
     core_rst_n = 1;
     fabric_rst_n = 1;
+    core_release_ns = $realtime;
   endtask
 
   // the core has left its reset and the table clear: both readies seen
@@ -1036,6 +1109,8 @@ module eba_tb;
         finish_run();
       end
     end
+    // the slave learns that the clear is done through a synchronizer of its own
+    repeat (3) @(posedge fabric_clk);
   endtask
 
   task automatic wait_fabric_ready();
@@ -1225,6 +1300,11 @@ module eba_tb;
       "regs": test_regs();
       "resets": test_resets();
       "all_evicted": test_all_evicted();
+      "budget": test_budget();
+      "reclaim": test_reclaim();
+      "clear_access": test_clear_access();
+      "reg_resets": test_reg_resets();
+      "stale_credit": test_stale_credit();
       default: bench_error($sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -1582,6 +1662,193 @@ module eba_tb;
     wait_quiet();
     final_checks(peers);
     for (int round = 0; round < 3; round++) phase_evict_order(peers, round);
+    for (int round = 0; round < 3; round++) phase_evict_positions(peers, round);
+    phase_evict_stamps(peers);
+  endtask
+
+  // Each pool's list is filled from empty, long after every list position was last written, so
+  // that each candidate is stamped as it is appended at its own position. With AGE_LIMIT well
+  // above their age, WATERMARK then evicts the oldest candidates one at a time, and exactly as
+  // many must leave as it asks, whichever position's candidate has come to the head.
+  localparam int STAMP_LIMIT = 24;
+
+  task automatic phase_evict_stamps(int peers[$]);
+    int held[POOLS];
+    int total, extra, waited;
+    longint start;
+    release_t r;
+    write_ok(REG_WATERMARK, 0);
+    write_ok(REG_AGE_LIMIT, 0);
+    wait_core(STAMP_LIMIT * 256);
+
+    // 48 held candidates in each pool, the youngest extras released again
+    resync_balances();
+    snd_peers = peers;
+    matcher_hold = 1;
+    start = cyc;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      total = 0;
+      for (int pool = 0; pool < POOLS; pool++) total += model.held_in_pool(pool) < EVICT_ENTRIES ? EVICT_ENTRIES - model.held_in_pool(pool) : 0;
+      if (total == 0) break;
+      run_traffic(total, 2000);
+      wait_quiet(16);
+      for (int pool = 0; pool < POOLS; pool++) begin
+        extra = model.held_in_pool(pool) - EVICT_ENTRIES;
+        for (int i = rel_held.size() - 1; i >= 0 && extra > 0; i--) begin
+          if (rel_held[i].slot >> 7 != pool) continue;
+          r = rel_held[i];
+          rel_held.delete(i);
+          force_release(r.slot, r.peer, cyc + 1);
+          extra--;
+        end
+      end
+      wait_quiet(16);
+      resync_balances();
+    end
+    for (int pool = 0; pool < POOLS; pool++) held[pool] = model.held_in_pool(pool);
+    if (held[0] != EVICT_ENTRIES || held[1] != EVICT_ENTRIES || held[2] != EVICT_ENTRIES || held[3] != EVICT_ENTRIES)
+      bench_error($sformatf("evict_stamps: %0d %0d %0d %0d candidates, expected %0d a pool", held[0], held[1], held[2],
+                            held[3], EVICT_ENTRIES));
+
+    // one eviction at a time, none by age
+    write_ok(REG_AGE_LIMIT, STAMP_LIMIT);
+    for (int target = 0; target < EVICT_ENTRIES; target++) begin
+      if (target > 0) write_ok(REG_WATERMARK, POOL_SLOTS - EVICT_ENTRIES + target);
+      waited = 0;
+      while (waited < 300) begin
+        bit done = 1;
+        for (int pool = 0; pool < POOLS; pool++) if (model.pool_evicted[pool] < target) done = 0;
+        if (done) break;
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_quiet(24);
+      for (int pool = 0; pool < POOLS; pool++)
+        if (model.pool_evicted[pool] != target)
+          bench_error($sformatf("evict_stamps: pool %0d evicted %0d candidates under WATERMARK %0d and AGE_LIMIT %0d, expected %0d",
+                                pool, model.pool_evicted[pool], POOL_SLOTS - EVICT_ENTRIES + target, STAMP_LIMIT, target));
+    end
+    $display("evict_stamps: the candidates at each list position left one at a time, %0d cycles after the fill began",
+             cyc - start);
+    if (cyc - start > (STAMP_LIMIT - 2) * 256) bench_error("evict_stamps: the phase outlasted its age limit");
+    write_ok(REG_AGE_LIMIT, 0);
+    write_ok(REG_WATERMARK, 0);
+    matcher_hold = 0;
+    release_held_all(100);
+    wait_quiet();
+    resync_balances();
+  endtask
+
+  // Every slot is held, so each pool's ordered list holds its 48 oldest candidates and the rest
+  // wait unlisted. Candidates at every third list position are released, deepest first so that
+  // each leaves from its own position and every position is passed over by a deeper release in
+  // some round. In the first round the candidates in slots 42 to 47 of the pool go too. New
+  // messages then take exactly the freed slots and wait unlisted, so that a waiting slot sits
+  // above listed ones in its group of eight, which the earlier fills never leave. WATERMARK then
+  // evicts as many candidates as stayed of the 48, and those must be exactly the ones evicted. A
+  // watermark above the pool's size then evicts every candidate, which needs each unlisted one
+  // to join the list as room appears.
+  task automatic phase_evict_positions(int peers[$], int round);
+    eba_message list[POOLS][$];
+    bit chosen[POOLS][EVICT_ENTRIES];
+    int count[POOLS];
+    int kept, released, most, waited;
+    release_t r;
+    eba_message m;
+    resync_balances();
+    snd_peers = peers;
+    matcher_hold = 1;
+    run_traffic(free_slot_count(), 6000);
+    wait_quiet();
+    if (free_slot_count() != 0) bench_error($sformatf("evict_positions: %0d slots free after the fill", free_slot_count()));
+
+    // the 48 oldest candidates of each pool, and the positions to release
+    most = 0;
+    for (int pool = 0; pool < POOLS; pool++) begin
+      list[pool].delete();
+      foreach (model.pool_candidates[pool][i]) begin
+        m = model.pool_candidates[pool][i];
+        if (m.candidate && list[pool].size() < EVICT_ENTRIES) list[pool].push_back(m);
+      end
+      if (list[pool].size() != EVICT_ENTRIES)
+        bench_error($sformatf("evict_positions: pool %0d has %0d candidates", pool, list[pool].size()));
+      count[pool] = 0;
+      for (int k = 0; k < list[pool].size(); k++) begin
+        chosen[pool][k] = k % 3 == round
+                          || (round == 0 && (list[pool][k].slot & 127) >= 42 && (list[pool][k].slot & 127) <= 47);
+        if (chosen[pool][k]) count[pool]++;
+      end
+      if (count[pool] > most) most = count[pool];
+    end
+    // WATERMARK is common to the pools, so each releases as many, the deepest ones added first
+    for (int pool = 0; pool < POOLS; pool++) begin
+      for (int k = list[pool].size() - 1; k >= 0 && count[pool] < most; k--) begin
+        if (!chosen[pool][k]) begin
+          chosen[pool][k] = 1;
+          count[pool]++;
+        end
+      end
+    end
+    released = 0;
+    for (int pool = 0; pool < POOLS; pool++) begin
+      for (int k = list[pool].size() - 1; k >= 0; k--) begin
+        if (!chosen[pool][k]) continue;
+        if (!take_held_slot(list[pool][k].slot, r)) begin
+          bench_error($sformatf("evict_positions: candidate in slot %0d is not held", list[pool][k].slot));
+          continue;
+        end
+        force_release(r.slot, r.peer, cyc + 1);
+        released++;
+      end
+    end
+    wait_quiet();
+    resync_balances();
+    run_traffic(released, 3000);
+    wait_quiet();
+    if (free_slot_count() != 0) bench_error("evict_positions: the new messages did not take the freed slots");
+
+    // exactly the candidates that stayed on the list are evicted
+    kept = EVICT_ENTRIES - most;
+    write_ok(REG_WATERMARK, kept);
+    waited = 0;
+    while (waited < 3000) begin
+      bit done = 1;
+      for (int pool = 0; pool < POOLS; pool++) if (model.pool_evicted[pool] < kept) done = 0;
+      if (done) break;
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_quiet();
+    for (int pool = 0; pool < POOLS; pool++) begin
+      if (model.pool_evicted[pool] != kept)
+        bench_error($sformatf("evict_positions: pool %0d evicted %0d candidates, expected %0d", pool,
+                              model.pool_evicted[pool], kept));
+      for (int k = 0; k < list[pool].size(); k++) begin
+        m = list[pool][k];
+        if (!chosen[pool][k] && !m.evict_egress)
+          bench_error($sformatf("evict_positions: pool %0d kept list position %0d (slot %0d, tag %0d) while evicting %0d",
+                                pool, k, m.slot, m.tag, kept));
+      end
+    end
+    model.check_held_messages();
+
+    // then every candidate, the unlisted ones included
+    write_ok(REG_WATERMARK, 255);
+    waited = 0;
+    while (!all_held_evicted() && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!all_held_evicted()) bench_error("evict_positions: held messages left unevicted under WATERMARK 255");
+    wait_quiet();
+    read_expect(REG_POOL_EVICTED);
+    $display("evict_positions round %0d: %0d list positions released per pool, the %0d that stayed evicted first, all evicted %0d cycles after WATERMARK 255",
+             round, most, kept, waited);
+    write_ok(REG_WATERMARK, 0);
+    matcher_hold = 0;
+    release_held_all(100);
+    wait_quiet();
+    resync_balances();
   endtask
 
   // About 40 candidates a pool, all on the ordered list. Every third candidate is released from
@@ -1869,10 +2136,11 @@ module eba_tb;
     logic [31:0] data;
     bit ok, error, aborted;
     int waits;
-    logic [11:0] unlisted[$] = '{12'h038, 12'h03C, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
+    logic [11:0] unlisted[$] = '{12'h044, 12'h048, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
     logic [11:0] all_regs[$] = '{REG_ID, REG_STATUS, REG_WATERMARK, REG_AGE_LIMIT, REG_INJECT, REG_FREE_CREDITS,
                                  REG_POOL_FREE, REG_POOL_EVICTED, REG_REL_ERR, REG_NOCREDIT, REG_FRAME_ERR,
-                                 REG_ECC_CORR, REG_ECC_UNCORR, REG_EVICT_COUNT};
+                                 REG_ECC_CORR, REG_ECC_UNCORR, REG_EVICT_COUNT, REG_REFUSED, REG_WEIGHT_SUM,
+                                 REG_RECLAIM};
     choose_peers(13, peers);
     power_up();
 
@@ -1888,6 +2156,7 @@ module eba_tb;
     write_ok(REG_FREE_CREDITS, 32'h0);
     write_ok(REG_POOL_FREE, 32'h0);
     write_ok(REG_POOL_EVICTED, 32'hffff_ffff);
+    write_ok(REG_WEIGHT_SUM, 32'hffff_ffff);
     foreach (unlisted[i]) write_ok(unlisted[i], 32'hffff_ffff);
     foreach (all_regs[i]) if (all_regs[i] != REG_WATERMARK && all_regs[i] != REG_AGE_LIMIT && all_regs[i] != REG_INJECT)
       read_expect(all_regs[i]);
@@ -1979,8 +2248,7 @@ module eba_tb;
     wait_quiet();
     measure_on = 0;
     throughput_figures(600, 2600, 1);
-    $display("AHB wait states: at most %0d for the per-peer table (bound %0d), %0d for other registers (bound %0d)",
-             ahb_wait_max_table, ahb_wait_limit(REG_PEER_BASE), ahb_wait_max_other, ahb_wait_limit(REG_ID));
+    report_answer_times();
     if (model.granted[idle_peer] != 80) bench_error("raised idle peer did not receive its 80 credits");
     if (model.granted[raise_peer] != 46) bench_error("raised peer did not reach its new cap of 46");
     if (model.granted[lower_peer] != 16) bench_error("lowered peer's credits were not taken back to 16");
@@ -2007,20 +2275,25 @@ module eba_tb;
     test_grant_order();
   endtask
 
-  // Round robin: three peers below their cap wait while one peer holds nearly every credit. The
-  // big peer's weight then falls to zero and its releases free one credit at a time.
+  // Round robin: four peers below their cap wait while one peer holds every free credit. The
+  // weights of the peers from the phases before fall to 0 first, which leaves room in the budget
+  // and keeps their unspent credits out of the free count. The big peer's weight then falls to
+  // zero and its releases free one credit at a time.
   task automatic test_grant_order();
     int waiting[$] = '{10, 75, 140, 205};
     int big = 201;
-    int count = 0;
-    write_ok(REG_PEER_BASE + 12'(big * 4), 255);
+    int messages;
+    for (int p = 0; p < PEERS; p++) if (model.weight[p] != 0) write_ok(REG_PEER_BASE + 12'(p * 4), 0);
+    write_ok(REG_PEER_BASE + 12'(big * 4), fit_weight(big, (model.free_credits + 1) / 2));
     wait_core(200);
     set_weights(waiting, 8);
     wait_core(200);
-    // the big peer spends 40 credits on held messages
+    // the big peer spends up to 40 credits on held messages
+    resync_balances();
+    messages = unspent(big) < 40 ? unspent(big) : 40;
     snd_peers = '{big};
     matcher_hold = 1;
-    run_traffic(40, 2000);
+    run_traffic(messages, 2000);
     wait_quiet();
     model.start_grant_order_check();
     write_ok(REG_PEER_BASE + 12'(big * 4), 0);
@@ -2029,15 +2302,18 @@ module eba_tb;
     release_held_all(200);
     wait_quiet();
     model.grant_order_check = 0;
-    $display("round robin: %0d grant words checked for fairness", model.grant_order_words);
+    $display("round robin: %0d grant words checked for fairness, %0d credits freed one at a time", model.grant_order_words,
+             messages);
     if (model.grant_order_words < 20) bench_error("too few grant words in the round-robin check");
     waiting.push_back(big);
     final_checks(waiting);
   endtask
 
-  // sustained workload in which every message is evicted
+  // Sustained workload in which every message is evicted and then released. A release of an
+  // evicted slot sends nothing, so egress carries the evictions alone and both figures hold.
   task automatic test_all_evicted();
     int peers[$];
+    int released_evicted, egress_matched;
     choose_peers(16, peers);
     power_up();
     setup_peers(peers, 16);
@@ -2052,8 +2328,16 @@ module eba_tb;
     wait_quiet();
     measure_on = 0;
     throughput_figures(200, 2200, 1);
-    $display("%0d of %0d messages evicted", model.evicted_messages, model.credited_messages);
+    released_evicted = model.release_evict_first;
+    egress_matched = model.matched_messages;
+    $display("%0d of %0d messages evicted, %0d of them released after their eviction, %0d sent to host DMA",
+             model.evicted_messages, model.credited_messages, released_evicted, egress_matched);
     if (model.evicted_messages * 100 < model.credited_messages * 99) bench_error("not every message was evicted");
+    if (released_evicted != model.evicted_messages)
+      bench_error($sformatf("%0d messages evicted, but %0d released after their eviction", model.evicted_messages,
+                            released_evicted));
+    if (released_evicted + egress_matched != model.credited_messages)
+      bench_error($sformatf("%0d notices, but %0d releases taken", model.credited_messages, released_evicted + egress_matched));
     final_checks(peers);
   endtask
 
@@ -2357,6 +2641,13 @@ module eba_tb;
     return -1;
   endfunction
 
+  // the largest weight up to want that the budget of 256 takes
+  function automatic int fit_weight(int peer, int want);
+    int room = WEIGHT_BUDGET - (model.weight_sum - model.weight[peer]);
+    if (want > 255) want = 255;
+    return want < room ? want : room;
+  endfunction
+
   function automatic int unspent(int peer);
     return model.granted[peer] - model.outstanding[peer];
   endfunction
@@ -2422,9 +2713,8 @@ module eba_tb;
     longint start, second_cyc;
     release_t r;
     int all_peers[$];
-    write_ok(REG_PEER_BASE + 12'(old_peer * 4), 255);
+    write_ok(REG_PEER_BASE + 12'(old_peer * 4), fit_weight(old_peer, (model.free_credits + model.granted[old_peer] + 1) / 2));
     wait_granted(old_peer, model.free_credits + model.granted[old_peer]);
-    write_ok(REG_PEER_BASE + 12'(new_peer * 4), 16);
     resync_balances();
     snd_peers = peers;
     snd_peers.push_back(old_peer);
@@ -2432,7 +2722,9 @@ module eba_tb;
     run_traffic(free_slot_count(), 6000);
     wait_quiet();
     if (free_slot_count() != 0) bench_error($sformatf("release_on_alloc: %0d slots free after the fill", free_slot_count()));
+    // the new peer's weight comes out of the old peer's share of the budget
     write_ok(REG_PEER_BASE + 12'(old_peer * 4), 0);
+    write_ok(REG_PEER_BASE + 12'(new_peer * 4), 16);
     rel_err_before = model.counter[CNT_REL_ERR];
     nocredit_before = model.counter[CNT_NOCREDIT];
     for (int i = 0; i < 28; i++) begin
@@ -2708,8 +3000,7 @@ module eba_tb;
     set_unspent(p1, 0);
     words_back_to_back_same = 0;
     words_back_to_back_pair = 0;
-    weight0 = (model.granted[p0] + model.free_credits - 1) / 2;
-    if (weight0 > 255) weight0 = 255;
+    weight0 = fit_weight(p0, (model.granted[p0] + model.free_credits - 1) / 2);
     room = 2 * weight0 - model.granted[p0];
     write_ok(REG_PEER_BASE + 12'(p0 * 4), weight0);
     wait_granted(p0, 2 * weight0);
@@ -2731,8 +3022,8 @@ module eba_tb;
       run_traffic(500, 4000);
       begin
         wait_core(40);
-        write_ok(REG_PEER_BASE + 12'(p1 * 4), (model.granted[p1] + model.free_credits / 2) / 2);
-        write_ok(REG_PEER_BASE + 12'(p0 * 4), (model.granted[p0] + model.free_credits) / 2);
+        write_ok(REG_PEER_BASE + 12'(p1 * 4), fit_weight(p1, (model.granted[p1] + model.free_credits / 2) / 2));
+        write_ok(REG_PEER_BASE + 12'(p0 * 4), fit_weight(p0, (model.granted[p0] + model.free_credits) / 2));
       end
     join
     wait_quiet();
@@ -2786,6 +3077,574 @@ module eba_tb;
       bench_error($sformatf("credit_back_to_back: %0d credits free after the phase, %0d before", model.free_credits, free_before));
     both.push_back(lender);
     final_checks(both);
+  endtask
+
+
+  // ---------------------------------------------------------------------------
+  // credit budget, RECLAIM and the register port around resets
+
+  function automatic logic [11:0] peer_address(int peer);
+    return REG_PEER_BASE + 12'(peer * 4);
+  endfunction
+
+  // every weighted peer at its cap, or nothing free; error past the bound
+  task automatic wait_grants_settled(int bound, output int elapsed);
+    elapsed = 0;
+    while (!grants_settled() && elapsed <= bound) begin
+      @(posedge core_clk);
+      elapsed++;
+    end
+    if (!grants_settled()) bench_error($sformatf("peers below their cap %0d cycles after credits became free", bound));
+  endtask
+
+  // The weights are a budget of 256: weight 2 for every peer, then weight 1
+  task automatic test_budget();
+    int sample[$] = '{0, 1, 2, 126, 127, 128, 129, 200, 254, 255};
+    int owners[$];
+    int accepted, refused, elapsed;
+    longint settled;
+    bit ok;
+    power_up();
+
+    // weight 2 for every peer: the first 128 writes fill the budget, the other 128 are refused
+    accepted = 0;
+    refused = 0;
+    for (int p = 0; p < PEERS; p++) begin
+      reg_write(peer_address(p), 2, ok);
+      if (ok) accepted++;
+      else refused++;
+      if (ok != (p < 128))
+        bench_error($sformatf("budget: weight 2 for peer %0d answered %s, expected %s", p, response(!ok), response(p >= 128)));
+    end
+    $display("budget: weight 2 written to every peer: %0d OKAY, %0d ERROR", accepted, refused);
+    read_expect(REG_REFUSED);
+    read_expect(REG_WEIGHT_SUM);
+    if (model.counter[CNT_REFUSED] != 128 || model.weight_sum != 256)
+      bench_error($sformatf("budget: model counts %0d refusals and a weight sum of %0d, expected 128 and 256",
+                            model.counter[CNT_REFUSED], model.weight_sum));
+    wait_grants_settled(4 * 256 + 64, elapsed);
+    read_expect(REG_FREE_CREDITS);
+
+    // weight 1 for every peer, lowered ones first, so that the sum stays within the budget
+    for (int p = 0; p < PEERS; p++) write_ok(peer_address(p), 1);
+    read_expect(REG_WEIGHT_SUM);
+    read_expect(REG_REFUSED);
+
+    // Peers 0 to 127 spend their 4 credits on held messages. The first two releases of each find
+    // the peer over its cap and free 256 credits, which the grant engine hands to peers 128 to 255.
+    for (int p = 0; p < 128; p++) owners.push_back(p);
+    snd_peers = owners;
+    matcher_hold = 1;
+    run_traffic(512, 8000);
+    wait_quiet();
+    if (free_slot_count() != 0) bench_error($sformatf("budget: %0d slots free after 512 credited messages", free_slot_count()));
+    matcher_hold = 0;
+    release_held_all(0);
+    settled = NEVER;
+    elapsed = 0;
+    while ((rel_queue.size() != 0 || rel_offering) && elapsed < 4000) begin
+      @(posedge core_clk);
+      elapsed++;
+      if (!grants_settled()) settled = NEVER;
+      else if (settled == NEVER) settled = cyc;
+    end
+    while (settled == NEVER && cyc < last_rel_cyc + 4 * 256 + 64 + 100) begin
+      @(posedge core_clk);
+      if (grants_settled()) settled = cyc;
+    end
+    if (settled == NEVER) bench_error("budget: peers still below their cap after the releases");
+    elapsed = int'(settled - model.last_free_up_cyc);
+    $display("budget: every peer at its cap of 2 credits %0d cycles after the last release over a cap (bound %0d)",
+             elapsed, 4 * 256 + 64);
+    if (elapsed > 4 * 256 + 64) bench_error("budget: a peer got its credits later than the grant bound");
+    for (int p = 0; p < PEERS; p++)
+      if (model.granted[p] != 2) bench_error($sformatf("budget: peer %0d holds %0d credits, expected 2", p, model.granted[p]));
+    wait_quiet();
+    read_expect(REG_FREE_CREDITS);
+    read_expect(REG_WEIGHT_SUM);
+    write_ok(REG_REFUSED, 32'h0);
+    read_expect(REG_REFUSED);
+    resync_balances();
+    final_checks(sample);
+    report_answer_times();
+  endtask
+
+  // Peer 0 holds 510 unspent credits and stops sending, until a RECLAIM frees them
+  task automatic test_reclaim();
+    int holder = 0;
+    int other = 1;
+    int newcomer = 2;
+    int nocredit_before, elapsed;
+    longint answered;
+    power_up();
+
+    // peer 0 takes 510 credits, the most one peer can hold, and peer 1 the other 2
+    write_ok(peer_address(holder), 255);
+    wait_granted(holder, 510);
+    write_ok(peer_address(other), 1);
+    wait_granted(other, 2);
+    read_expect(REG_FREE_CREDITS);
+    read_expect(REG_WEIGHT_SUM);
+
+    // its weight falls to 0, but its credits stay, so a newly weighted peer gets nothing
+    write_ok(peer_address(holder), 0);
+    write_ok(peer_address(newcomer), 1);
+    wait_core(4 * 256 + 64 + 100);
+    if (model.granted[newcomer] != 0) bench_error("reclaim: peer 2 was granted credits while none were free");
+    read_expect(peer_address(newcomer));
+    read_expect(peer_address(holder));
+
+    // the sender discards its credits and has nothing in flight, then RECLAIM
+    snd_balance[holder] = 0;
+    model.reclaim_begin(holder);
+    wait_core(20);
+    write_ok(REG_RECLAIM, holder);
+    answered = access_address_cyc;
+    $display("reclaim: RECLAIM of peer %0d freed %0d credits", holder, 510);
+    wait_granted(newcomer, 2);
+    elapsed = int'(cyc - answered);
+    $display("reclaim: peer %0d received its 2 credits %0d cycles after the RECLAIM's address phase (bound %0d)", newcomer,
+             elapsed, 4 * 256 + 64);
+    if (elapsed > 4 * 256 + 64) bench_error("reclaim: grant after the RECLAIM later than the bound");
+    wait_quiet();
+    read_expect(REG_FREE_CREDITS);
+    read_expect(peer_address(holder));
+    read_expect(peer_address(newcomer));
+    read_expect(REG_RECLAIM);
+
+    // late messages of peer 0 find no credit: dropped and counted, no slot and no notice
+    nocredit_before = model.counter[CNT_NOCREDIT];
+    for (int i = 0; i < 3; i++) send_special(holder, test_rng.range(1, 64), 0, 1, 0, 0);
+    wait_quiet();
+    if (model.counter[CNT_NOCREDIT] != nocredit_before + 3)
+      bench_error("reclaim: the late messages of the reclaimed peer were not all dropped");
+    read_expect(REG_NOCREDIT);
+    read_expect(REG_POOL_FREE);
+    phase_reclaim_crossing(holder);
+    final_checks('{holder, other, newcomer});
+    report_answer_times();
+  endtask
+
+  // A RECLAIM of peer p meets a release and an arrival of p, taken at a sweep of offsets from its
+  // address phase, so that the table takes them in the cycles around the RECLAIM's own cycle.
+  task automatic phase_reclaim_crossing(int peer);
+    int ahead = 0;
+    int behind = 0;
+    int tag;
+    release_t r;
+    for (int offset = 0; offset < 32; offset++) begin
+      // the peer holds 2 messages in slots and 4 unspent credits, with weight 0
+      write_ok(peer_address(peer), 3);
+      wait_granted(peer, 6);
+      resync_balances();
+      snd_peers = '{peer};
+      matcher_hold = 1;
+      run_traffic(2, 400);
+      wait_quiet(16);
+      write_ok(peer_address(peer), 0);
+      snd_balance[peer] = 0;
+      wait_quiet(16);
+      tag = next_tag();
+      model.reclaim_begin(peer);
+      wait_core(20);
+      fork
+        write_ok(REG_RECLAIM, peer);
+        begin
+          @(address_phase);
+          wait_core(offset);
+          if (take_held(peer, r)) force_release(r.slot, r.peer, cyc + 2);
+          // its second beat is taken two cycles after the message is queued
+          send_special(peer, 64, 0, 1, 0, 0);
+        end
+      join
+      wait_notice(tag, 100);
+      if (last_notice_tag == tag) begin
+        ahead++;
+      end else begin
+        model.drop_unsure();
+        behind++;
+      end
+      wait_quiet(16);
+      read_expect(peer_address(peer));
+      read_expect(REG_FREE_CREDITS);
+      matcher_hold = 0;
+      release_held_all(4);
+      wait_quiet(16);
+    end
+    $display("reclaim: late arrivals checked ahead of the RECLAIM %0d times, behind it %0d times", ahead, behind);
+    if (ahead == 0 || behind == 0) bench_error("reclaim: the sweep did not reach both orders of arrival and RECLAIM");
+    resync_balances();
+  endtask
+
+  // Every register access from the assertion of a core reset to the end of the table clear gets
+  // ERROR, and the weight sum starts again from 0
+  int clear_cover[64];
+
+  task automatic test_clear_access();
+    int covered, cycles;
+    bit ok;
+    power_up();
+    foreach (clear_cover[i]) clear_cover[i] = 0;
+    // every fabric cycle that lies wholly within the clear
+    cycles = $rtoi(CLEAR_CYCLES * core_period / FABRIC_PERIOD);
+    covered = 0;
+    for (int offset = 0; offset < 12 && covered < cycles; offset++) begin
+      // weights before the reset, peer 200 at 7 as in the review's case, and traffic
+      write_ok(peer_address(200), 7);
+      write_ok(peer_address(0), 100);
+      write_ok(peer_address(201), 50);
+      write_ok(REG_WATERMARK, 32'h21);
+      wait_core(300);
+      resync_balances();
+      snd_peers = '{0, 200, 201};
+      snd_limit = -1;
+      snd_on = 1;
+      wait_core(200);
+      fork
+        core_reset_pulse(reset_ns);
+        begin
+          #(0.01);
+          repeat (offset) @(posedge fabric_clk);
+          #(DRIVE_DELAY);
+          clear_access_sequence();
+        end
+      join
+      wait_core_ready();
+      read_expect(REG_STATUS);
+      read_expect(REG_WEIGHT_SUM);
+      read_expect(REG_WATERMARK);
+      read_expect(REG_INJECT);
+      read_expect(REG_REL_ERR);
+      read_expect(peer_address(200));
+      read_expect(peer_address(201));
+
+      // raises are taken again from a sum of 0, up to the budget
+      write_ok(peer_address(200), 7);
+      write_ok(peer_address(201), 249);
+      reg_write(peer_address(0), 1, ok);
+      if (ok) bench_error("clear_access: a raise beyond the budget was accepted after the clear");
+      read_expect(REG_WEIGHT_SUM);
+      read_expect(REG_REFUSED);
+      write_ok(peer_address(201), 0);
+      covered = 0;
+      for (int i = 0; i < cycles; i++) if (clear_cover[i] != 0) covered++;
+    end
+    $display("clear_access: %0d accesses in the reset or the clear, all ERROR; %0d of the %0d fabric cycles of the clear started one",
+             accesses_in_clear, covered, cycles);
+    if (covered < cycles) bench_error("clear_access: not every fabric cycle of the table clear started an access");
+    final_checks('{0, 200, 201});
+    report_answer_times();
+  endtask
+
+  // back-to-back accesses of every kind, then STATUS reads until the first OKAY
+  task automatic clear_access_sequence();
+    logic [31:0] data;
+    bit error, aborted, answered_ok;
+    int waits, kind, index;
+    longint ready_cyc;
+    logic [11:0] addr;
+    logic [31:0] value;
+    bit write;
+    kind = 0;
+    answered_ok = 0;
+    while (!answered_ok) begin
+      ready_cyc = model.reset_release_cyc == NEVER ? NEVER : model.reset_release_cyc + CLEAR_CYCLES;
+      if (ready_cyc != NEVER && cyc >= ready_cyc - 4) begin
+        // no write once the clear may be done, so that a late one cannot take effect
+        write = 0;
+        addr = REG_STATUS;
+        value = 0;
+      end else begin
+        case (kind % 9)
+          0: begin write = 1; addr = peer_address(200); value = 0; end
+          1: begin write = 1; addr = peer_address(201); value = 200; end
+          2: begin write = 1; addr = REG_RECLAIM; value = 200; end
+          3: begin write = 1; addr = REG_WATERMARK; value = 32'h33; end
+          4: begin write = 1; addr = REG_INJECT; value = 32'h1; end
+          5: begin write = 1; addr = REG_REL_ERR; value = 0; end
+          6: begin write = 0; addr = REG_STATUS; value = 0; end
+          7: begin write = 0; addr = peer_address(200); value = 0; end
+          default: begin write = 0; addr = REG_WEIGHT_SUM; value = 0; end
+        endcase
+        kind++;
+      end
+      ahb_lock();
+      if (write) write_begin(addr, value);
+      ahb_transfer(write, addr, value, 3'd2, data, error, waits, aborted, 1, 0);
+      if (write) write_end(addr, value, error, aborted);
+      ahb_busy = 0;
+      // fabric cycles counted from the rise of core_rst_n
+      if (access_address_ns >= core_release_ns && model.access_must_fail(access_address_cyc)) begin
+        index = $rtoi((access_address_ns - core_release_ns) / FABRIC_PERIOD);
+        if (index < 64) clear_cover[index]++;
+      end
+      if (!error && !aborted) begin
+        answered_ok = 1;
+        if (model.reset_release_cyc != NEVER)
+          $display("clear_access: first OKAY for an access %0d core cycles after the reset ended (clear %0d)",
+                   access_address_cyc - model.reset_release_cyc, CLEAR_CYCLES);
+      end
+    end
+  endtask
+
+  // The senders keep the credits of the old epoch through a core reset alone
+  task automatic test_stale_credit();
+    int peers[$];
+    int saved[PEERS];
+    int stale, nocredit_before, notices_before;
+    choose_peers(8, peers);
+    power_up();
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    rel_delay_min = 0;
+    rel_delay_max = 10;
+    snd_limit = -1;
+    snd_on = 1;
+    wait_core(700);
+    for (int p = 0; p < PEERS; p++) saved[p] = snd_balance[p];
+    core_reset_pulse(reset_ns);
+    wait_core_ready();
+    wait_quiet();
+
+    // every stale credit is spent while every weight is 0
+    stale = 0;
+    for (int p = 0; p < PEERS; p++) begin
+      snd_balance[p] = saved[p];
+      stale += saved[p];
+    end
+    nocredit_before = model.counter[CNT_NOCREDIT];
+    notices_before = notices_seen;
+    snd_peers = peers;
+    run_traffic(stale, 20 * stale + 1000);
+    wait_quiet();
+    $display("stale_credit: %0d messages sent on credits from before the core reset, %0d dropped, %0d notices", stale,
+             model.counter[CNT_NOCREDIT] - nocredit_before, notices_seen - notices_before);
+    if (stale < 50) bench_error("stale_credit: too few stale credits to test");
+    if (model.counter[CNT_NOCREDIT] != nocredit_before + stale) bench_error("stale_credit: not every stale message was dropped");
+    if (notices_seen != notices_before) bench_error("stale_credit: a stale message got an arrival notice");
+    read_expect(REG_NOCREDIT);
+    read_expect(REG_POOL_FREE);
+    read_expect(REG_FREE_CREDITS);
+
+    // fresh weights, fresh credits, normal traffic
+    setup_peers(peers, 16);
+    snd_peers = peers;
+    run_traffic(400, 6000);
+    final_checks(peers);
+    report_answer_times();
+  endtask
+
+  // Fabric and core resets in each cycle of a weight write that waits for its table cycle
+  // under full traffic, and of a RECLAIM, each followed by an access in the first fabric cycle
+  // after the reset ends. Peer 5 has no traffic, so its PEER word is known. Peer 251 is raised
+  // to 255, which the budget always refuses.
+  localparam int RR_PEER = 5;
+  localparam int RR_IDLE = 251;
+  localparam int RR_GAP = 60;
+  // outcomes by reset (0 core, 1 fabric) and access (0 weight write, 1 RECLAIM): answered before
+  // the reset, answered ERROR or cut by it
+  int rr_answered[2][2];
+  int rr_cut[2][2];
+  int rr_ignored;
+  bit rr_pending;
+
+  task automatic rr_setup(bit traffic);
+    int elapsed;
+    write_ok(REG_WATERMARK, 32'h11);
+    if (traffic) begin
+      write_ok(peer_address(0), 16);
+      write_ok(peer_address(1), 16);
+    end
+    write_ok(peer_address(RR_PEER), 1);
+    wait_core(40);
+    wait_grants_settled(2000, elapsed);
+    rr_pending = 0;
+    resync_balances();
+    if (traffic) begin
+      snd_peers = '{0, 1};
+      rel_delay_min = 0;
+      rel_delay_max = 6;
+      snd_limit = -1;
+      snd_on = 1;
+      wait_core(100);
+    end
+  endtask
+
+  // a table access ahead of a weight write makes the write wait for the next held ingress cycle;
+  // it also reads back the outcome of a write that a fabric reset cut
+  task automatic rr_table_read();
+    logic [31:0] data;
+    bit ok;
+    reg_read(peer_address(RR_PEER), data, ok);
+    if (!ok) bench_error("reg_resets: read of PEER[5] failed");
+    if (rr_pending) model.weight_resolve(RR_PEER, data[7:0]);
+    else if (data[7:0] != model.weight[RR_PEER])
+      bench_error($sformatf("reg_resets: PEER[5] weight %0d, expected %0d", data[7:0], model.weight[RR_PEER]));
+    rr_pending = 0;
+  endtask
+
+  // one access under test with a reset at an offset from its address phase; returns its length
+  // in core cycles when no reset is asked for
+  task automatic rr_access(bit reclaim, int which, int offset, output bit aborted, output bit error,
+                           output int length);
+    logic [11:0] addr;
+    logic [31:0] value, data;
+    int waits, elapsed;
+    longint start;
+    if (reclaim) begin
+      write_ok(peer_address(RR_PEER), 1 + offset % 2);
+      wait_core(40);
+      wait_grants_settled(2000, elapsed);
+      write_ok(peer_address(RR_PEER), 0);
+      addr = REG_RECLAIM;
+      value = RR_PEER;
+      model.reclaim_begin(RR_PEER);
+      wait_core(20);
+    end else begin
+      addr = peer_address(RR_PEER);
+      value = model.weight[RR_PEER] == 1 ? 2 : 1;
+      rr_table_read();
+      wait_core(RR_GAP);
+    end
+    ahb_lock();
+    write_begin(addr, value);
+    fork
+      ahb_transfer(1, addr, value, 3'd2, data, error, waits, aborted, which < 0);
+      begin
+        @(address_phase);
+        start = cyc;
+        if (which >= 0) begin
+          #(offset * core_period + 0.13);
+          if (which == 1) fabric_reset_pulse(reset_ns);
+          else core_reset_pulse(reset_ns);
+        end
+      end
+    join
+    length = int'(cyc - start);
+    write_end(addr, value, error, aborted);
+    ahb_busy = 0;
+    if (aborted && which == 1) begin
+      if (reclaim) rr_resolve_reclaim();
+      else rr_pending = 1;
+    end
+  endtask
+
+  task automatic rr_resolve_reclaim();
+    logic [31:0] data;
+    bit ok;
+    reg_read(peer_address(RR_PEER), data, ok);
+    if (!ok) bench_error("reg_resets: read of PEER[5] failed");
+    model.reclaim_resolve(RR_PEER, data[17:8]);
+  endtask
+
+  // Accesses back to back from the first fabric cycle after the reset input rises: a read of ID,
+  // a read of WATERMARK or a refused weight write. After a fabric reset the slave ignores them
+  // (no wait state, OKAY, no effect) until its own synchronized reset ends, and the first one
+  // that it takes must get its own answer, which after a core reset is ERROR.
+  task automatic rr_first_access(int which, int kind);
+    logic [11:0] addr;
+    logic [31:0] value, data, expected;
+    bit write, error, aborted, ignored, taken;
+    int waits;
+    write = kind % 3 == 2;
+    addr = kind % 3 == 0 ? REG_ID : kind % 3 == 1 ? REG_WATERMARK : peer_address(RR_IDLE);
+    value = write ? 255 : 0;
+    taken = 0;
+    for (int attempt = 0; attempt < 6 && !taken; attempt++) begin
+      expected = model.quiet_value(addr);
+      ahb_lock();
+      if (write) write_begin(addr, value);
+      ahb_transfer(write, addr, value, 3'd2, data, error, waits, aborted, 1, 0);
+      ignored = which == 1 && !error && !aborted && waits == 0;
+      if (write) begin
+        if (ignored) model.weight_write_end(RR_IDLE, WRITE_VOID);
+        else write_end(addr, value, error, aborted);
+      end
+      ahb_busy = 0;
+      if (ignored) begin
+        rr_ignored++;
+        continue;
+      end
+      taken = 1;
+      if (aborted)
+        bench_error($sformatf("reg_resets: access to 0x%03h after reset %0d was cut", addr, which));
+      else if (which == 1 && !write && (error || data !== expected))
+        bench_error($sformatf("reg_resets: read of 0x%03h, the first access after a fabric reset, gave 0x%08h (%s), expected 0x%08h",
+                              addr, data, response(error), expected));
+      else if (which == 1 && write && !error)
+        bench_error("reg_resets: refused weight write, the first access after a fabric reset, answered OKAY");
+    end
+    if (!taken) bench_error("reg_resets: no access taken in the first 12 fabric cycles after a fabric reset");
+    if (which == 1) read_expect(REG_ID);
+  endtask
+
+  task automatic rr_step(bit reclaim, int which, int offset);
+    bit aborted, error;
+    int length;
+    rr_access(reclaim, which, offset, aborted, error, length);
+    if (aborted || error) rr_cut[which][reclaim]++;
+    else rr_answered[which][reclaim]++;
+    rr_first_access(which, offset);
+    if (which == 0) begin
+      wait_core_ready();
+      read_expect(REG_WEIGHT_SUM);
+      read_expect(peer_address(RR_PEER));
+      read_expect(REG_FREE_CREDITS);
+      read_expect(REG_WATERMARK);
+      rr_setup(!reclaim);
+    end else begin
+      read_expect(REG_WATERMARK);
+      // a cut weight write is read back by the next step's table access
+      if (!rr_pending) read_expect(REG_WEIGHT_SUM);
+    end
+  endtask
+
+  task automatic test_reg_resets();
+    int span, length;
+    bit aborted, error;
+    power_up();
+    rr_pending = 0;
+    rr_ignored = 0;
+    foreach (rr_answered[i, j]) begin
+      rr_answered[i][j] = 0;
+      rr_cut[i][j] = 0;
+    end
+    rr_setup(1);
+
+    // a waiting weight write under full traffic: its length, then the two sweeps over it
+    span = 0;
+    for (int i = 0; i < 4; i++) begin
+      rr_access(0, -1, 0, aborted, error, length);
+      if (length > span) span = length;
+    end
+    $display("reg_resets: a weight write behind a table access takes up to %0d core cycles under traffic", span);
+    for (int offset = 0; offset <= span + 4; offset++) rr_step(0, 1, offset);
+    rr_table_read();
+    read_expect(REG_WEIGHT_SUM);
+    for (int offset = 0; offset <= span + 4; offset++) rr_step(0, 0, offset);
+
+    // RECLAIM with the ports idle
+    snd_on = 0;
+    wait_quiet();
+    span = 0;
+    for (int i = 0; i < 2; i++) begin
+      rr_access(1, -1, i, aborted, error, length);
+      if (length > span) span = length;
+    end
+    $display("reg_resets: a RECLAIM takes %0d core cycles with the ports idle", span);
+    for (int offset = 0; offset <= span + 4; offset++) rr_step(1, 1, offset);
+    for (int offset = 0; offset <= span + 4; offset++) rr_step(1, 0, offset);
+
+    for (int which = 0; which < 2; which++)
+      $display("reg_resets: %s reset: weight writes %0d answered before it, %0d ERROR or cut; RECLAIM %0d and %0d",
+               reset_name(which), rr_answered[which][0], rr_cut[which][0], rr_answered[which][1], rr_cut[which][1]);
+    $display("reg_resets: %0d accesses right after a fabric reset ignored by the slave still in its reset", rr_ignored);
+    if (rr_cut[1][0] == 0 || rr_cut[0][0] == 0 || rr_cut[1][1] == 0 || rr_cut[0][1] == 0)
+      bench_error("reg_resets: some sweep never cut its access");
+    rr_setup(1);
+    run_traffic(200, 4000);
+    final_checks('{0, 1, RR_PEER, RR_IDLE});
+    report_answer_times();
   endtask
 
 endmodule
