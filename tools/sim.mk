@@ -5,7 +5,8 @@
 # Each run leaves its log in build/sim/SIMULATOR/; the verdicts are taken after all runs.
 
 SIM_TESTS  := workload latency evict_race rel_errors nocredit_framing gaps one_pool \
-              slow_matcher ecc regs resets all_evicted
+              slow_matcher ecc regs resets all_evicted budget reclaim clear_access \
+              reg_resets stale_credit
 SIM_DIR    := build/sim
 SIM_SEED   ?= 1
 SIM_PERIOD ?= 1.111
