@@ -31,3 +31,9 @@ S-2,both,sign-off,9.9,0,2.6,0,570,5893.7,e948608,"clean make signoff, 26 min: po
 P-5r,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,b5cb0d6,"P-5 layout, ecc bench run with every data bit paired with every check bit: SIGNOFF PASS (recorded); mutants 28 of 30"
 T-9r,eba_top,sign-off,9.9,0,2.6,0,570,5893.7,b5cb0d6,"T-9 layout, same bench change: SIGNOFF OPEN (tool item), recorded; mutants 29 of 30, the ECC decoder survivor caught"
 S-3,both,sign-off,9.9,0,2.6,0,570,5893.7,5d771f4,"clean make signoff, 34 min, exit 0: pool PASS, top OPEN (tool item), own checks 11 of 11; CI 10 of 10 in 952 s"
+T-9a,eba_top,sign-off timing,33.4,0,7.1,0,,,e5584c1,"trial on T-9's netlist: scan hops in clock tree order after the tree; hold buffers 4006 (4.82% of cell area, was 9.50%); top register skew 81.8 ps, hierarchy skew 112.4 ps at SS (flow report), over the 100 ps limit"
+T-9b,eba_top,sign-off timing,41.6,0,4.5,0,,,e5584c1,"trial: T-9a with one delay cell behind each ingress port buffer, sized on the global routes; hold buffers and delay cells 3187 (3.78%); hierarchy skew 98.5 ps at SS"
+T-9c,eba_top,sign-off timing,7.0,0,6.3,0,,,e5584c1,"trial: T-9b without the tree evening on the global routes; hold buffers 4951 and 260 delay cells (over 6.1%); hierarchy skew 74.1 ps at SS; the hold repair on the global routes grew with the estimate's skew"
+T-9d,eba_top,sign-off timing,-16.2,,-0.9,0,,,e5584c1,"trial: T-9a without the evening, hold repaired only on the extracted routes (margins 15 ps setup, 5 ps hold); hold buffers 1484 (2.02%); the router's extraction read the ingress clock-gate enable 42 ps better than sign-off's"
+T-9e,eba_top,sign-off timing,27.3,0,-0.5,0,,,e5584c1,"trial: T-9d with a route setup margin of 45 ps; hold buffers 1480 (2.02%); hold 5.6 ps worse at sign-off than the router's extraction read"
+T-9f,eba_top,sign-off timing,37.1,0,3.1,0,,,e5584c1,"trial: T-9e with a route hold margin of 12 ps (the flow kept 9.0); hold buffers 2157 (2.74%); top register skew 51.4 ps, hierarchy skew 80.5 ps at SS; taken into the flow at c527b74"
