@@ -393,8 +393,6 @@ module eba_tb;
     answer_max_other_ns = 0.0;
     accesses_in_clear = 0;
     access_address_cyc = NEVER;
-    access_address_ns = 0.0;
-    core_release_ns = 1.0e15;
     access_reset_count = 0;
     access_core_reset = 0;
     last_second_cyc = NEVER;
@@ -881,8 +879,6 @@ module eba_tb;
   // the last transfer: core cycle of its address phase, the model's reset count then, and
   // whether a core reset was asserted before its answer
   longint      access_address_cyc;
-  real         access_address_ns;
-  real         core_release_ns;
   int          access_reset_count;
   bit          access_core_reset;
   event        address_phase;
@@ -921,7 +917,6 @@ module eba_tb;
     ahb_hwdata = fabric_rng.next32();
     fabric_edge();
     address_ns = $realtime - DRIVE_DELAY;
-    access_address_ns = address_ns;
     access_address_cyc = cyc;
     access_reset_count = model.reset_count;
     -> address_phase;
@@ -1075,11 +1070,9 @@ module eba_tb;
   // resets
 
   task automatic core_reset_pulse(real length_ns);
-    core_release_ns = 1.0e15;
     core_rst_n = 0;
     #(length_ns);
     core_rst_n = 1;
-    core_release_ns = $realtime;
   endtask
 
   task automatic fabric_reset_pulse(real length_ns);
@@ -1089,13 +1082,11 @@ module eba_tb;
   endtask
 
   task automatic both_reset_pulse(real length_ns);
-    core_release_ns = 1.0e15;
     core_rst_n = 0;
     fabric_rst_n = 0;
     #(length_ns);
     core_rst_n = 1;
     fabric_rst_n = 1;
-    core_release_ns = $realtime;
   endtask
 
   // the core has left its reset and the table clear: both readies seen
@@ -3277,66 +3268,82 @@ module eba_tb;
   endtask
 
   // Every register access from the assertion of a core reset to the end of the table clear gets
-  // ERROR, and the weight sum starts again from 0
-  int clear_cover[64];
+  // ERROR, and the weight sum starts again from 0. The resets are repeated, each at another phase
+  // of the fabric clock, until an access has started in every core cycle of the clear.
+  int clear_cover[CLEAR_CYCLES];
 
   task automatic test_clear_access();
-    int covered, cycles;
-    bit ok;
+    int covered, resets;
+    bit ok, full;
     power_up();
     foreach (clear_cover[i]) clear_cover[i] = 0;
-    // every fabric cycle that lies wholly within the clear
-    cycles = $rtoi(CLEAR_CYCLES * core_period / FABRIC_PERIOD);
     covered = 0;
-    for (int offset = 0; offset < 12 && covered < cycles; offset++) begin
-      // weights before the reset, peer 200 at 7 as in the review's case, and traffic
-      write_ok(peer_address(200), 7);
-      write_ok(peer_address(0), 100);
-      write_ok(peer_address(201), 50);
-      write_ok(REG_WATERMARK, 32'h21);
-      wait_core(300);
-      resync_balances();
-      snd_peers = '{0, 200, 201};
-      snd_limit = -1;
-      snd_on = 1;
-      wait_core(200);
+    resets = 0;
+    for (int offset = 0; offset < 100 && (offset < 4 || covered < CLEAR_CYCLES); offset++) begin
+      // The first resets come with weights, peer 200 at 7 as in the review's case, and traffic.
+      // The others only add phases of the clocks.
+      full = offset < 4;
+      if (full) begin
+        write_ok(peer_address(200), 7);
+        write_ok(peer_address(0), 100);
+        write_ok(peer_address(201), 50);
+        write_ok(REG_WATERMARK, 32'h21);
+        wait_core(300);
+        resync_balances();
+        snd_peers = '{0, 200, 201};
+        snd_limit = -1;
+        snd_on = 1;
+        wait_core(200);
+      end
+      // nine core cycles span four fabric cycles, so the reset's phase against both clocks is
+      // drawn from the nine
+      wait_core(test_rng.range(0, 8));
       fork
         core_reset_pulse(reset_ns);
         begin
           #(0.01);
-          repeat (offset) @(posedge fabric_clk);
+          repeat (offset % 3) @(posedge fabric_clk);
           #(DRIVE_DELAY);
           clear_access_sequence();
         end
       join
+      resets++;
       wait_core_ready();
-      read_expect(REG_STATUS);
       read_expect(REG_WEIGHT_SUM);
-      read_expect(REG_WATERMARK);
-      read_expect(REG_INJECT);
-      read_expect(REG_REL_ERR);
-      read_expect(peer_address(200));
-      read_expect(peer_address(201));
+      if (full) begin
+        read_expect(REG_STATUS);
+        read_expect(REG_WATERMARK);
+        read_expect(REG_INJECT);
+        read_expect(REG_REL_ERR);
+        read_expect(peer_address(200));
+        read_expect(peer_address(201));
 
-      // raises are taken again from a sum of 0, up to the budget
-      write_ok(peer_address(200), 7);
-      write_ok(peer_address(201), 249);
-      reg_write(peer_address(0), 1, ok);
-      if (ok) bench_error("clear_access: a raise beyond the budget was accepted after the clear");
-      read_expect(REG_WEIGHT_SUM);
-      read_expect(REG_REFUSED);
-      write_ok(peer_address(201), 0);
+        // raises are taken again from a sum of 0, up to the budget
+        write_ok(peer_address(200), 7);
+        write_ok(peer_address(201), 249);
+        reg_write(peer_address(0), 1, ok);
+        if (ok) bench_error("clear_access: a raise beyond the budget was accepted after the clear");
+        read_expect(REG_WEIGHT_SUM);
+        read_expect(REG_REFUSED);
+        write_ok(peer_address(201), 0);
+      end
       covered = 0;
-      for (int i = 0; i < cycles; i++) if (clear_cover[i] != 0) covered++;
+      foreach (clear_cover[i]) if (clear_cover[i] != 0) covered++;
     end
-    $display("clear_access: %0d accesses in the reset or the clear, all ERROR; %0d of the %0d fabric cycles of the clear started one",
-             accesses_in_clear, covered, cycles);
-    if (covered < cycles) bench_error("clear_access: not every fabric cycle of the table clear started an access");
+    $display("clear_access: %0d accesses in %0d core resets and their table clears, all ERROR; %0d of the %0d core cycles of the clear started one",
+             accesses_in_clear, resets, covered, CLEAR_CYCLES);
+    if (covered < CLEAR_CYCLES) bench_error("clear_access: not every core cycle of the table clear started an access");
+    write_ok(peer_address(200), 7);
+    write_ok(peer_address(0), 100);
+    wait_core(300);
+    resync_balances();
+    snd_peers = '{0, 200};
+    run_traffic(200, 3000);
     final_checks('{0, 200, 201});
     report_answer_times();
   endtask
 
-  // back-to-back accesses of every kind, then STATUS reads until the first OKAY
+  // accesses of every kind, 0 to 3 idle fabric cycles apart, then STATUS reads until the first OKAY
   task automatic clear_access_sequence();
     logic [31:0] data;
     bit error, aborted, answered_ok;
@@ -3373,10 +3380,12 @@ module eba_tb;
       ahb_transfer(write, addr, value, 3'd2, data, error, waits, aborted, 1, 0);
       if (write) write_end(addr, value, error, aborted);
       ahb_busy = 0;
-      // fabric cycles counted from the rise of core_rst_n
-      if (access_address_ns >= core_release_ns && model.access_must_fail(access_address_cyc)) begin
-        index = $rtoi((access_address_ns - core_release_ns) / FABRIC_PERIOD);
-        if (index < 64) clear_cover[index]++;
+      repeat (test_rng.range(0, 3)) fabric_edge();
+      // core cycles of the clear, counted from the edge that first sees core_rst_n high
+      if (model.reset_release_cyc != NEVER && access_address_cyc >= model.reset_release_cyc
+          && model.access_must_fail(access_address_cyc)) begin
+        index = int'(access_address_cyc - model.reset_release_cyc);
+        if (index < CLEAR_CYCLES) clear_cover[index]++;
       end
       if (!error && !aborted) begin
         answered_ok = 1;
