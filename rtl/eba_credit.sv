@@ -8,7 +8,6 @@ module eba_credit (
   input  logic        clk,
   input  logic        rst_n,
   output logic        core_ready,
-  output logic        register_ready,
 
   // release: table read at E3, legality at E3 for the update at E4
   input  logic        release_read,
@@ -53,20 +52,14 @@ module eba_credit (
   logic       clearing;
   logic [6:0] clear_row;
 
-  // The register port opens 8 cycles ahead of the others, because the slave sees this level
-  // through a synchronizer. The register block holds an early access until core_ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_row <= '0;
       core_ready <= 1'b0;
-      register_ready <= 1'b0;
     end else begin
       if (clearing) begin
         clear_row <= clear_row + 7'd1;
-      end
-      if (clearing && (clear_row == 7'd119)) begin
-        register_ready <= 1'b1;
       end
       if (clearing && (clear_row == 7'd127)) begin
         clearing <= 1'b0;

@@ -4,8 +4,8 @@
 // its acknowledge with the answer until the request falls. An access whose request falls first,
 // which only a fabric reset does, is done in full or not at all and never acknowledged, so its
 // answer cannot reach the next access. After a core reset the core side waits for the request to
-// be low, so a cut access is not done twice, and takes no access until the per-peer table is
-// cleared, while the slave answers ERROR.
+// be low, so a cut access is not done twice, and refuses every access with ERROR until just after
+// the per-peer table is cleared.
 module eba_regs (
   input  logic             fabric_clk,
   input  logic             fabric_rst_n,
@@ -26,7 +26,6 @@ module eba_regs (
 
   // status
   input  logic             core_ready,
-  input  logic             register_ready,
   input  logic [9:0]       free_credits,
   input  logic [8:0]       weight_sum,
   input  logic [3:0][7:0]  st_free_count,
@@ -114,7 +113,22 @@ module eba_regs (
     .q   (request_seen)
   );
 
-  assign start = request_seen && armed && !busy && !acknowledge && core_ready;
+  assign start = request_seen && armed && !busy && !acknowledge;
+
+  // The port opens 5 cycles after the per-peer table is cleared, and an access taken before then
+  // gets ERROR and has no effect. The delay matches the request's synchronizer, so that every
+  // access whose address phase falls in the clear gets ERROR and every one from the rise of
+  // ing_ready on is served.
+  logic [4:0] ready_delay;
+  logic       closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_delay <= '0;
+    end else begin
+      ready_delay <= {ready_delay[3:0], core_ready};
+    end
+  end
 
   // counters cleared by this write, decoded as the request is taken
   logic [6:0] clear;
@@ -124,8 +138,9 @@ module eba_regs (
       address <= request_address;
       write <= request_write;
       data <= request_data;
+      closed <= !ready_delay[4];
       for (int k = 0; k < 7; k++) begin
-        clear[k] <= request_write && (request_address == 10'(8 + k));
+        clear[k] <= request_write && (request_address == 10'(8 + k)) && ready_delay[4];
       end
     end
   end
@@ -136,8 +151,8 @@ module eba_regs (
   logic write_now;
 
   assign peer_access = address[9:8] == 2'b01;
-  assign table_access = peer_access || (write && (address == 10'h010));
-  assign write_now = perform && write;
+  assign table_access = (peer_access || (write && (address == 10'h010))) && !closed;
+  assign write_now = perform && write && !closed;
 
   // An abandoned access that still waits for its table cycle is withdrawn, and is done only if
   // the table has already taken it. The next access then waits for one table cycle, not two.
@@ -275,7 +290,7 @@ module eba_regs (
       access_request <= 1'b0;
       alive <= 1'b0;
     end else begin
-      alive <= register_ready;
+      alive <= 1'b1;
       if (!request_seen) begin
         armed <= 1'b1;
       end
@@ -304,10 +319,10 @@ module eba_regs (
     end
   end
 
-  // answer, with the refusal of a weight write in bit 32
+  // answer, with ERROR in bit 32
   always_ff @(posedge clk) begin
     if (perform && !table_access) begin
-      response <= {1'b0, read_value};
+      response <= closed ? {1'b1, 32'd0} : {1'b0, read_value};
     end else if (access_done) begin
       response <= {access_refused, 4'd0, access_data};
     end

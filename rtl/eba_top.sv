@@ -329,7 +329,6 @@ module eba_top (
 
   // unit connections
   logic             core_ready;
-  logic             register_ready;
   logic             credit_request;
   logic [7:0]       credit_peer;
   logic             credit_result;
@@ -513,7 +512,6 @@ module eba_top (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .core_ready      (core_ready),
-    .register_ready  (register_ready),
     .release_read    (credit_read),
     .release_peer    (credit_read_peer),
     .release_legal   (credit_legal),
@@ -622,7 +620,6 @@ module eba_top (
     .ahb_hrdata       (ahb_hrdata),
     .ahb_hresp        (ahb_hresp),
     .core_ready       (core_ready),
-    .register_ready   (register_ready),
     .free_credits     (free_credits),
     .weight_sum       (weight_sum),
     .st_free_count    (st_free_count),
