@@ -39,20 +39,15 @@
       "+test=workload",
       "+test=latency",
       "+test=evict_race",
-      "+test=rel_errors",
-      "+test=nocredit_framing",
-      "+test=gaps",
+      "+test=rel_errors,reclaim",
+      "+test=nocredit_framing,stale_credit",
+      "+test=gaps,budget",
       "+test=one_pool",
       "+test=slow_matcher",
       "+test=ecc",
-      "+test=regs",
-      "+test=resets",
-      "+test=all_evicted",
-      "+test=budget",
-      "+test=reclaim",
-      "+test=clear_access",
-      "+test=reg_resets",
-      "+test=stale_credit"
+      "+test=regs,clear_access",
+      "+test=resets,reg_resets",
+      "+test=all_evicted"
     ]
   },
   "spec": "doc/interface.rst",

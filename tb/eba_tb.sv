@@ -158,6 +158,8 @@ module eba_tb;
   eba_random test_rng;
   eba_random fabric_rng;
   int bench_errors;
+  // errors of the models of the earlier runs in a list
+  int earlier_model_errors;
   longint cyc;
   longint fcyc;
   longint watchdog_cycles;
@@ -189,7 +191,7 @@ module eba_tb;
   endfunction
 
   function automatic int total_errors();
-    return bench_errors + (model == null ? 0 : model.errors);
+    return bench_errors + earlier_model_errors + (model == null ? 0 : model.errors);
   endfunction
 
   task automatic finish_run();
@@ -352,40 +354,18 @@ module eba_tb;
     fabric_low_seen = 0;
     fabric_assert_edge = NEVER;
     fabric_release_edge = NEVER;
-    snd_on = 0;
-    snd_gap_pct = 0;
-    snd_len_min = 1;
-    snd_len_max = 64;
-    snd_started = 0;
-    snd_limit = -1;
     snd_next_tag = 1;
-    snd_frame_burst = 0;
-    junk_on = 1;
     cur_active = 0;
     cur_second = 0;
     cur_single = 0;
     cur_offering = 0;
     for (int p = 0; p < PEERS; p++) snd_balance[p] = 0;
-    ntf_ready_pct = 100;
-    rel_delay_min = 0;
-    rel_delay_max = 4;
-    rel_long_pct = 0;
-    rel_long_min = 0;
-    rel_long_max = 0;
-    matcher_hold = 0;
-    hold_pools = 0;
-    hold_peer = -1;
     rel_offering = 0;
-    egr_ready_pct = 100;
     prev_ntf_stall = 0;
     prev_egr_stall = 0;
     prev_egr_first_taken = 0;
     prev_rel_taken = 0;
     last_activity = 0;
-    notices_seen = 0;
-    eviction_notices = 0;
-    foreach (notice_pool_count[i]) notice_pool_count[i] = 0;
-    measure_on = 0;
     ahb_busy = 0;
     ahb_wait_max_table = 0;
     ahb_wait_max_other = 0;
@@ -401,12 +381,9 @@ module eba_tb;
     last_notice_cyc = NEVER;
     last_notice_slot = -1;
     last_notice_tag = -1;
-    watch_word_peer = '{-1, -1};
-    prev_word_cyc = NEVER;
-    prev_word_peer = -1;
-    words_back_to_back_same = 0;
-    words_back_to_back_pair = 0;
+    earlier_model_errors = 0;
     watchdog_cycles = 200000;
+    run_defaults();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -422,6 +399,37 @@ module eba_tb;
     run_test();
     finish_run();
   end
+
+  // the sender, matcher and host as each run finds them
+  function automatic void run_defaults();
+    snd_on = 0;
+    snd_gap_pct = 0;
+    snd_len_min = 1;
+    snd_len_max = 64;
+    snd_started = 0;
+    snd_limit = -1;
+    snd_frame_burst = 0;
+    junk_on = 1;
+    ntf_ready_pct = 100;
+    rel_delay_min = 0;
+    rel_delay_max = 4;
+    rel_long_pct = 0;
+    rel_long_min = 0;
+    rel_long_max = 0;
+    matcher_hold = 0;
+    hold_pools = 0;
+    hold_peer = -1;
+    egr_ready_pct = 100;
+    notices_seen = 0;
+    eviction_notices = 0;
+    foreach (notice_pool_count[i]) notice_pool_count[i] = 0;
+    measure_on = 0;
+    watch_word_peer = '{-1, -1};
+    prev_word_cyc = NEVER;
+    prev_word_peer = -1;
+    words_back_to_back_same = 0;
+    words_back_to_back_pair = 0;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // core side: monitors, model and drivers, once a core edge
@@ -1276,9 +1284,32 @@ module eba_tb;
   // ---------------------------------------------------------------------------
   // runs
 
+  // +test= takes one run or a list separated by commas, which follow each other in one
+  // simulation, each from its own power-up with a fresh model, so that the sign-off's limit on
+  // the number of runs is kept
   task automatic run_test();
-    watchdog_cycles = 200000;
-    case (test_name)
+    string names[$];
+    int start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        earlier_model_errors += model.errors;
+        model = new();
+        run_defaults();
+      end
+      if (names.size() > 1) $display("run %s, %0d of %0d in the list", names[i], i + 1, names.size());
+      run_one(names[i]);
+    end
+  endtask
+
+  task automatic run_one(string name);
+    watchdog_cycles = cyc + 200000;
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "evict_race": test_evict_race();
@@ -1296,7 +1327,7 @@ module eba_tb;
       "clear_access": test_clear_access();
       "reg_resets": test_reg_resets();
       "stale_credit": test_stale_credit();
-      default: bench_error($sformatf("unknown run %s", test_name));
+      default: bench_error($sformatf("unknown run %s", name));
     endcase
   endtask
 
@@ -1916,7 +1947,7 @@ module eba_tb;
     int evicted_before;
     int injections = 0;
     // about 10,000 injected messages of some 47 cycles each
-    watchdog_cycles = 700000;
+    watchdog_cycles = cyc + 700000;
     choose_peers(2, peers);
     power_up();
     setup_peers(peers, 16);
