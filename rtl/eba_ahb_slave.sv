@@ -1,9 +1,9 @@
 // AHB-Lite slave on fabric_clk and the fabric half of the register crossing.
 // A word access raises a request level that holds its address and data steady until the core
 // raises its acknowledge, which carries the answer, and the request then falls. Another size, a
-// core that is in reset or an answer with its error bit set gets a two-cycle ERROR response, and
-// so does an access whose core goes into reset before it is acknowledged. A new request waits
-// until the last acknowledge has fallen.
+// core that is in reset or clearing its table, or an answer with its error bit set gets a
+// two-cycle ERROR response, and so does an access whose core goes into reset before it is
+// acknowledged. A new request waits until the last acknowledge has fallen.
 module eba_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,

@@ -8,6 +8,7 @@ module eba_credit (
   input  logic        clk,
   input  logic        rst_n,
   output logic        core_ready,
+  output logic        clear_ending,
 
   // release: table read at E3, legality at E3 for the update at E4
   input  logic        release_read,
@@ -52,14 +53,21 @@ module eba_credit (
   logic       clearing;
   logic [6:0] clear_row;
 
+  // The register slave answers ERROR itself until 8 cycles before the clear ends, because it sees
+  // clear_ending through a synchronizer. The register block refuses the accesses that it takes
+  // after that and before the clear is done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_row <= '0;
       core_ready <= 1'b0;
+      clear_ending <= 1'b0;
     end else begin
       if (clearing) begin
         clear_row <= clear_row + 7'd1;
+      end
+      if (clearing && (clear_row == 7'd119)) begin
+        clear_ending <= 1'b1;
       end
       if (clearing && (clear_row == 7'd127)) begin
         clearing <= 1'b0;

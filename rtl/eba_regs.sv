@@ -26,6 +26,7 @@ module eba_regs (
 
   // status
   input  logic             core_ready,
+  input  logic             clear_ending,
   input  logic [9:0]       free_credits,
   input  logic [8:0]       weight_sum,
   input  logic [3:0][7:0]  st_free_count,
@@ -290,7 +291,7 @@ module eba_regs (
       access_request <= 1'b0;
       alive <= 1'b0;
     end else begin
-      alive <= 1'b1;
+      alive <= clear_ending;
       if (!request_seen) begin
         armed <= 1'b1;
       end

@@ -329,6 +329,7 @@ module eba_top (
 
   // unit connections
   logic             core_ready;
+  logic             clear_ending;
   logic             credit_request;
   logic [7:0]       credit_peer;
   logic             credit_result;
@@ -512,6 +513,7 @@ module eba_top (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .core_ready      (core_ready),
+    .clear_ending    (clear_ending),
     .release_read    (credit_read),
     .release_peer    (credit_read_peer),
     .release_legal   (credit_legal),
@@ -620,6 +622,7 @@ module eba_top (
     .ahb_hrdata       (ahb_hrdata),
     .ahb_hresp        (ahb_hresp),
     .core_ready       (core_ready),
+    .clear_ending     (clear_ending),
     .free_credits     (free_credits),
     .weight_sum       (weight_sum),
     .st_free_count    (st_free_count),
