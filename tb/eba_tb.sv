@@ -3299,15 +3299,19 @@ module eba_tb;
   endtask
 
   // Every register access from the assertion of a core reset to the end of the table clear gets
-  // ERROR, and the weight sum starts again from 0. The resets are repeated, each at another phase
-  // of the fabric clock, until an access has started in every core cycle of the clear.
+  // ERROR, and the weight sum starts again from 0. The first resets have accesses from their
+  // assertion on. Further resets are made until an access has started in every core cycle of
+  // the clear, each with its first access aimed at the earliest cycle that none has reached.
   int clear_cover[CLEAR_CYCLES];
 
   task automatic test_clear_access();
-    int covered, resets;
+    int covered, resets, first;
+    int tries[CLEAR_CYCLES];
+    real aim_ns;
     bit ok, full;
     power_up();
     foreach (clear_cover[i]) clear_cover[i] = 0;
+    foreach (tries[i]) tries[i] = 0;
     covered = 0;
     resets = 0;
     for (int offset = 0; offset < 100 && (offset < 4 || covered < CLEAR_CYCLES); offset++) begin
@@ -3329,12 +3333,22 @@ module eba_tb;
       // nine core cycles span four fabric cycles, so the reset's phase against both clocks is
       // drawn from the nine
       wait_core(test_rng.range(0, 8));
+      first = -1;
+      if (!full) foreach (clear_cover[i]) if (clear_cover[i] == 0 && first < 0) first = i;
       fork
         core_reset_pulse(reset_ns);
         begin
           #(0.01);
-          repeat (offset % 3) @(posedge fabric_clk);
-          #(DRIVE_DELAY);
+          if (full) begin
+            repeat (offset % 3) @(posedge fabric_clk);
+            #(DRIVE_DELAY);
+          end else begin
+            // the address phase is the first fabric edge after the drive, so aim half a fabric
+            // cycle early, and a little later on each new try at the same cycle
+            aim_ns = reset_ns + first * core_period - FABRIC_PERIOD / 2.0 + (tries[first] % 4) * 0.6;
+            tries[first]++;
+            if (aim_ns > 0.0) #(aim_ns);
+          end
           clear_access_sequence();
         end
       join
