@@ -454,8 +454,10 @@ Core reset. All core state returns to its reset value: every slot free, notices 
 empty, counters and registers at reset values. The per-peer table is then cleared, which takes
 128 cycles. From the assertion of ``core_rst_n`` until the clear is done, ``ing_ready``,
 ``rel_ready``, ``egr_valid``, ``ntf_valid`` and ``crd_valid`` are low, and every register access,
-at any address, gets an ERROR response. A read of ``STATUS`` that is answered OKAY therefore
-always shows bit 0 at 1. An access that is waiting for its answer when ``core_rst_n`` is
+at any address, whose address phase comes before the clear is done gets an ERROR response and
+has no effect. An access whose address phase falls within 1 ns after the clear is done may get
+either answer, and every access from the rise of ``ing_ready`` on is served. A read of ``STATUS``
+that is answered OKAY therefore always shows bit 0 at 1. An access that is waiting for its answer when ``core_rst_n`` is
 asserted ends with an ERROR response, unless its own answer was already on its way back.
 
 The matcher must be reset with the block, because every slot is free afterwards. The credits
@@ -467,9 +469,11 @@ counted in ``NOCREDIT``, takes no slot and sends no notice.
 
 Fabric reset. The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY
 and ignores transfers until the reset ends. The core keeps its registers and its traffic. An
-access that the fabric reset ends is done in full or not at all on the core side (a write or
-``RECLAIM`` that the core has taken is completed), and its answer is dropped. The first access
-after the fabric reset gets its own answer.
+access that the fabric reset ends is done in full or not at all on the core side, and its
+answer is dropped. A ``PEER[p]`` access or ``RECLAIM`` that is still waiting for its cycle of the
+per-peer table is withdrawn and has no effect; one that the table has taken, and any other
+access, is done in full (a refused weight write is still counted). The first access after the
+fabric reset gets its own answer, within the bound of Registers.
 
 Scan
 ----
