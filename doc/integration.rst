@@ -8,10 +8,13 @@ the west end of the top. The link layer lies to the north and the host interface
 The top routes signals on M1 to M7, the pools on M1 to M5, and M8 and M9 carry the top's supply
 mesh across the whole die.
 
-The pool is signed off (run P-5). The top passes every sign-off check but one DRC item, which is
-a limit of the sign-off command (run T-9, and Open items below), so the design is not signed off.
-What is seen at the ports and registers is given in the Zither-EBA interface specification. This
-note covers what the chip around the block has to provide and what it receives.
+The pool is signed off (run P-5). The top was laid out again from the RTL change in the credit
+unit and the register block (run T-12), and so far only the sign-off's timing check has run on
+it, with +41.6 ps of setup slack at SS and +7.7 ps of hold slack at FF. The layout before it
+(T-9) passed every sign-off check but one DRC item, which is a limit of the sign-off command
+(Open items below), so the design is not signed off. What is seen at the ports and registers is
+given in the Zither-EBA interface. This note covers what the chip around the block has to provide
+and what it receives.
 
 Clocks
 ------
@@ -41,7 +44,7 @@ top's own regions. Each pool's clock pin stands at the middle of the pool's nort
 and the pool's own tree adds 203 ps of insertion delay with 29 ps of skew (P-5). The top's tree
 takes that delay from the pool's timing views and reaches the pool pins earlier than its own
 registers by about that much. Skew over every register and macro clock pin of both levels is
-92.4 ps at SS and 77.9 ps at FF, against a limit of 100 ps (flat timing, run O-3).
+92.4 ps at SS and 77.9 ps at FF, against a limit of 100 ps (flat timing of P-5 and T-9, run O-3).
 
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The clock
 uncertainty is 30 ps for setup and 8 ps for hold. The constraints bound the paths between the
@@ -66,8 +69,7 @@ Resets
      - a two-flop synchronizer on ``core_clk``, then a synchronous reset; each pool gets a
        registered copy
      - Every slot is free and every total and weight is 0. The per-peer table is then cleared in
-       128 cycles. Until the clear is done, no core port accepts or offers a transfer and every
-       register access gets an ERROR response.
+       128 cycles. Until the clear is done, no core port accepts or offers a transfer.
    * - ``fabric_rst_n``, active low, asynchronous
      - west edge, 4.4 um from the south-west corner, M6
      - the same
@@ -78,8 +80,18 @@ Resets
 The resets may come in any order and at any time, alone or together. Each input is timed only
 to its own synchronizer, within one cycle of its clock.
 
+The register port keeps answering across a core reset (Zither-EBA interface, Resets). Every access
+whose address phase comes before the table clear is done gets an ERROR response and has no effect.
+An access whose address phase falls within 1 ns after the clear is done may get either answer, and
+every access from the rise of ``ing_ready`` on is served. Software can therefore poll ``STATUS``
+until a read is answered OKAY, and bit 0 is then always 1. An access that is waiting for its
+answer when ``core_rst_n`` is asserted ends with an ERROR response, unless its own answer was
+already on its way back. A fabric reset withdraws a ``PEER[p]`` or ``RECLAIM`` access that is
+still waiting for its cycle of the per-peer table, and the access has no effect. Any other access
+that the reset ends is done in full on the core side, and its answer is dropped.
+
 A core reset alone leaves the parts around the block holding state that no longer exists, and the
-block relies on them as follows (Zither-EBA interface specification, Resets):
+block relies on them as follows (Zither-EBA interface, Resets):
 
 * The tag-matching engine must be reset with the block. Every slot is free afterwards, and a
   release for a notice from before the reset could free a slot that a new message has taken.
@@ -177,14 +189,14 @@ is 1. In ``func`` it must be held at 0, and the constraints hold it there by cas
      - At ``scan_out``
    * - 0, 2, 4, 6
      - ``core_clk``
-     - chain 0 of pool k/2, then flops of the north band back west, then flops of the west end
-     - 2,559
+     - chain 0 of pool k/2, then flops of the north band along that stretch and of the west end
+     - 2,565
      - inverted
    * - 1, 3, 5, 7
      - ``core_clk``
-     - chain 1 of pool (k - 1)/2, then flops of the south band back west, then flops of the
+     - chain 1 of pool (k - 1)/2, then flops of the south band along that stretch and of the
        west end
-     - 2,559 (chain 7: 2,553)
+     - 2,565 (chain 7: 2,559)
      - inverted
    * - 8
      - ``fabric_clk``
@@ -192,10 +204,15 @@ is 1. In ``func`` it must be held at 0, and the constraints hold it there by cas
      - 72
      - as shifted in
 
-Each pool chain holds 1,436 flops. A chain of an odd number of flops ends inverted, because
-every scan flop's only output is QN. The scan shift simulation of run O-3 passed 256 bits through every chain of the final
-netlists. In ``func`` the core scan inputs, which feed only the first flop of their pool chain,
-are false paths for setup and are still timed for hold.
+Each pool chain holds 1,436 flops (P-5), and each core chain 1,129 of the top's (chain 7: 1,123,
+T-12). Every scan flop's only output is QN, so chains 0 to 7, with an odd number of flops, come
+out inverted at ``scan_out``. The top's flops sit in each chain leaf by leaf of the clock tree, in
+the order in which the leaves first appear along the chain, so that only the hops between leaves
+have a skew to cover (run T-10). In T-12 that leaves 588 hops between leaves, where stitching by
+location alone gave 6,415. The scan shift simulation of run O-3 passed 256 bits through every
+chain of T-9's final netlists, and it has not yet run on T-12. In ``func`` the core scan inputs,
+which feed only the first flop of their pool chain, are false paths for setup and are still timed
+for hold.
 
 Power
 -----
@@ -227,7 +244,8 @@ The limit of 2.5% static drop on each rail is shared between the levels, since t
 bumps to the pool straps and the top's own cells.
 
 Sign-off takes the memories' power as the specification assumes it, 5 mW for each pool macro
-and 6 mW for each top macro. Every figure below rests on that assumption and is an estimate.
+and 6 mW for each top macro. Every figure below rests on that assumption and is an estimate. The
+top's figures are those of T-9 until the sign-off of T-12 has run.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +275,14 @@ and 6 mW for each top macro. Every figure below rests on that assumption and is 
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off into ``build/handoff/``, and its ``MANIFEST.txt`` names
-every file there. The pin order tables are kept in the repository.
+``make handoff`` first brings both layouts up to date and then writes the views of both levels
+into ``build/handoff/``. ``make handoff HANDOFF_AS_BUILT=1`` takes the layouts and the pool's
+views as they are built, without asking make whether they are older than their sources, because a
+fresh checkout makes every source look newer than a build folder's layouts. It stops if the top was
+laid out with other pool views than the ones it hands off. ``MANIFEST.txt`` gives the commit, the
+final database of each level with its checksum, and the size and checksum of every file, and it
+says so when the layouts were taken as built. The logs of the sessions that wrote the views stay
+in ``work/`` and are listed too.
 
 .. list-table::
    :header-rows: 1
@@ -268,45 +292,66 @@ every file there. The pin order tables are kept in the repository.
      - ``eba_top``
      - Note
    * - Layout (GDS)
-     - the routed pool
-     - the routed top with the four pools merged in
+     - ``eba_pool.gds``
+     - ``eba_top.gds``, with the four pools merged in
      - The memories have no layout in the kit, so they stay empty boxes in both.
    * - Abstract (LEF)
-     - yes
-     - yes
-     -
+     - ``eba_pool.lef``, as the top reads it
+     - ``eba_top.lef``
+     - The pool's obstructions are cut back to the block.
    * - Timing (Liberty)
-     - slow, typical and fast
-     - slow, typical and fast
-     - Memory timing is typical-only with a 10% derate, so paths through a memory are
-       estimates.
+     - ``eba_pool_slow.lib``, ``eba_pool_typical.lib``, ``eba_pool_fast.lib``
+     - ``eba_top_slow.lib``, ``eba_top_typical.lib``, ``eba_top_fast.lib``
+     - Each corner is written in a session with only that corner's libraries.
    * - Netlist (Verilog)
-     - final
-     - final, the pools as instances of ``eba_pool``
-     -
+     - ``eba_pool.v``
+     - ``eba_top.v``, the pools as instances of ``eba_pool``
+     - final netlists
    * - Parasitics (SPEF)
-     - slow, typical and fast
-     - slow, typical and fast
-     - The kit has one set of extraction rules, so the three files of a level hold the same
+     - ``eba_pool_slow.spef``, ``eba_pool_typical.spef``, ``eba_pool_fast.spef``
+     - ``eba_top_slow.spef``, ``eba_top_typical.spef``, ``eba_top_fast.spef``
+     - The kit has one set of extraction rules, so the three files of a level carry the same
        parasitics.
    * - Constraints (SDC)
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-     - The port budgets take their reference, the mean clock arrival, from procedures of the
-       sign-off installation (``sdc.tcl``), which a parent flow must provide.
+     - ``eba_pool_func.sdc``, ``eba_pool_shift.sdc``
+     - ``eba_top_func.sdc``, ``eba_top_shift.sdc``
+     - one file for each mode, with the reference register resolved
    * - Pin order
-     - ``flow/eba_pool/pin_order.csv``
-     - ``flow/eba_top/pin_order.csv``
-     - Kept by the team. The layout is checked against them.
+     - ``eba_pool_pin_order.csv``
+     - ``eba_top_pin_order.csv``
+     - The team keeps the tables in the repository, and each is copied only once the final
+       layout is seen to keep it.
    * - Manifest
      - ``MANIFEST.txt``, both levels
      -
      -
 
+The port budgets of the block's own constraints count from the register nearest the clock tree's
+mean arrival, which procedures of the sign-off installation (``sdc.tcl``) find when the
+constraints are read. The hand-off SDC files no longer need them. Each is the mode's constraints
+read on the final layout with the slow corner's parasitics and written out again, so that every
+port budget names its reference register as a pin, and every driving cell is named without a
+corner's library.
+
+The views need some care in a parent flow:
+
+* The top's timing model carries no on-chip-variation derate on its delay arcs, so the parent
+  applies 0.95 and 1.05 itself, as the block's own constraints do.
+* The reset arcs are optimistic, because ``set_max_delay -ignore_clock_latency`` has no Liberty
+  form. The model times each reset against the clock pin and counts the tree's latency to the
+  synchronizer in its favour, which allows ``core_rst_n`` 363 ps and ``fabric_rst_n`` 86 ps more
+  than the block's own bounds at SS (T-12). The parent should keep a bound of its own on each
+  reset. With the 450 ps port budget the block's bounds leave +588 ps and +1,950 ps at SS (T-12).
+* The top's clock latency in its model covers the top's tree up to the pool pins. It leaves out
+  each pool's own tree, 175 to 255 ps at SS (P-5).
+* Memory timing is typical-only, and the constraints give the memories a 10% derate, so every
+  path through a memory is an estimate.
+
 Open items
 ----------
 
-Every open sign-off item stands in ``signoff/pending`` with its figure.
+Every open sign-off item stands in ``signoff/pending`` with its figure. The table also lists
+what is still to run on T-12.
 
 .. list-table::
    :header-rows: 1
@@ -323,15 +368,9 @@ Every open sign-off item stands in ``signoff/pending`` with its figure.
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
        own check ``memory-landings`` stands in for it. All 3,130 such landings in the pool lie on a
        bar of their own net (O-3).
-   * - Top layout after the RTL change
+   * - Sign-off of T-12
      - ``eba_top``
-     - to be laid out and signed off again
-     - T-9 was laid out before the RTL change to top-level units that followed freeze
-       (Zither-EBA specification, RTL freeze). The pool and P-5 stand. The top's figures in
-       this note and in Rebanking of the payload memory come from T-9 until the new run
-       replaces them.
-   * - Eviction list test gap
-     - ``eba_pool``
-     - open in the tests
-     - One mutant of the eviction list's unlisted-bitmap search survives. It shows only in a
-       state with the 48-entry list full that the bench does not reach (T-9).
+     - timing check only
+     - Only the sign-off's timing check has run on T-12. The other checks and the own checks are
+       still to run, and the top's power, drop and flat skew in this note are those of T-9 until
+       then.

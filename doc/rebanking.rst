@@ -148,72 +148,79 @@ The far pool at the top
 -----------------------
 
 The pool farthest from the release unit is ``u_pool3``. Its request pins stand at the west end
-of its north edge, about 270 um east of the release unit's last gate in the north band, and the
+of its north edge, about 260 um east of the release unit's last gate in the north band, and the
 request must arrive there in the cycle from E0 to E1. Its read beats leave from its south edge
-and run about 285 um west along the south band to the egress merge at the centre, in the cycle
-from E4 to E5. Every pool port is registered at the pool's boundary, so neither path reaches
-into the read cycle, and the rebanking leaves them as they were.
+and run west along the south band to the egress merge at the centre, in the cycle from E4 to E5.
+The worst of them at the slow corner (``rsp_data[36]``) covers about 230 um. Every pool port is
+registered at the pool's boundary, so neither path reaches into the read cycle, and the rebanking
+leaves them as they were.
 
-The table below holds every top-level figure of this note, from the T-9 layout,
-``make read-path-top``. That layout times each pool with the timing views of P-5, and the
-figures rest on no memory view. The top is to be laid out again from the RTL change that followed
-freeze (Zither-EBA specification, RTL freeze). That change is in top-level units only, so the pool
-and its figures above stand, and the new top run replaces this table.
+The table below holds every top-level figure of this note, from the T-12 layout,
+``make read-path-top``. T-12 is the top laid out again from the RTL change in the credit unit
+and the register block that followed freeze (Zither-EBA specification, RTL freeze). That change
+is in top-level units only, so the pool and its figures above stand (P-5). The top's layout
+times each pool with the timing views of P-5, and the figures rest on no memory view.
 
-.. list-table:: Far pool at the top, from the T-9 layout, make read-path-top
+.. list-table:: Far pool at the top, from the T-12 layout, make read-path-top
    :header-rows: 1
 
    * - Figure (ps)
      - Release path into ``u_pool3`` (``rd_*``)
      - Read beats from ``u_pool3`` (``rsp_data``)
    * - Launching clock at SS
-     - 485.9 at the release unit's request register
-     - 279.5 at the pool's clock pin
+     - 463.2 at the release unit's request register
+     - 249.3 at the pool's clock pin
    * - Launching cell at SS
-     - 81.3, register clock-to-output
-     - 408.1, pool clock-to-output in its timing view
+     - 118.2, register clock-to-output
+     - 415.3, pool clock-to-output in its timing view
    * - Logic at the launching end at SS
-     - 570.3, release scheduling
+     - 504.2, release scheduling
      -
    * - Buffers and wires along the strip at SS
-     - 152.7
-     - 283.4
+     - 153.5
+     - 310.6
    * - Logic at the capturing end at SS
      -
-     - 425.0, egress merge into ``egr_data``
+     - 389.4, egress merge into ``egr_data``
    * - Arrival at SS
-     - 1,290.2
-     - 1,395.9
+     - 1,239.1
+     - 1,364.6
    * - Capturing clock at SS, after one period
-     - 239.1 at the pool's clock pin
-     - 407.2 at the egress output register
+     - 217.8 at the pool's clock pin
+     - 409.0 at the egress output register
+   * - Setup uncertainty at SS
+     - 30.0
+     - 30.0
    * - Setup at SS
-     - -34.0, from the pool's timing view
-     - 31.2
+     - -36.7, from the pool's timing view
+     - 30.8
    * - Setup slack at SS
-     - 75.5
-     - 72.7
+     - 96.4
+     - 94.6
    * - Hold slack at FF
-     - 192.9
-     - 116.5
+     - 167.9
+     - 72.2
    * - Setup slack at SS, ``u_pool0``, ``u_pool1``, ``u_pool2``
-     - 104.2, 146.9, 86.6
-     - 77.6, 204.5, 220.5
+     - 111.5, 105.6, 99.8
+     - 103.2, 253.6, 221.3
    * - Hold slack at FF, ``u_pool0``, ``u_pool1``, ``u_pool2``
-     - 104.2, 92.8, 154.2
-     - 136.6, 66.6, 54.5
+     - 79.7, 113.9, 129.4
+     - 103.9, 12.3, 13.6
    * - Setup slack at SS from any pool output to egress, ``u_pool0`` to ``u_pool3``
      -
-     - 35.6, 146.1, 63.2, 38.5 (``rsp_keep``, which gates each beat into ``egr_data``)
+     - 69.8, 190.9, 88.8, 70.7 (``rsp_keep`` in every pool, which decides whether a beat is
+       taken and ends in the egress eviction count, or in ``egr_peer`` for ``u_pool0``)
    * - Worst of the whole top, setup at SS and hold at FF
-     - 7.7 and 5.1 (sign-off's extraction gives 9.9 and 2.6, T-9)
+     - 46.5 and 4.4 (sign-off's extraction gives 41.6 and 7.7, T-12)
      -
 
-Of the four pools, ``u_pool3`` has the tightest release path, because its request pins are the
-farthest from the release unit. Its read beats fare about as well as those of ``u_pool0``, which
-lies as far from the merge on the other side. On both paths most of the cycle goes into logic
-(the release unit's scheduling, or the pool's output timing and the merge) rather than into the
-wires along the strip. Hold at the fast corner is met on all of them.
+Of the four pools, ``u_pool3`` still has the tightest release path, because its request pins are
+the farthest from the release unit. Its read beats fare about as well as those of ``u_pool0``,
+which lies about as far from the merge on the other side. The keep flag is the tightest of its
+outputs, because it runs on through an adder into the eviction count. On both paths most of the
+cycle goes into logic (the release unit's scheduling, or the pool's output timing and the merge)
+rather than into the wires along the strip. Hold at the fast corner is met on all of them, with
+the least margin on the read beats of ``u_pool1`` and ``u_pool2`` into the egress slot registers.
 
 No trace of the old shape
 -------------------------
@@ -226,4 +233,4 @@ result, on the layouts of P-5 and T-9 (run O-3), is a pass on 44 files: 10 netli
 and 26 Liberty files, with no 256x64 among them. The same run showed the check failing, as it
 must, on a copy of the pool's netlist with one memory of the withdrawn shape and on the kit's
 own lists, which still hold it. The clean ``make signoff`` from a fresh checkout (run S-3)
-passed it again.
+passed it again. The check has not yet run on the netlists of T-12.
