@@ -216,6 +216,8 @@ module eba_tb;
   longint core_release_edge;
   longint ready_deadline;
   bit ing_ready_seen;
+  // first cycle with ing_ready high after the last core reset
+  longint ing_ready_cyc;
   bit rel_ready_seen;
   int core_resets;
 
@@ -348,6 +350,7 @@ module eba_tb;
     core_release_edge = NEVER;
     ready_deadline = NEVER;
     ing_ready_seen = 0;
+    ing_ready_cyc = NEVER;
     rel_ready_seen = 0;
     core_resets = 0;
     fabric_phase = 0;
@@ -463,6 +466,7 @@ module eba_tb;
       core_phase = 2;
       core_resets++;
       model.core_reset_start(cyc);
+      ing_ready_cyc = NEVER;
       reset_core_drivers();
     end else if (core_rst_n === 1'b1 && core_low_seen) begin
       core_low_seen = 0;
@@ -476,6 +480,7 @@ module eba_tb;
       core_phase = 1;
       ready_deadline = core_release_edge + 128 + 24;
       ing_ready_seen = 0;
+      ing_ready_cyc = NEVER;
       rel_ready_seen = 0;
       last_activity = cyc;
     end
@@ -507,6 +512,7 @@ module eba_tb;
     logic [42:0] ntf_fields = {ntf_evicted, ntf_slot, ntf_peer, ntf_tag, ntf_len};
     logic [299:0] egr_fields = {egr_data, egr_last, egr_evict, egr_ecc_err, egr_slot, egr_peer, egr_tag, egr_len, egr_epoch};
 
+    if (ing_ready === 1'b1 && !ing_ready_seen) ing_ready_cyc = cyc;
     if (ing_ready === 1'b1) ing_ready_seen = 1;
     if (rel_ready === 1'b1) rel_ready_seen = 1;
     if (cyc > ready_deadline && !(ing_ready_seen && rel_ready_seen)) begin
@@ -3432,6 +3438,10 @@ module eba_tb;
         index = int'(access_address_cyc - model.reset_release_cyc);
         if (index < CLEAR_CYCLES) clear_cover[index]++;
       end
+      // every access from the rise of ing_ready on is served
+      if (error && ing_ready_cyc != NEVER && access_address_cyc >= ing_ready_cyc)
+        bench_error($sformatf("clear_access: %s of 0x%03h at core cycle %0d, after ing_ready rose at %0d, answered ERROR",
+                              direction(write), addr, access_address_cyc, ing_ready_cyc));
       if (!error && !aborted) begin
         answered_ok = 1;
         if (model.reset_release_cyc != NEVER)
