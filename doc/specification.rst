@@ -693,8 +693,8 @@ instance. Where synthesis and layout have measured a planned figure, its row giv
      - Figure
    * - Instances
      - planned 22,000 a pool and 15,000 in the top's own logic, about 103,000 placed; measured
-       at ``EVICT_ENTRIES`` 48, pool run P-5, top run T-9
-     - pool 13,640 synthesized, 17,495 placed; top 23,050 synthesized, 35,716 placed
+       at ``EVICT_ENTRIES`` 48, pool run P-5, top run T-12
+     - pool 13,640 synthesized, 17,495 placed; top 23,303 synthesized, 29,854 placed
    * - Cell limits
      - twice the estimate at each level
      - 44,000 a pool, 30,000 at the top
@@ -742,8 +742,10 @@ instance. Where synthesis and layout have measured a planned figure, its row giv
      - 0.5% in the pool, 2.0% in the top
 
 The pool comes out well under the plan's trial estimate, because every unit needs fewer cells
-than was assumed and nothing is added to reach a size. With the top of run T-9 the block places
-4 x 17,495 + 35,716 = 105,696 instances, a little above the requirement's about 103,000.
+than was assumed and nothing is added to reach a size. With the top of run T-12 the block places
+4 x 17,495 + 29,854 = 99,834 instances, a little below the requirement's about 103,000. The top
+places more cells than it synthesizes because of its clock tree, the repair of long wires and
+setup, and its hold buffers; T-9 placed 35,716 with 6,776 hold buffers, T-12 29,854 with 502.
 
 The pool gets the smaller share of the drop because it is fed along all its M5 straps over
 about 108 um, which keeps its own drop small, while the top carries the whole current from point
@@ -769,8 +771,7 @@ by ``RECLAIM``. The third needs no RTL, only a rule for software, given in the Z
 interface specification, Resets. The review of that fix added the ERROR answers until the table
 clear is done and the dropped answers after a fabric reset alone (see Clocking and resets). The
 rows are in the Zither-EBA design review. The change is in top-level units only, so the pool and
-its layout P-5 stand, while T-9 was laid out from the RTL before the change and the top has to be
-laid out again from the new RTL.
+its layout P-5 stand, while the top was laid out again from the new RTL (run T-12).
 
 Verification
 ------------

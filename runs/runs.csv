@@ -37,3 +37,8 @@ T-9c,eba_top,sign-off timing,7.0,0,6.3,0,,,e5584c1,"trial: T-9b without the tree
 T-9d,eba_top,sign-off timing,-16.2,,-0.9,0,,,e5584c1,"trial: T-9a without the evening, hold repaired only on the extracted routes (margins 15 ps setup, 5 ps hold); hold buffers 1484 (2.02%); the router's extraction read the ingress clock-gate enable 42 ps better than sign-off's"
 T-9e,eba_top,sign-off timing,27.3,0,-0.5,0,,,e5584c1,"trial: T-9d with a route setup margin of 45 ps; hold buffers 1480 (2.02%); hold 5.6 ps worse at sign-off than the router's extraction read"
 T-9f,eba_top,sign-off timing,37.1,0,3.1,0,,,e5584c1,"trial: T-9e with a route hold margin of 12 ps (the flow kept 9.0); hold buffers 2157 (2.74%); top register skew 51.4 ps, hierarchy skew 80.5 ps at SS; taken into the flow at c527b74"
+T-10,eba_top,sign-off,53.8,,-1.7,0,570,5434.9,c74fbf3,"first top of the new RTL, flow of c527b74: hold missed by 1.7 ps at five ingress inputs; a route hold margin of 20 ps then stalled at 5.4 ps in the flow and missed by 4.2 ps (T-10b)"
+T-10c,eba_top,sign-off timing,53.6,0,5.2,0,570,5440.5,37f0a56,"T-10 with the constraints read again on the extracted routes: 1004 hold buffers, top register skew 36.8 ps, drop 1.94/1.95%, 30163 placed cells"
+T-11,eba_top,sign-off timing,52.0,0,1.3,0,,,3267e97,"top on the second RTL commit for the register port at the end of the table clear"
+T-12,eba_top,sign-off,41.6,0,7.7,0,570,5416.2,0e77f6c,"top on the final RTL: SIGNOFF FAIL only on mutants (the bench of that moment failed its own clear_access run on the RTL as read for mutants) and record, DRC open on the tool item; 502 hold buffers (0.62%); flat skew 94.3 ps; own checks 12 of 12"
+P-5s,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,846e68b,"P-5 layout with the bench of the new runs: SIGNOFF PASS; mutants 29 of 30, control 19 of 20"
