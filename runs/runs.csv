@@ -42,3 +42,5 @@ T-10c,eba_top,sign-off timing,53.6,0,5.2,0,570,5440.5,37f0a56,"T-10 with the con
 T-11,eba_top,sign-off timing,52.0,0,1.3,0,,,3267e97,"top on the second RTL commit for the register port at the end of the table clear"
 T-12,eba_top,sign-off,41.6,0,7.7,0,570,5416.2,0e77f6c,"top on the final RTL: SIGNOFF FAIL only on mutants (the bench of that moment failed its own clear_access run on the RTL as read for mutants) and record, DRC open on the tool item; 502 hold buffers (0.62%); flat skew 94.3 ps; own checks 12 of 12"
 P-5s,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,846e68b,"P-5 layout with the bench of the new runs: SIGNOFF PASS; mutants 29 of 30, control 19 of 20"
+S-4,both,sign-off,41.6,0,7.7,0,570,5416.2,741b1fd,"release run of 1.0: clean make signoff, 37 min, exit 2: pool PASS; top FAIL on record alone (the committed record held T-9's figures) and OPEN on the tool item; own checks 12 of 12; layouts equal to P-5 and T-12; CI 10 of 10 in 1091 s"
+S-4r,eba_top,sign-off record,41.6,0,7.7,,,5416.2,741b1fd,"the top's moved figures recorded from S-4's build: --record --only size,placement,slack,exceptions"
