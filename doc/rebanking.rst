@@ -229,8 +229,7 @@ The project's own check ``no-256x64`` (``make own-check-no-256x64``) reads every
 levels, from synthesis to the sign-off run's final netlists, and every LEF and Liberty file
 that the levels use. It fails if any of them names a 256x64 macro, or if a file holds no
 instance, macro or cell that it can recognize. Its last
-result, on the layouts of P-5 and T-9 (run O-3), is a pass on 44 files: 10 netlists, 8 LEF files
-and 26 Liberty files, with no 256x64 among them. The same run showed the check failing, as it
+result, on the layouts of P-5 and T-12 in the release run S-4, is a pass on 44 files (netlists,
+LEF files and Liberty files), with no 256x64 among them. The same run showed the check failing, as it
 must, on a copy of the pool's netlist with one memory of the withdrawn shape and on the kit's
-own lists, which still hold it. The clean ``make signoff`` from a fresh checkout (run S-3)
-passed it again. The check has not yet run on the netlists of T-12.
+own lists, which still hold it (run O-3).
