@@ -230,6 +230,6 @@ levels, from synthesis to the sign-off run's final netlists, and every LEF and L
 that the levels use. It fails if any of them names a 256x64 macro, or if a file holds no
 instance, macro or cell that it can recognize. Its last
 result, on the layouts of P-5 and T-12 in the release run S-4, is a pass on 44 files (netlists,
-LEF files and Liberty files), with no 256x64 among them. The same run showed the check failing, as it
-must, on a copy of the pool's netlist with one memory of the withdrawn shape and on the kit's
-own lists, which still hold it (run O-3).
+LEF files and Liberty files), with no 256x64 among them. Run O-3 showed the check failing, as it
+must, on a copy of the pool's netlist with one memory of the withdrawn shape and on the kit's own
+lists, which still hold it.
