@@ -44,3 +44,4 @@ T-12,eba_top,sign-off,41.6,0,7.7,0,570,5416.2,0e77f6c,"top on the final RTL: SIG
 P-5s,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,846e68b,"P-5 layout with the bench of the new runs: SIGNOFF PASS; mutants 29 of 30, control 19 of 20"
 S-4,both,sign-off,41.6,0,7.7,0,570,5416.2,741b1fd,"release run of 1.0: clean make signoff, 37 min, exit 2: pool PASS; top FAIL on record alone (the committed record held T-9's figures) and OPEN on the tool item; own checks 12 of 12; layouts equal to P-5 and T-12; CI 10 of 10 in 1091 s"
 S-4r,eba_top,sign-off record,41.6,0,7.7,,,5416.2,741b1fd,"the top's moved figures recorded from S-4's build: --record --only size,placement,slack,exceptions"
+S-4R,both,release,41.6,0,7.7,0,670,5416.2,6396c66,"signoff run --release on S-4's build with the record of S-4r: pool SIGNOFF PASS; top SIGNOFF FAIL on the pending DRC tool item alone (670 markers of M4.W.3 in the release's wider sample), 29 checks passed"

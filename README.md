@@ -9,55 +9,64 @@ built in ASAP7 for 900 MHz at the slow corner: a top level `eba_top` and one har
 
 ![eba_top after routing](doc/images/eba_top_route.png)
 
-The picture is the routed top level (run T-9 in `runs/`). The four pools sit in a row, west to
-east, with the control units and the three top macros at the west end, ingress and steering in
+The picture is the routed top level (run T-12 in `runs/`). The four pools sit in a row, west to
+east, with the control units and the three top memories at the west end, ingress and steering in
 the north band and the egress merge in the south band.
 
 ## Status
 
-The design is not signed off. Both levels are laid out from the frozen RTL, routed to GDS and
-put through a whole sign-off run:
+`eba_pool` is signed off: **SIGNOFF PASS**. `eba_top` is **not signed off**: SIGNOFF OPEN on one
+item of the pending list, which is a limit of the sign-off command. Timing, clocks, crossings,
+the RTL and netlist comparisons, routing, LVS, power, static IR drop, gate-level simulation,
+coverage and mutants pass at the top. DRC rule M4.W.3 marks 570 M4 landings of the pool's supply
+vias on its memories' supply bars. The memories have no layout, and the top's run takes only the
+top's own memories as their LEF pins, so there each landing stands alone. The own check
+`memory-landings` stands in for this item: every one of the pool's 3,130 such landings lies on a
+bar of its own net. Every open item stands in `signoff/pending` with its figure.
 
-* `eba_pool`: **SIGNOFF PASS** (run P-5).
-* `eba_top`: SIGNOFF OPEN in run T-9, on one item of the pending list, which is a limit of the
-  sign-off command. Timing, clocks, crossings, the RTL and netlist comparisons, routing, LVS,
-  power, static IR drop, gatesim and mutants pass. DRC rule M4.W.3 marks 570 M4 landings of
-  the pool's supply vias on its memories' supply bars. The memories have no layout, and the
-  top's run takes only the top's own memories as their LEF pins, so there each landing stands
-  alone. The own check `memory-landings` stands in for this item: every one of the pool's 3,130
-  such landings lies on a bar of its own net.
+The RTL was frozen and then changed once, in the credit unit and the register block, for a
+second review of the plan: a budget on the sum of the weights, the `RECLAIM` register and the
+register port's answers around resets (the specification, RTL freeze). The pool is unchanged and
+the top was laid out again from the new RTL.
 
-Every open item stands in `signoff/pending` with its figure. The RTL is frozen (see the
-specification, RTL freeze), and each level's die and core outline is recorded in the
-specification's Floorplan section. `make signoff` rebuilds both levels from a clean checkout,
-runs the sign-off command on each and then the own checks (runs S-2 and S-3: the same layouts
-and figures, in 34 minutes, all eleven own checks passing). Setup, hold and the top's drop pass with little margin (10 ps, 3 ps
-and 0.05 points).
+## Release 1.0
 
-| Target | Specification | Measured | Run |
+Release 1.0 is commit 741b1fd. `make signoff` ran on it in a fresh clone, with an empty build
+folder and an empty environment (run S-4 in `runs/`). In 37 minutes it rebuilt both levels to GDS,
+ran the sign-off command on each and then the own checks, and gave every figure of the table
+below. The pool passed. The top failed its `record` check alone, because the committed record
+still held the figures of the top before the RTL change, and its DRC item stayed open. Those
+figures were recorded from the same build (S-4r, commit 6396c66). `signoff run --release` then
+ran on each level of that build: **SIGNOFF PASS** for `eba_pool`, and SIGNOFF FAIL for `eba_top`
+on its DRC item alone (29 checks passed), since a release admits no open item. `make handoff` on the same build wrote every
+hand-off view of both levels, which the Zither-EBA integration notes list. CI passed on the same
+commit in 18 minutes.
+
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +80.3 ps; top +9.9 ps | P-5; T-9 |
-| Hold at FF and SS | no negative slack | pool +10.1 ps; top +2.6 ps | P-5; T-9 |
-| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | T-9 |
-| Scan shift | 10 ns (100 MHz) | pool setup +8.39 ns; top +4.78 ns | P-5; T-9 |
-| Release to first egress beat | at most 7 cycles | 7 | bench `latency` |
-| Release to credit word | at most 6 cycles | 6 | bench `latency` |
-| Ingress, egress cycles a message | at most 2.02 | 2.000, 2.0015 (`workload`); 2.001, 2.005 (`all_evicted`) | bench |
-| Pool utilization | 52% | 52.0% at placement | O-3 |
-| Channels between pools | at most 12 um | 9.83 um, no cells | O-3 |
-| Core-clock skew across the hierarchy | at most 100 ps | 92.4 ps SS, 77.9 ps FF, flat over both levels | O-3 |
-| Flat timing over both levels | no negative slack | setup +6.1 ps at SS; hold +12.1 ps at SS, +2.6 ps at FF (both modes) | O-3 |
-| SLVT cells | at most 25% | 0% at both levels | O-3 |
-| Hold buffers | under 10% of cell area | pool 7.4%; top 9.5% | O-3 |
-| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.15%; top 1.94% VDD, 1.95% VSS (estimates: abstract SRAM power) | P-5; T-9 |
-| Early static drop on the placed floorplan | as above | pool 0.29%; top 1.53% VDD, 0.92% VSS (typical toggle rate, pools at 72.4 mW) | O-3 |
-| Withdrawn 256x64 shape | in no netlist | none found | O-3 |
-| Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,495 placed; top 23,050 synthesized, 35,716 placed | P-5; T-9 |
-| Coverage from the top's bench | 90% of lines and branches | 99.8% lines, 99.2% branches | T-9 |
-| Mutants caught | as the limits require | pool 28 of 30; top 29 of 30 (survivors listed in T-9) | P-5r; T-9r |
+| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +80.3 ps; top +41.6 ps | S-4, 741b1fd |
+| Hold at FF and SS | no negative slack | pool +10.1 ps; top +7.7 ps | S-4, 741b1fd |
+| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | S-4, 741b1fd |
+| Scan shift | 10 ns (100 MHz) | pool setup +8.39 ns; top +4.69 ns | S-4, 741b1fd |
+| Release to first egress beat | at most 7 cycles | 7 | S-4, 741b1fd |
+| Release to credit word | at most 6 cycles | 6 | S-4, 741b1fd |
+| Ingress, egress cycles a message | at most 2.02 | 2.000, 2.000 (`workload`); 2.000, 2.008 (`all_evicted`); 2.0185, 2.0185 with register accesses in traffic (`regs`) | S-4, 741b1fd |
+| Pool utilization | 52% | 52.0% at placement | S-4, 741b1fd |
+| Channels between pools | at most 12 um | 9.83 um, no cells | S-4, 741b1fd |
+| Core-clock skew across the hierarchy | at most 100 ps | 94.3 ps SS, 73.7 ps FF, flat over both levels | S-4, 741b1fd |
+| Flat timing over both levels | no negative slack | setup +43.7 ps at SS; hold +26.5 ps at SS, +7.7 ps at FF | S-4, 741b1fd |
+| SLVT cells | at most 25% | 0% at both levels | S-4, 741b1fd |
+| Hold buffers | under 10% of cell area | pool 7.41%; top 0.62% | S-4, 741b1fd |
+| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.15%; top 1.95% (estimates: abstract SRAM power) | S-4, 741b1fd |
+| Withdrawn 256x64 shape | in no netlist | none found | S-4, 741b1fd |
+| Outline | pool at most 11,040 um2, top at most 73,000 um2 | 11,037 um2; 72,997 um2 | S-4, 741b1fd |
+| Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,495 placed; top 23,303 synthesized, 29,854 placed | S-4, 741b1fd |
+| Coverage from the top's bench | 90% of lines and branches | 100% lines, 99.4% branches | S-4, 741b1fd |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | pool 29 of 30, 19 of 20; top 29 of 30, 18 of 20 (survivors in S-4) | S-4, 741b1fd |
 
-Figures that rest on the SRAMs' abstract power and typical-only views are estimates. The bench
-figures are from the bench of this commit; the layout figures name their runs in `runs/`.
+Figures that rest on the SRAMs' abstract power and typical-only views are estimates. Every
+figure is from run S-4, the clean `make signoff` of commit 741b1fd, whose layouts are those of
+runs P-5 (pool) and T-12 (top), figure for figure.
 
 ## Using it
 
@@ -68,7 +77,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
 the pool's layout through detailed placement with its own layout and floorplan checks and its
 early drop run, the equivalence check of that netlist against the RTL, and the early sign-off
-runs of both levels. It takes about 16 minutes on 15 cores. Other targets:
+runs of both levels. It takes about 18 minutes on 15 cores. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -78,6 +87,9 @@ runs of both levels. It takes about 16 minutes on 15 cores. Other targets:
 | `make timing-pool`, `make timing-top` | placed timing at both corners |
 | `make final-pool views-pool`, `make final-top` | both levels to GDS, and the pool's hand-off views |
 | `make signoff` | every level to GDS, the sign-off command on both, then `make own-checks` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
+| `make check-pin-order-pool`, `make check-pin-order-top` | each level's final pins against its pin-order table in `flow/` |
+| `make read-path-pool`, `make read-path-top` | the slot read path of each routed level at SS and FF, for the rebanking note |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make early-drop-pool`, `make early-drop-top` | static drop of each supply net on the placed floorplan |
 
@@ -97,4 +109,6 @@ README gives their versions and which step each one runs.
 | `doc/specification.rst` | the design: operation, units, pipelines, memories, floorplan, clocks, budgets |
 | `doc/interface.rst` | ports, registers and every rule that the testbench checks |
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
+| `doc/rebanking.rst` | the payload memory's two banks, the bank mux in the read cycle and its slack |
+| `doc/integration.rst` | what chip integration needs: clocks, resets, budgets, scan, power, hand-off files, open items |
 | `runs/` | the run table and a record of each run that decided something |
