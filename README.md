@@ -24,6 +24,10 @@ top's own memories as their LEF pins, so there each landing stands alone. The ow
 `memory-landings` stands in for this item: every one of the pool's 3,130 such landings lies on a
 bar of its own net. Every open item stands in `signoff/pending` with its figure.
 
+Known weaknesses: one mutant of the eviction list (`match[22]` in `u_pool1`) survives although
+a port could see it, in a state that no phase of the bench reaches yet; the top's static drop
+(1.95% against 2.0%) and the flat core-clock skew (94.3 ps against 100 ps) leave little margin.
+
 The RTL was frozen and then changed once, in the credit unit and the register block, for a
 second review of the plan: a budget on the sum of the weights, the `RECLAIM` register and the
 register port's answers around resets (the specification, RTL freeze). The pool is unchanged and
@@ -38,9 +42,9 @@ below. The pool passed. The top failed its `record` check alone, because the com
 still held the figures of the top before the RTL change, and its DRC item stayed open. Those
 figures were recorded from the same build (S-4r, commit 6396c66). `signoff run --release` then
 ran on each level of that build: **SIGNOFF PASS** for `eba_pool`, and SIGNOFF FAIL for `eba_top`
-on its DRC item alone (29 checks passed), since a release admits no open item. `make handoff` on the same build wrote every
-hand-off view of both levels, which the Zither-EBA integration notes list. CI passed on the same
-commit in 18 minutes.
+on its DRC item alone (29 checks passed), since a release admits no open item. `make handoff` on
+the same build wrote every hand-off view of both levels, which the Zither-EBA integration notes
+list. CI passed on the same commit in 18 minutes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
