@@ -57,14 +57,18 @@ set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # clock crossing
+# The crossing takes the registers of each side alone. scan_en, whose budget counts from both
+# clocks, stays timed to every flop at the shift period, the clocks being alike in this mode.
+set fabric_registers [all_registers -clock fabric_clk]
+set core_registers [all_registers -clock core_clk]
 # Chains never mix clocks, and the functional crossing keeps its toggle and synchronizer, so one shift cycle bounds it.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from $fabric_registers -to $core_registers
 # The answer and the read data cross back the same way.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 10000 -ignore_clock_latency -from $core_registers -to $fabric_registers
 # The clocks are asynchronous, so hold between them has no meaning.
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $fabric_registers -to $core_registers
 # The same holds in the other direction.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from $core_registers -to $fabric_registers
 
 # asynchronous resets
 set_input_delay {*}$core -max 4000 [get_ports core_rst_n]

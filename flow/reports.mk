@@ -1,6 +1,6 @@
 # Reports for the notes, from the routed layouts
 
-.PHONY: read-path-pool read-path-top
+.PHONY: read-path-pool read-path-top exception-endpoints-top exception-endpoints-top-refuses
 
 REPORTS_DIR := build/reports
 
@@ -36,3 +36,39 @@ read-path-pool:
 read-path-top:
 	$(call read_path,top,slow)
 	$(call read_path,top,fast)
+
+# Endpoints that each exception and case analysis of the top's constraints covers on the routed
+# netlist, one timing session a mode, with the pool's slow timing view; the endpoints of each
+# row are listed in $(REPORTS_DIR)/exceptions/. Like the read path, it reads the layout as it
+# stands.
+EXCEPTION_LIBS := $(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(TOP_POOL_VIEWS)/eba_pool_slow.lib
+
+# $(1) mode, $(2) constraints, $(3) output name
+define exception_endpoints
+	mkdir -p $(REPORTS_DIR)/exceptions
+	EXC_MODE=$(1) EXC_SDC=$(2) EXC_LIBS='$(EXCEPTION_LIBS)' EXC_NETLIST=$(TOP_RESULTS)/6_final.v EXC_TOP=eba_top \
+	  EXC_LIST_DIR=$(REPORTS_DIR)/exceptions sta -no_init -exit scripts/exception_endpoints.tcl \
+	  > $(REPORTS_DIR)/$(3).log 2>&1 || { grep -v "^Warning" $(REPORTS_DIR)/$(3).log | tail -5; exit 1; }
+	grep -P "^(row|skip|done)\t" $(REPORTS_DIR)/$(3).log > $(REPORTS_DIR)/$(3).tsv
+	cut -f2-6 $(REPORTS_DIR)/$(3).tsv
+endef
+
+exception-endpoints-top:
+	$(call exception_endpoints,func,$(TOP_SDC),eba_top_exceptions_func)
+	$(call exception_endpoints,shift,$(TOP_SHIFT_SDC),eba_top_exceptions_shift)
+
+# The broken input: the shift constraints with one more exception, between two ports that no path
+# joins, which the script must refuse.
+exception-endpoints-top-refuses:
+	mkdir -p $(REPORTS_DIR)/refused
+	cat $(TOP_SHIFT_SDC) > $(REPORTS_DIR)/refused/eba_top_shift_dead.sdc
+	echo 'set_false_path -hold -from [get_ports ahb_hsel] -to [get_ports egr_valid] ;# a path that does not exist' \
+	  >> $(REPORTS_DIR)/refused/eba_top_shift_dead.sdc
+	if $(MAKE) --no-print-directory exception-endpoints-top-one EXC_ONE_SDC=$(REPORTS_DIR)/refused/eba_top_shift_dead.sdc \
+	  > $(REPORTS_DIR)/refused/exceptions.log 2>&1; then \
+	  echo "FAIL  the exception script passed constraints with a dead exception"; exit 1; \
+	else grep "FAIL" $(REPORTS_DIR)/refused/exceptions.log; echo "ok    refused, as it should"; fi
+
+.PHONY: exception-endpoints-top-one
+exception-endpoints-top-one:
+	$(call exception_endpoints,shift,$(EXC_ONE_SDC),refused/eba_top_exceptions_dead)

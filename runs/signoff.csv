@@ -22,7 +22,7 @@ eba_top,bench_release_to_egress_cycles,7
 eba_top,cell_area_um2,5416.19
 eba_top,core_area_um2,71602.1
 eba_top,die_area_um2,72996.6
-eba_top,excepted_endpoints,18562
+eba_top,excepted_endpoints,316
 eba_top,exceptions,15
 eba_top,hold_slack_ns,0.00766
 eba_top,max_delays_ns,13.611
