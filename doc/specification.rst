@@ -825,10 +825,18 @@ that it covers. A phase starts once its run has settled and its final checks hav
      - three pools full, every message steered to one pool back to back
      - offers and the taken count, no slot given twice
    * - ``slow_matcher``
-     - slow releases against a low watermark, then three rounds of the phase ``evict_order``:
-       about 40 candidates a pool, every third released from the middle of each list, new
-       messages in the freed slots, and a watermark that evicts all but the eight youngest
+     - slow releases against a low watermark, then the eviction-list phases in every pool:
+       ``evict_order`` (three rounds: about 40 candidates a pool, every third released from the
+       middle of each list, new messages in the freed slots, and a watermark that evicts all but
+       the eight youngest), ``evict_positions`` (three rounds with every slot held: every third of
+       the 48 listed candidates released, deepest first), ``evict_stamps`` (the list filled from
+       empty and evicted one candidate at a time) and ``evict_each_position`` (for each of the 48
+       list positions in turn: the list filled to exactly 48, the candidate at that position
+       released alone, then new messages, and a watermark that evicts everything)
      - evictions stop at the watermark, candidates and age order, removal from any list position
+       with older and younger entries listed around it: the other candidates evicted oldest
+       first, then the first new one, which had room on the list, before the later ones, which
+       waited unlisted; ``POOL_FREE``, ``POOL_EVICTED`` and ``EVICT_COUNT`` after each position
    * - ``ecc``
      - single and double flips in data and check bits through ``INJECT``, then the phase
        ``ecc_pools``: every slot held but one, in each pool in turn, with single errors in every

@@ -1692,6 +1692,7 @@ module eba_tb;
     for (int round = 0; round < 3; round++) phase_evict_order(peers, round);
     for (int round = 0; round < 3; round++) phase_evict_positions(peers, round);
     phase_evict_stamps(peers);
+    phase_evict_each_position(peers);
   endtask
 
   // Each pool's list is filled from empty, long after every list position was last written, so
@@ -1765,6 +1766,170 @@ module eba_tb;
     release_held_all(100);
     wait_quiet();
     resync_balances();
+  endtask
+
+  // Each pool is filled from empty with exactly EVICT_ENTRIES held candidates, the youngest extras
+  // released again, so that its ordered list is full and no candidate waits unlisted.
+  task automatic fill_lists_exactly(string phase);
+    int total, extra;
+    release_t r;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      total = 0;
+      for (int pool = 0; pool < POOLS; pool++)
+        total += model.held_in_pool(pool) < EVICT_ENTRIES ? EVICT_ENTRIES - model.held_in_pool(pool) : 0;
+      if (total == 0) break;
+      run_traffic(total, 2000);
+      wait_quiet(16);
+      for (int pool = 0; pool < POOLS; pool++) begin
+        extra = model.held_in_pool(pool) - EVICT_ENTRIES;
+        for (int i = rel_held.size() - 1; i >= 0 && extra > 0; i--) begin
+          if (rel_held[i].slot >> 7 != pool) continue;
+          r = rel_held[i];
+          rel_held.delete(i);
+          force_release(r.slot, r.peer, cyc + 1);
+          extra--;
+        end
+      end
+      wait_quiet(16);
+      resync_balances();
+    end
+    for (int pool = 0; pool < POOLS; pool++)
+      if (model.held_in_pool(pool) != EVICT_ENTRIES)
+        bench_error($sformatf("%s: pool %0d holds %0d candidates after the fill, expected %0d", phase, pool,
+                              model.held_in_pool(pool), EVICT_ENTRIES));
+  endtask
+
+  // For each list position p, from the oldest (0) to the youngest (EVICT_ENTRIES - 1), every pool
+  // is filled with exactly EVICT_ENTRIES candidates, so that its list is full and nothing waits
+  // unlisted, and the candidate at position p of each pool is released alone, with older and
+  // younger candidates listed around it. Once the release has settled, each list holds one entry
+  // less, so the first new candidate of each pool joins the ordered list at its tail and those
+  // after it wait unlisted. With no traffic, WATERMARK 255 then asks each pool to evict all it
+  // holds. The ports must show each pool evicting every candidate that it holds: the old ones in
+  // the order in which they arrived, then its first new one, and only then the others, which
+  // join the list as room appears (in the order of their slots, often ahead of the first one's).
+  // POOL_FREE, POOL_EVICTED and EVICT_COUNT must read as the model has them. A list that kept a
+  // copy of the released entry, or of a neighbour, would stay full, and its first new candidate
+  // would wait unlisted with the others.
+  task automatic phase_evict_each_position(int peers[$]);
+    eba_message list[POOLS][$];
+    eba_message fresh[POOLS][$];
+    eba_message m;
+    release_t r;
+    int held[POOLS];
+    int waited, evicted_before, most_waited, expected, checked_fresh, count;
+    longint last_cyc, start;
+    start = cyc;
+    most_waited = 0;
+    checked_fresh = 0;
+    write_ok(REG_WATERMARK, 0);
+    write_ok(REG_AGE_LIMIT, 0);
+    for (int position = 0; position < EVICT_ENTRIES; position++) begin
+      resync_balances();
+      snd_peers = peers;
+      matcher_hold = 1;
+      fill_lists_exactly("evict_each_position");
+
+      // the candidate at this position of each pool's list leaves by release
+      for (int pool = 0; pool < POOLS; pool++) begin
+        list[pool].delete();
+        foreach (model.pool_candidates[pool][i]) begin
+          m = model.pool_candidates[pool][i];
+          if (m.candidate) list[pool].push_back(m);
+        end
+        if (list[pool].size() != EVICT_ENTRIES) begin
+          bench_error($sformatf("evict_each_position: pool %0d lists %0d candidates, expected %0d", pool,
+                                list[pool].size(), EVICT_ENTRIES));
+          continue;
+        end
+        if (!take_held_slot(list[pool][position].slot, r)) begin
+          bench_error($sformatf("evict_each_position: candidate in slot %0d is not held", list[pool][position].slot));
+          continue;
+        end
+        force_release(r.slot, r.peer, cyc + 1);
+        list[pool].delete(position);
+      end
+      wait_quiet(16);
+      read_expect(REG_POOL_FREE);
+
+      // new candidates: the first of each pool takes the freed list entry
+      resync_balances();
+      run_traffic(4 * POOLS, 2000);
+      wait_quiet(16);
+      for (int pool = 0; pool < POOLS; pool++) begin
+        // the model lists a pool's candidates in the order of their notices, the old ones first
+        fresh[pool].delete();
+        count = 0;
+        foreach (model.pool_candidates[pool][i]) begin
+          m = model.pool_candidates[pool][i];
+          if (!m.candidate) continue;
+          if (count >= list[pool].size()) fresh[pool].push_back(m);
+          else if (m != list[pool][count])
+            bench_error($sformatf("evict_each_position: pool %0d candidate %0d is not the one listed before the release",
+                                  pool, count));
+          count++;
+        end
+        held[pool] = model.held_in_pool(pool);
+      end
+
+      // every candidate is evicted, the listed ones oldest first
+      evicted_before = model.counter[CNT_EVICT];
+      write_ok(REG_WATERMARK, 255);
+      waited = 0;
+      while (!all_held_evicted() && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited > most_waited) most_waited = waited;
+      wait_quiet(16);
+      expected = 0;
+      for (int pool = 0; pool < POOLS; pool++) begin
+        expected += held[pool];
+        if (model.pool_evicted[pool] != held[pool])
+          bench_error($sformatf("evict_each_position: position %0d released, pool %0d evicted %0d of the %0d candidates it held",
+                                position, pool, model.pool_evicted[pool], held[pool]));
+        last_cyc = -1;
+        foreach (list[pool][k]) begin
+          m = list[pool][k];
+          if (!m.evict_egress) continue;
+          if (m.evict_cyc <= last_cyc)
+            bench_error($sformatf("evict_each_position: position %0d released, pool %0d evicted list position %0d (slot %0d, tag %0d) before an older candidate",
+                                  position, pool, k < position ? k : k + 1, m.slot, m.tag));
+          last_cyc = m.evict_cyc;
+        end
+        if (fresh[pool].size() != 0 && fresh[pool][0].evict_egress) begin
+          if (fresh[pool][0].evict_cyc <= last_cyc)
+            bench_error($sformatf("evict_each_position: position %0d released, pool %0d evicted its first new candidate (slot %0d, tag %0d) before an older one",
+                                  position, pool, fresh[pool][0].slot, fresh[pool][0].tag));
+          for (int k = 1; k < fresh[pool].size(); k++) begin
+            if (fresh[pool][k].evict_egress && fresh[pool][k].evict_cyc <= fresh[pool][0].evict_cyc)
+              bench_error($sformatf("evict_each_position: position %0d released, pool %0d evicted new candidate %0d (slot %0d, tag %0d) before the first new one (slot %0d, tag %0d), which had room on the list",
+                                    position, pool, k, fresh[pool][k].slot, fresh[pool][k].tag, fresh[pool][0].slot,
+                                    fresh[pool][0].tag));
+          end
+          if (fresh[pool].size() > 1) checked_fresh++;
+        end
+      end
+      if (model.counter[CNT_EVICT] - evicted_before != expected)
+        bench_error($sformatf("evict_each_position: position %0d released, %0d evictions, expected %0d", position,
+                              model.counter[CNT_EVICT] - evicted_before, expected));
+      read_expect(REG_POOL_EVICTED);
+      read_expect(REG_EVICT_COUNT);
+      model.check_held_messages();
+      write_ok(REG_WATERMARK, 0);
+
+      // the matcher releases every evicted slot
+      matcher_hold = 0;
+      release_held_all(50);
+      wait_quiet(16);
+      resync_balances();
+    end
+    read_expect(REG_POOL_FREE);
+    if (checked_fresh < EVICT_ENTRIES * POOLS / 2)
+      bench_error($sformatf("evict_each_position: only %0d of %0d pool lists got two new candidates or more", checked_fresh,
+                            EVICT_ENTRIES * POOLS));
+    $display("evict_each_position: one candidate released at each of the %0d list positions in every pool, the others evicted in order each time and the first new one before the later ones (%0d of %0d lists with two new or more), at most %0d cycles after WATERMARK 255, %0d cycles in all",
+             EVICT_ENTRIES, checked_fresh, EVICT_ENTRIES * POOLS, most_waited, cyc - start);
   endtask
 
   // Every slot is held, so each pool's ordered list holds its 48 oldest candidates and the rest
