@@ -1,8 +1,9 @@
 #!/bin/sh
 # Verdict of one bench log: its last line of our own is BENCH PASS, and no failure was printed.
-# Lines that start with "- " are the simulator's own closing report.
+# Lines that start with "- " are the simulator's own closing report, and lines "NAME: warning: ..."
+# its closing summary of warnings.
 log="$1"
-last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
+last=$(grep -v '^- ' "$log" | grep -v '^[[:alnum:]_-]*: warning: ' | grep -v '^[[:space:]]*$' | tail -n 1)
 if grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' -e ' ERROR ' "$log"; then
   echo "FAIL $log"
   exit 1
