@@ -52,6 +52,105 @@ two clocks by ``set_max_delay -ignore_clock_latency`` of one core cycle in each 
 their hold set false. A parent constraint that puts the two clocks in asynchronous clock groups
 would remove those bounds, so the block's own exceptions must be kept instead.
 
+Timing exceptions
+-----------------
+
+The top's constraints hold one case analysis and fourteen exceptions in its two modes, and the
+table gives each with the endpoints that it covers in the final layout of T-12 at SS. The counts
+come from ``make exception-endpoints-top``, which runs ``scripts/exception_endpoints.tcl`` on the
+routed netlist in one timing session a mode, with the pool as its timing view (runs X-1 and X-2 in
+``runs/``). An exception covers an endpoint when at least one of its paths ends there, and it is
+counted on the check that it leaves timed: a false path on hold alone on the setup paths of the
+same points. The case analysis is counted as the scan inputs that it leaves untimed. The names of
+the endpoints of each row are listed by the same target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - What it covers
+     - Reason, and the proof where it lies inside one clock
+   * - ``func``
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - 9,123
+     - the scan enable of every scan flop (9,098) and the test enable of every clock gate of the
+       top (25), left untimed; the scan data inputs stay timed (0 of 9,098 untimed)
+     - Scan shift is timed in its own mode. The constant holds in functional operation, where
+       ``scan_en`` is tied low (Zither-EBA interface, Ports), and every bench run drives it low.
+   * - ``func``
+     - ``set_false_path -setup -from`` ``scan_in[0]`` to ``scan_in[7]``
+     - 8
+     - the pools' ``scan_in[0]`` and ``scan_in[1]`` pins, and nothing else
+     - Inside ``core_clk``. Each port feeds only the first scan flop of a pool chain, whose scan
+       enable is held at 0 here, so no path from it is sensitized. The own check
+       ``scan-inputs`` shows on both levels' netlists that these are their only loads, and their
+       setup is timed in ``shift``. Their hold stays timed.
+   * - ``func``
+     - ``set_max_delay 1111 -ignore_clock_latency -from fabric_clk -to core_clk``
+     - 37
+     - the core side of the register crossing in ``u_regs``: address (10), write (1), data (18),
+       the counter clears decoded from them (7) and the request synchronizer's first stage (1)
+     - Between asynchronous clocks. Address and data are held on ``fabric_clk`` while the request
+       is high, and the core takes them after its synchronizer; one core cycle bounds the wires.
+   * - ``func``
+     - ``set_max_delay 1111 -ignore_clock_latency -from core_clk -to fabric_clk``
+     - 38
+     - the fabric side in ``u_regs.u_ahb``: read data (32), ``ahb_hreadyout``, ``ahb_hresp``, the
+       slave's state (2), and the first stages of the acknowledge and alive synchronizers (2)
+     - Between asynchronous clocks. The answer is held on ``core_clk`` while the acknowledge is
+       high, and the slave takes it after its synchronizer.
+   * - ``func``
+     - ``set_false_path -hold`` from ``fabric_clk`` to ``core_clk``, and from ``core_clk`` to
+       ``fabric_clk`` (two exceptions)
+     - 37 and 38
+     - the same endpoints as the two bounds above
+     - Between asynchronous clocks, where hold has no meaning.
+   * - ``func``
+     - ``set_max_delay 1111 -ignore_clock_latency -from core_rst_n``, and ``set_max_delay 2500``
+       from ``fabric_rst_n`` (two exceptions)
+     - 1 and 1
+     - the first stage of each reset's synchronizer
+     - Inside one clock, each port's budget being on its own clock. The reset is asynchronous,
+       so one cycle of its domain bounds the wire to the synchronizer, and the count shows that
+       the synchronizer's first stage is the only endpoint. The bench run ``resets`` asserts and
+       releases each reset at offsets swept over the clock cycle and checks the block after each.
+   * - ``func``
+     - ``set_false_path -hold -from`` both resets
+     - 2
+     - the same two synchronizer stages
+     - Inside one clock, as above: a reset with no clock has no hold relation to the
+       synchronizer's clock, whose first stage may go metastable by design.
+   * - ``shift``
+     - ``set_max_delay 10000 -ignore_clock_latency`` from the ``fabric_clk`` registers to the
+       ``core_clk`` registers, and back (two exceptions)
+     - 37 and 38
+     - the register crossing, the same endpoints as in ``func``
+     - Chains never mix clocks, and the functional crossing keeps its toggle and synchronizer, so
+       one shift cycle bounds it.
+   * - ``shift``
+     - ``set_false_path -hold`` between the same registers, both ways (two exceptions)
+     - 37 and 38
+     - the same endpoints
+     - Between asynchronous clocks.
+   * - ``shift``
+     - ``set_max_delay 10000 -ignore_clock_latency``, and ``set_false_path -hold``, from both
+       resets (two exceptions)
+     - 2 and 2
+     - the two synchronizer first stages
+     - As in ``func``, at the shift period.
+
+In ``shift`` the crossing exceptions named the two clocks until run X-1 found that they covered
+9,088 and 110 endpoints. Beside the crossing they took every scan enable, since ``scan_en`` has a
+budget against each clock and its paths from the other clock's budget were counted as crossing.
+They now name the registers of each side, and ``scan_en`` is timed to every flop at the shift
+period. Sign-off timed the layout with them in run X-2: every slack at SS, TT and FF is as before,
+and the excepted endpoints that sign-off records fell from 18,562 to 316. The layout flow alone
+reads one more line, a false setup path from ``scan_en`` in place of the case analysis, so that
+hold repair sees the scan enables; sign-off never takes it.
+
 Resets
 ------
 
@@ -370,7 +469,8 @@ what is still to run on T-12.
        bar of their own net (S-4).
    * - Eviction-list mutant, ``match[22]`` of ``u_pool1``
      - ``eba_top``
-     - open, a gap in the tests
-     - A mutant that the bench does not catch, and that a port could see: with the list exactly
-       full, a release at position 22 and its slot reused before the stale copy leaves, a young
-       message is evicted early. No phase of the bench reaches that state yet.
+     - closed, caught by ``slow_matcher`` (run B-1)
+     - The mutant drops a release at list position 22 from the shift of the youngest entry, so
+       that entry is copied and the list stays full. The phase ``evict_each_position`` releases
+       the candidate at each of the 48 positions in turn with the list exactly full and shows the
+       next candidate waiting unlisted instead of joining the list.

@@ -45,3 +45,6 @@ P-5s,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,846e68b,"P-5 layout with the bench
 S-4,both,sign-off,41.6,0,7.7,0,570,5416.2,741b1fd,"release run of 1.0: clean make signoff, 37 min, exit 2: pool PASS; top FAIL on record alone (the committed record held T-9's figures) and OPEN on the tool item; own checks 12 of 12; layouts equal to P-5 and T-12; CI 10 of 10 in 1091 s"
 S-4r,eba_top,sign-off record,41.6,0,7.7,,,5416.2,741b1fd,"the top's moved figures recorded from S-4's build: --record --only size,placement,slack,exceptions"
 S-4R,both,release,41.6,0,7.7,0,670,5416.2,6396c66,"signoff run --release on S-4's build with the record of S-4r: pool SIGNOFF PASS; top SIGNOFF FAIL on the pending DRC tool item alone (670 markers of M4.W.3 in the release's wider sample), 29 checks passed"
+X-1,eba_top,exception count,,,,,,,f73a144,"endpoints of each exception on T-12's routed netlist: func as its reasons say; shift crossing exceptions 9088 and 110 endpoints, the crossing and every scan enable"
+X-2,eba_top,sign-off timing,41.6,0,7.7,,,,5ede905,"shift crossing exceptions narrowed to each clock's registers (37 and 38 endpoints): slack, sdc, constrained, exceptions and clocks pass, every slack as in S-4; excepted endpoints 316 (was 18562), recorded"
+B-1,both,bench,,,,,,,3b7afad,"phase evict_each_position in slow_matcher: top mutant u_pool1 match[22] caught; mutants top 29 of 30, control 19 of 20; pool 29 of 30, 19 of 20; coverage top 100% lines, 99.4% branches"
