@@ -24,9 +24,9 @@ top's own memories as their LEF pins, so there each landing stands alone. The ow
 `memory-landings` stands in for this item: every one of the pool's 3,130 such landings lies on a
 bar of its own net. Every open item stands in `signoff/pending` with its figure.
 
-Known weaknesses: one mutant of the eviction list (`match[22]` in `u_pool1`) survives although
-a port could see it, in a state that no phase of the bench reaches yet; the top's static drop
-(1.95% against 2.0%) and the flat core-clock skew (94.3 ps against 100 ps) leave little margin.
+Known weaknesses: the top's static drop (1.95% against 2.0%) and the flat core-clock skew
+(94.3 ps against 100 ps) leave little margin. Four mutants survive, each with a reason that no
+port can see it or that the specification leaves the choice free (run B-1 in `runs/`).
 
 The RTL was frozen and then changed once, in the credit unit and the register block, for a
 second review of the plan: a budget on the sum of the weights, the `RECLAIM` register and the
@@ -94,6 +94,7 @@ runs of both levels. It takes about 18 minutes on 15 cores. Other targets:
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
 | `make check-pin-order-pool`, `make check-pin-order-top` | each level's final pins against its pin-order table in `flow/` |
 | `make read-path-pool`, `make read-path-top` | the slot read path of each routed level at SS and FF, for the rebanking note |
+| `make exception-endpoints-top` | the endpoints that each exception and case analysis of the top's constraints covers on the routed netlist, for the integration notes |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make early-drop-pool`, `make early-drop-top` | static drop of each supply net on the placed floorplan |
 
