@@ -4,7 +4,9 @@
 # its closing summary of warnings.
 log="$1"
 last=$(grep -v '^- ' "$log" | grep -v '^[[:alnum:]_-]*: warning: ' | grep -v '^[[:space:]]*$' | tail -n 1)
-if grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' -e ' ERROR ' "$log"; then
+# The bench and the model print each failure as "TIME ERROR bench: ..." or "TIME ERROR model: ...";
+# other lines may count ERROR responses of the register port.
+if grep -q -E -e 'BENCH FAIL' -e '%Error' -e '^ERROR' -e ' ERROR (bench|model):' "$log"; then
   echo "FAIL $log"
   exit 1
 fi
