@@ -10,9 +10,9 @@ mesh across the whole die.
 
 The pool is signed off (run P-5). The top was laid out again from the RTL change in the credit
 unit and the register block (run T-12), with +41.6 ps of setup slack at SS and +7.7 ps of hold
-slack at FF, and the clean release run (S-4) passed every sign-off check on it but one DRC item,
-which is a limit of the sign-off command (Open items below), so the design is not signed off. What is seen at the ports and registers is
-given in the Zither-EBA interface. This note covers what the chip around the block has to provide
+slack at FF. The clean run of release 1.0.1 (S-5) passed every sign-off check on it but one DRC
+item, which is a limit of the sign-off command (Open items below), so the top is not signed off.
+What is seen at the ports and registers is given in the Zither-EBA interface. This note covers what the chip around the block has to provide
 and what it receives.
 
 Clocks
@@ -43,8 +43,8 @@ top's own regions. Each pool's clock pin stands at the middle of the pool's nort
 and the pool's own tree adds 203 ps of insertion delay with 29 ps of skew (P-5). The top's tree
 takes that delay from the pool's timing views and reaches the pool pins earlier than its own
 registers by about that much. Skew over every register and macro clock pin of both levels is
-94.3 ps at SS and 73.7 ps at FF, against a limit of 100 ps (flat timing of P-5 and T-12, run
-S-4).
+94.3 ps at SS and 73.7 ps at FF, against a limit of 100 ps (flat timing of P-5 and T-12, runs
+S-4 and S-5).
 
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The clock
 uncertainty is 30 ps for setup and 8 ps for hold. The constraints bound the paths between the
@@ -308,7 +308,7 @@ T-12). Every scan flop's only output is QN, so chains 0 to 7, with an odd number
 out inverted at ``scan_out``. The top's flops sit in each chain leaf by leaf of the clock tree, in
 the order in which the leaves first appear along the chain, so that only the hops between leaves
 have a skew to cover (run T-10). In T-12 that leaves 588 hops between leaves, where stitching by
-location alone gave 6,415. The scan shift simulation of run S-4 passed through every chain of
+location alone gave 6,415. The scan shift simulations of runs S-4 and S-5 passed through every chain of
 T-12's final netlists. In ``func`` the core scan inputs,
 which feed only the first flop of their pool chain, are false paths for setup and are still timed
 for hold.
@@ -344,7 +344,7 @@ bumps to the pool straps and the top's own cells.
 
 Sign-off takes the memories' power as the specification assumes it, 5 mW for each pool macro
 and 6 mW for each top macro. Every figure below rests on that assumption and is an estimate. The
-top's figures are those of T-12, signed off in run S-4.
+top's figures are those of T-12, measured in runs S-4 and S-5.
 
 .. list-table::
    :header-rows: 1
@@ -459,14 +459,14 @@ what is still to run on T-12.
      - Level
      - State
      - Reason
-   * - DRC rule M4.W.3, 570 markers
+   * - DRC rule M4.W.3, 670 markers
      - ``eba_top``
      - open, a limit of the sign-off command (T-9, T-12)
      - Every marker is an M4 landing of the pool's M4-to-M5 supply vias on a memory's supply
        bar. The memories have no layout, and the top's run takes only the top's own memories as
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
        own check ``memory-landings`` stands in for it. All 3,130 such landings in the pool lie on a
-       bar of their own net (S-4).
+       bar of their own net (S-4, S-5).
    * - Eviction-list mutant, ``match[22]`` of ``u_pool1``
      - ``eba_top``
      - closed, caught by ``slow_matcher`` (run B-1)

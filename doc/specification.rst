@@ -644,7 +644,10 @@ Clocking and resets
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is signed off at SS (0.63 V,
 100 C) with 5% OCV, and hold also at FF. Paths between the clocks are bounded by
-``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups.
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups. In
+``shift`` these exceptions name the registers of each clock, so that ``scan_en``, whose budget
+counts from both clocks, stays timed to every flop. The Zither-EBA integration notes, Timing
+exceptions, list every exception with the endpoints that it covers.
 
 The core clock is built as a balanced trunk from the north centre to the four pool clock pins
 and the top's regions. The top's tree allows for each pool's own insertion delay, which it takes

@@ -20,7 +20,7 @@ of their own (``--record --only size,placement,slack,exceptions``, run S-4r), wh
 record that is committed after the release commit. ``lock`` is N/A in a clone that has no lock
 beside it.
 
-The top's DRC item is the pending tool item M4.W.3 (570 markers), unchanged since T-9; the own
+The top's DRC item is the pending tool item M4.W.3 (670 markers; 570 in T-9's layout); the own
 check ``memory-landings`` stands in for it and passes (3,130 of 3,130 landings).
 
 Release runs
@@ -39,8 +39,9 @@ The lock was compared through a link to it beside the clone.
    SIGNOFF FAIL eba_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
 
 A release admits no open item, so the top's pending DRC item fails it there. The release run
-drew more windows of the die than the ordinary run and found 670 markers of the same rule, all
-in the pools' memory columns. Every other check passed at both levels, the record included.
+drew the same 153 of the die's 765 windows as the ordinary run, and both found 670 markers of
+the same rule, all in the pools' memory columns. (An earlier form of this record said that the
+release run drew more windows; the logs of both runs show the same sample and count.) Every other check passed at both levels, the record included.
 
 CI (``.ci/run`` in a fresh clone of 741b1fd, empty ``HOME``) passed all ten steps in 1,091 s.
 

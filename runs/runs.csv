@@ -40,11 +40,13 @@ T-9f,eba_top,sign-off timing,37.1,0,3.1,0,,,e5584c1,"trial: T-9e with a route ho
 T-10,eba_top,sign-off,53.8,,-1.7,0,570,5434.9,c74fbf3,"first top of the new RTL, flow of c527b74: hold missed by 1.7 ps at five ingress inputs; a route hold margin of 20 ps then stalled at 5.4 ps in the flow and missed by 4.2 ps (T-10b)"
 T-10c,eba_top,sign-off timing,53.6,0,5.2,0,570,5440.5,37f0a56,"T-10 with the constraints read again on the extracted routes: 1004 hold buffers, top register skew 36.8 ps, drop 1.94/1.95%, 30163 placed cells"
 T-11,eba_top,sign-off timing,52.0,0,1.3,0,,,3267e97,"top on the second RTL commit for the register port at the end of the table clear"
-T-12,eba_top,sign-off,41.6,0,7.7,0,570,5416.2,0e77f6c,"top on the final RTL: SIGNOFF FAIL only on mutants (the bench of that moment failed its own clear_access run on the RTL as read for mutants) and record, DRC open on the tool item; 502 hold buffers (0.62%); flat skew 94.3 ps; own checks 12 of 12"
+T-12,eba_top,sign-off,41.6,0,7.7,0,670,5416.2,0e77f6c,"top on the final RTL: SIGNOFF FAIL only on mutants (the bench of that moment failed its own clear_access run on the RTL as read for mutants) and record, DRC open on the tool item; 502 hold buffers (0.62%); flat skew 94.3 ps; own checks 12 of 12"
 P-5s,eba_pool,sign-off,80.3,0,10.1,0,0,2444.5,846e68b,"P-5 layout with the bench of the new runs: SIGNOFF PASS; mutants 29 of 30, control 19 of 20"
-S-4,both,sign-off,41.6,0,7.7,0,570,5416.2,741b1fd,"release run of 1.0: clean make signoff, 37 min, exit 2: pool PASS; top FAIL on record alone (the committed record held T-9's figures) and OPEN on the tool item; own checks 12 of 12; layouts equal to P-5 and T-12; CI 10 of 10 in 1091 s"
+S-4,both,sign-off,41.6,0,7.7,0,670,5416.2,741b1fd,"release run of 1.0: clean make signoff, 37 min, exit 2: pool PASS; top FAIL on record alone (the committed record held T-9's figures) and OPEN on the tool item; own checks 12 of 12; layouts equal to P-5 and T-12; CI 10 of 10 in 1091 s"
 S-4r,eba_top,sign-off record,41.6,0,7.7,,,5416.2,741b1fd,"the top's moved figures recorded from S-4's build: --record --only size,placement,slack,exceptions"
 S-4R,both,release,41.6,0,7.7,0,670,5416.2,6396c66,"signoff run --release on S-4's build with the record of S-4r: pool SIGNOFF PASS; top SIGNOFF FAIL on the pending DRC tool item alone (670 markers of M4.W.3 in the release's wider sample), 29 checks passed"
 X-1,eba_top,exception count,,,,,,,f73a144,"endpoints of each exception on T-12's routed netlist: func as its reasons say; shift crossing exceptions 9088 and 110 endpoints, the crossing and every scan enable"
 X-2,eba_top,sign-off timing,41.6,0,7.7,,,,5ede905,"shift crossing exceptions narrowed to each clock's registers (37 and 38 endpoints): slack, sdc, constrained, exceptions and clocks pass, every slack as in S-4; excepted endpoints 316 (was 18562), recorded"
 B-1,both,bench,,,,,,,3b7afad,"phase evict_each_position in slow_matcher: top mutant u_pool1 match[22] caught; mutants top 29 of 30, control 19 of 20; pool 29 of 30, 19 of 20; coverage top 100% lines, 99.4% branches"
+S-5,both,sign-off,41.6,0,7.7,0,670,5416.2,ffdea6d,"release run of 1.0.1: clean make signoff in a fresh clone with the lock beside it, 34 min, exit 0: pool PASS (29 passed); top OPEN on the pending DRC tool item alone (29 passed, record and lock included); own checks 12 of 12; layouts equal to P-5 and T-12; handoff 52 s; CI 10 of 10 in 1110 s"
+S-5R,both,release,41.6,0,7.7,0,670,5416.2,ffdea6d,"signoff run --release on S-5's build: pool SIGNOFF PASS (29 passed); top SIGNOFF FAIL on the pending DRC tool item alone (670 markers of M4.W.3, the same windows), 29 checks passed"

@@ -18,7 +18,7 @@ the north band and the egress merge in the south band.
 `eba_pool` is signed off: **SIGNOFF PASS**. `eba_top` is **not signed off**: SIGNOFF OPEN on one
 item of the pending list, which is a limit of the sign-off command. Timing, clocks, crossings,
 the RTL and netlist comparisons, routing, LVS, power, static IR drop, gate-level simulation,
-coverage and mutants pass at the top. DRC rule M4.W.3 marks 570 M4 landings of the pool's supply
+coverage and mutants pass at the top. DRC rule M4.W.3 marks 670 M4 landings of the pool's supply
 vias on its memories' supply bars. The memories have no layout, and the top's run takes only the
 top's own memories as their LEF pins, so there each landing stands alone. The own check
 `memory-landings` stands in for this item: every one of the pool's 3,130 such landings lies on a
@@ -33,43 +33,68 @@ second review of the plan: a budget on the sum of the weights, the `RECLAIM` reg
 register port's answers around resets (the specification, RTL freeze). The pool is unchanged and
 the top was laid out again from the new RTL.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit ffdea6d. `make signoff` ran on it as a new user would run it: in a fresh
+clone with the lock beside it, an empty build folder and an empty environment (run S-5 in
+`runs/`). In 34 minutes it rebuilt both levels to GDS, ran the sign-off command on each and then
+the own checks, and exited 0:
+
+* `eba_pool`: **SIGNOFF PASS**, 29 checks passed, `lock` and `record` among them.
+* `eba_top`: SIGNOFF OPEN, 29 checks passed, `lock` and `record` among them, and only the pending
+  tool item open (DRC rule M4.W.3, 670 markers, above). **The top is not signed off**: that item
+  is a limit of the sign-off command, and the own check `memory-landings` stands in for it.
+* Own checks: 12 of 12 passed.
+
+The committed record already held every figure of these layouts at that commit. `signoff run
+--release` then ran on each level of the same build (S-5R): **SIGNOFF PASS** for `eba_pool`, and
+SIGNOFF FAIL for `eba_top` on its DRC tool item alone (29 checks passed), since a release admits
+no open item. `make handoff` on the same build wrote every hand-off view of both levels, which
+the Zither-EBA integration notes list, and CI passed on the same commit in 19 minutes. The
+commits after ffdea6d change only documents, run records and the figure in the pending item's
+reason (670 markers, where it still named T-9's 570).
+
+Against 1.0, release 1.0.1 adds the bench phase `evict_each_position`, which catches the one
+surviving mutant that a port could see (run B-1), and narrows the top's `shift` crossing
+exceptions to the registers of each clock, so that they no longer cover the scan enables: the
+excepted endpoints fall from 18,562 to 316 (runs X-1 and X-2). The integration notes list every
+exception with the endpoints that it covers. The layouts, the RTL and the functional constraints
+are those of release 1.0.
+
 ## Release 1.0
 
-Release 1.0 is commit 741b1fd. `make signoff` ran on it in a fresh clone, with an empty build
-folder and an empty environment (run S-4 in `runs/`). In 37 minutes it rebuilt both levels to GDS,
-ran the sign-off command on each and then the own checks, and gave every figure of the table
-below. The pool passed. The top failed its `record` check alone, because the committed record
-still held the figures of the top before the RTL change, and its DRC item stayed open. Those
-figures were recorded from the same build (S-4r, commit 6396c66). `signoff run --release` then
-ran on each level of that build: **SIGNOFF PASS** for `eba_pool`, and SIGNOFF FAIL for `eba_top`
-on its DRC item alone (29 checks passed), since a release admits no open item. `make handoff` on
-the same build wrote every hand-off view of both levels, which the Zither-EBA integration notes
-list. CI passed on the same commit in 18 minutes.
+Release 1.0 is commit 741b1fd, run S-4. Its clean `make signoff` rebuilt the same layouts, passed
+the pool and failed the top's `record` check alone (with its DRC item open), because the
+committed record still held the figures of the top before the RTL change; those figures were
+recorded after the release commit (S-4r, commit 6396c66). On that record `signoff run --release`
+gave SIGNOFF PASS for `eba_pool` and SIGNOFF FAIL for `eba_top` on its DRC item alone.
+
+The table gives the figures of release 1.0.1.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +80.3 ps; top +41.6 ps | S-4, 741b1fd |
-| Hold at FF and SS | no negative slack | pool +10.1 ps; top +7.7 ps | S-4, 741b1fd |
-| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | S-4, 741b1fd |
-| Scan shift | 10 ns (100 MHz) | pool setup +8.39 ns; top +4.69 ns | S-4, 741b1fd |
-| Release to first egress beat | at most 7 cycles | 7 | S-4, 741b1fd |
-| Release to credit word | at most 6 cycles | 6 | S-4, 741b1fd |
-| Ingress, egress cycles a message | at most 2.02 | 2.000, 2.000 (`workload`); 2.000, 2.008 (`all_evicted`); 2.0185, 2.0185 with register accesses in traffic (`regs`) | S-4, 741b1fd |
-| Pool utilization | 52% | 52.0% at placement | S-4, 741b1fd |
-| Channels between pools | at most 12 um | 9.83 um, no cells | S-4, 741b1fd |
-| Core-clock skew across the hierarchy | at most 100 ps | 94.3 ps SS, 73.7 ps FF, flat over both levels | S-4, 741b1fd |
-| Flat timing over both levels | no negative slack | setup +43.7 ps at SS; hold +26.5 ps at SS, +7.7 ps at FF | S-4, 741b1fd |
-| SLVT cells | at most 25% | 0% at both levels | S-4, 741b1fd |
-| Hold buffers | under 10% of cell area | pool 7.41%; top 0.62% | S-4, 741b1fd |
-| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.15%; top 1.95% (estimates: abstract SRAM power) | S-4, 741b1fd |
-| Withdrawn 256x64 shape | in no netlist | none found | S-4, 741b1fd |
-| Outline | pool at most 11,040 um2, top at most 73,000 um2 | 11,037 um2; 72,997 um2 | S-4, 741b1fd |
-| Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,495 placed; top 23,303 synthesized, 29,854 placed | S-4, 741b1fd |
-| Coverage from the top's bench | 90% of lines and branches | 100% lines, 99.4% branches | S-4, 741b1fd |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | pool 29 of 30, 19 of 20; top 29 of 30, 18 of 20 (survivors in S-4) | S-4, 741b1fd |
+| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +80.3 ps; top +41.6 ps | S-5, ffdea6d |
+| Hold at FF and SS | no negative slack | pool +10.1 ps; top +7.7 ps | S-5, ffdea6d |
+| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | S-5, ffdea6d |
+| Scan shift | 10 ns (100 MHz) | pool setup +8.39 ns; top +4.69 ns | S-5, ffdea6d |
+| Release to first egress beat | at most 7 cycles | 7 | S-5, ffdea6d |
+| Release to credit word | at most 6 cycles | 6 | S-5, ffdea6d |
+| Ingress, egress cycles a message | at most 2.02 | 2.000, 2.000 (`workload`); 2.000, 2.008 (`all_evicted`); 2.0185, 2.0185 with register accesses in traffic (`regs`) | S-5, ffdea6d |
+| Pool utilization | 52% | 52.0% at placement | S-5, ffdea6d |
+| Channels between pools | at most 12 um | 9.83 um, no cells | S-5, ffdea6d |
+| Core-clock skew across the hierarchy | at most 100 ps | 94.3 ps SS, 73.7 ps FF, flat over both levels | S-5, ffdea6d |
+| Flat timing over both levels | no negative slack | setup +43.7 ps at SS; hold +26.5 ps at SS, +7.7 ps at FF | S-5, ffdea6d |
+| SLVT cells | at most 25% | 0% at both levels | S-5, ffdea6d |
+| Hold buffers | under 10% of cell area | pool 7.41%; top 0.62% | S-5, ffdea6d |
+| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.15%; top 1.95% (estimates: abstract SRAM power) | S-5, ffdea6d |
+| Withdrawn 256x64 shape | in no netlist | none found | S-5, ffdea6d |
+| Outline | pool at most 11,040 um2, top at most 73,000 um2 | 11,037 um2; 72,997 um2 | S-5, ffdea6d |
+| Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,495 placed; top 23,303 synthesized, 29,854 placed | S-5, ffdea6d |
+| Coverage from the top's bench | 90% of lines and branches | 100% lines, 99.4% branches | S-5, ffdea6d |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | pool 29 of 30, 19 of 20; top 29 of 30, 19 of 20 (survivors and their reasons in B-1) | S-5, ffdea6d |
 
 Figures that rest on the SRAMs' abstract power and typical-only views are estimates. Every
-figure is from run S-4, the clean `make signoff` of commit 741b1fd, whose layouts are those of
+figure is from run S-5, the clean `make signoff` of commit ffdea6d, whose layouts are those of
 runs P-5 (pool) and T-12 (top), figure for figure.
 
 ## Using it
