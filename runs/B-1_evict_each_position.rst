@@ -77,6 +77,8 @@ mutants that still survive, with the reason that no test catches them:
   slot 0 is offered a cycle earlier, but only while the 128-cycle table clear keeps ingress
   closed.
 
-The bench verdict script took the four-state simulator's closing summary of warnings, printed
-after ``BENCH PASS``, for the run's last line, so ``make sim-poppy`` judged passing runs as
-failed. It now skips such lines (commit 252cc56).
+The bench verdict script, which ``make sim`` uses, took the four-state simulator's closing summary
+of warnings, printed after ``BENCH PASS``, for the run's last line, and it took the count of
+register accesses answered ERROR that ``reg_resets`` prints for a failure, so it judged passing
+runs as failed. It now skips such summary lines and matches only the bench's and the model's
+failure lines (commits 252cc56 and ffdea6d); all 17 runs then pass in the four-state simulator.
