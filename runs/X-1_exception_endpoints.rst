@@ -82,3 +82,6 @@ scan enables' newly timed paths are not the worst at any corner. The excepted en
 The script refuses constraints with an exception that covers no endpoint:
 ``make exception-endpoints-top-refuses`` adds a false path between two ports that no path joins
 and sees the script end with ``FAIL  shift: line 83: covers no endpoint``.
+
+On the build of the release run S-5 (commit ffdea6d) ``make exception-endpoints-top`` gives the
+same count on every row.
