@@ -81,4 +81,5 @@ The bench verdict script, which ``make sim`` uses, took the four-state simulator
 of warnings, printed after ``BENCH PASS``, for the run's last line, and it took the count of
 register accesses answered ERROR that ``reg_resets`` prints for a failure, so it judged passing
 runs as failed. It now skips such summary lines and matches only the bench's and the model's
-failure lines (commits 252cc56 and ffdea6d); all 17 runs then pass in the four-state simulator.
+failure lines (commits 252cc56 and ffdea6d). With the phase in place, ``make sim`` passes all 17
+runs in both simulators, Verilator and the four-state one.
