@@ -79,7 +79,7 @@ the endpoints of each row are listed by the same target.
      - the scan enable of every scan flop (9,098) and the test enable of every clock gate of the
        top (25), left untimed; the scan data inputs stay timed (0 of 9,098 untimed)
      - Scan shift is timed in its own mode. The constant holds in functional operation, where
-       ``scan_en`` is tied low (Zither-EBA interface, Ports), and every bench run drives it low.
+       ``scan_en`` is 0 (Zither-EBA interface, Scan), and every bench run drives it low.
    * - ``func``
      - ``set_false_path -setup -from`` ``scan_in[0]`` to ``scan_in[7]``
      - 8
