@@ -12,13 +12,5 @@ if {$::env(TOP_NOISE_CURES) == 0} {
   set_signoff_parts -noise_cures 0
 }
 
-# Setup repair otherwise first resizes all cells together for slack and area (some 3,000 at
-# each stage), which took hold slack that hold repair then bought back with buffers. With
-# -few_cells it changes the cells of failing paths alone.
-set ::layout_repair_args {-few_cells}
-
-# Timing repair on the detailed routes, with extraction (flow/eba_top/route_repair.tcl).
-proc layout_repair_routed_timing {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
-}
+# setup repair on failing paths alone, and the repair on the detailed routes
+source [file join [file dirname [info script]] layout_repair.tcl]
