@@ -65,7 +65,8 @@ POOL_TREE_SKEW := 40
 POOL_TREE_SLEW := 30
 
 POOL_LAYOUT = $(call run_layout,$(POOL_CONFIG),$(POOL_WORK),'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' \
-                $(call layout_tree_args,$(POOL_TREE_SKEW),$(POOL_TREE_SLEW)) $(1))
+                $(call layout_tree_args,$(POOL_TREE_SKEW),$(POOL_TREE_SLEW)) \
+                LAYOUT_TOOL_TCL=$(abspath tools/layout_repair.tcl) $(1))
 
 POOL_FLOORPLAN_SCRIPTS := flow/eba_pool/floorplan.tcl flow/eba_pool/pins.tcl flow/eba_pool/macros.tcl \
                           flow/eba_pool/pdn.tcl flow/scripts/scan_swap.tcl
@@ -83,15 +84,16 @@ $(POOL_RESULTS)/3_3_place_gp.odb: $(POOL_RESULTS)/2_floorplan.odb $(POOL_PLACE_S
 $(POOL_RESULTS)/3_place.odb: $(POOL_RESULTS)/3_3_place_gp.odb
 	$(call POOL_LAYOUT,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-POOL_CTS_SCRIPTS := flow/eba_pool/wire_rc.tcl flow/eba_pool/cts_pre.tcl flow/eba_pool/cts_post.tcl
+POOL_CTS_SCRIPTS := flow/eba_pool/wire_rc.tcl flow/eba_pool/cts_pre.tcl flow/eba_pool/cts_post.tcl \
+                    flow/scripts/scan_restitch.tcl tools/layout_repair.tcl
 
 $(POOL_RESULTS)/4_cts.odb: $(POOL_RESULTS)/3_place.odb $(POOL_CTS_SCRIPTS) $(POOL_SDC)
 	$(call POOL_LAYOUT,do-cts)
 
-$(POOL_RESULTS)/5_1_grt.odb: $(POOL_RESULTS)/4_cts.odb
+$(POOL_RESULTS)/5_1_grt.odb: $(POOL_RESULTS)/4_cts.odb flow/eba_pool/grt_repair.tcl
 	$(call POOL_LAYOUT,do-5_1_grt)
 
-$(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/5_1_grt.odb
+$(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/5_1_grt.odb flow/eba_pool/route_repair.tcl
 	$(call POOL_LAYOUT,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # final database, DEF, netlist and GDS

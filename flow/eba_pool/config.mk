@@ -60,12 +60,27 @@ export POST_GLOBAL_PLACE_TCL         = flow/eba_pool/global_place.tcl
 export LAYER_PARASITICS_FILE = flow/eba_pool/wire_rc.tcl
 export PRE_CTS_TCL           = flow/eba_pool/cts_pre.tcl
 export POST_CTS_TCL          = flow/eba_pool/cts_post.tcl
+export POOL_MEMORY_CLOCK_CELL  = BUFx12f_ASAP7_75t_R
+export POOL_MEMORY_CLOCK_LEVEL = 2
 
 # Port budgets follow the tree, so the repair waits until cts_post.tcl has read
 # the constraints again. SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POOL_LAYOUT_SDC        = constraints/eba_pool.sdc
 
-# repair after the tree and at global routing, in ps
-export SETUP_SLACK_MARGIN = 10
+# repair after the tree and on the global routes, setup alone, in ps
+# Setup repair changes only the cells of paths below the margin. At 10 ps the ECC decode path
+# from the raw read register, whose gated branch is clocked about 40 ps after its capture
+# register, kept +68 ps at sign-off; the margin holds it at release 1.0's slack.
+export SETUP_SLACK_MARGIN = 75
 export HOLD_SLACK_MARGIN  = 10
+
+# routing
+# The flow's own repair on the global routes is replaced by grt_repair.tcl, which leaves hold to
+# the detailed routes (route_repair.tcl). The router's extraction and sign-off's differ by a few
+# ps of hold, so that repair aims above sign-off's zero.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/eba_pool/grt_repair.tcl
+export POST_DETAIL_ROUTE_TCL   = flow/eba_pool/route_repair.tcl
+export POOL_ROUTE_SETUP_MARGIN = 75
+export POOL_ROUTE_HOLD_MARGIN  = 12

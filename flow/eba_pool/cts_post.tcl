@@ -1,4 +1,11 @@
-# after the clock tree: memories on the register tree, constraints again, repair
+# after the clock tree: memories on the register tree, scan chains in tree order, constraints
+# again, setup repair
+
+# settings of the place-and-route tool's own
+set ::layout_repair_args {}
+if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,44 +45,77 @@ while {[llength $pending]} {
   lappend tree_nets [list $net $points]
 }
 
-# Each memory takes the nearest leaf net that no other memory has taken, by
-# the pins on it, so that its clock arrives with its neighbours' registers'.
-# Trunk nets would clock it early and cost more hold buffers.
-set taken {}
+# Each memory gets a leaf buffer of its own, fed from the same net as the leaf buffer of the
+# nearest register leaf and standing at the memory's clock pin, so that the memory is clocked
+# with those registers. Hung on a leaf net itself, with a buffer where the leaf lay far, a
+# memory was clocked 20 to 40 ps after the registers that write it, and its 50 ps of hold at
+# every input took 1,371 hold buffers in P-5.
+set index 0
 foreach name $::pool_memories {
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   foreach entry $tree_nets {
     lassign $entry net points
-    if {[$net getName] in $taken} {
-      continue
-    }
     foreach point $points {
       lassign $point x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
-        set best_x $x
-        set best_y $y
       }
     }
   }
-  $pin connect $best
-  lappend taken [$best getName]
-  utl::info FLW 932 "$name clock on [$best getName], [expr {$best_distance / double($dbu)}] um from its nearest pin"
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  for {set level 1} {$level < $::env(POOL_MEMORY_CLOCK_LEVEL)} {incr level} {
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(POOL_MEMORY_CLOCK_CELL)] clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 932 "$name clock on clkbuf_memory_$index, beside [$leaf_buffer getName], fed from [$feed getName]"
+  incr index
+}
 
-  # A memory far from every free leaf gets a buffer at that leaf's nearest
-  # pin, which drives the long wire, so that the leaf's registers keep their
-  # sharp edges.
-  if {$best_distance > 10 * $dbu} {
-    set buffer_name "[string map {\\ {} [ {} ] {} . _} $name]_clock"
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-      -location [list [expr {$best_x / double($dbu)}] [expr {$best_y / double($dbu)}]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
+# scan chains in clock tree order
+# In P-5, 193 hold buffers served scan hops between leaves of the tree.
+source flow/scripts/scan_restitch.tcl
+set entries {}
+foreach chain {0 1} {
+  lappend entries [list $chain [[$block findBTerm scan_in\[$chain\]] getNet]]
+}
+set orders [restitch_scan_chains $block $entries]
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+dict for {chain order} $orders {
+  set index 0
+  foreach inst $order {
+    puts $report "$chain $index [$inst getName]"
+    incr index
   }
 }
+close $report
+global_connect
+detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints find once the tree is built. SDC_FILE is unset by this step.
@@ -91,9 +131,12 @@ unset_case_analysis [get_ports scan_en]
 # the whole enable tree for nothing.
 set_false_path -setup -from [get_ports scan_en]
 
+# Hold waits for the detailed routes (route_repair.tcl), since only the extracted tree gives the
+# registers' real arrivals. Repaired on the placement's and the global routes' estimates, hold
+# took 2,150 buffers in P-5, most on paths into the memories that kept 23 to 77 ps of slack.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup {*}$::layout_repair_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

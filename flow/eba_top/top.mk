@@ -146,7 +146,8 @@ early-drop-top-bad: $(TOP_RESULTS)/3_place.def flow/scripts/early_drop.tcl scrip
 
 # clock tree, global and detailed routing, fill cells, final report and GDS
 TOP_CTS_SCRIPTS := flow/eba_top/cts.tcl flow/eba_top/cts_repair.tcl flow/eba_top/scan_restitch.tcl \
-                   flow/eba_top/clock_cells.tcl tools/layout_top.tcl
+                   flow/eba_top/clock_cells.tcl flow/scripts/scan_restitch.tcl tools/layout_top.tcl \
+                   tools/layout_repair.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
 	$(call TOP_LAYOUT,do-4_1_cts do-4_cts)
