@@ -72,3 +72,15 @@ exception-endpoints-top-refuses:
 .PHONY: exception-endpoints-top-one
 exception-endpoints-top-one:
 	$(call exception_endpoints,shift,$(EXC_ONE_SDC),refused/eba_top_exceptions_dead)
+
+# Power of each level on the workload, by kind of cell and by unit, from the per-instance table
+# of the last sign-off run (its power check), with the memories' assumed power from the limits
+.PHONY: power-breakdown
+POWER_RUNS ?= build/signoff
+
+power-breakdown:
+	mkdir -p $(REPORTS_DIR)
+	for level in eba_pool eba_top; do \
+	  $(PYTHON) scripts/power_breakdown.py $$level $(POWER_RUNS)/$$level/power/instances.tsv \
+	    --limits signoff/$$level.limits.toml || exit 1; \
+	done | tee $(REPORTS_DIR)/power_breakdown.txt
