@@ -57,8 +57,7 @@ set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # clock crossing
-# The crossing takes the registers of each side alone. scan_en, whose budget counts from both
-# clocks, stays timed to every flop at the shift period, the clocks being alike in this mode.
+# The crossing takes the registers of each side alone.
 set fabric_registers [all_registers -clock fabric_clk]
 set core_registers [all_registers -clock core_clk]
 # Chains never mix clocks, and the functional crossing keeps its toggle and synchronizer, so one shift cycle bounds it.
@@ -69,6 +68,13 @@ set_max_delay 10000 -ignore_clock_latency -from $core_registers -to $fabric_regi
 set_false_path -hold -from $fabric_registers -to $core_registers
 # The same holds in the other direction.
 set_false_path -hold -from $core_registers -to $fabric_registers
+
+# scan_en's budget counts from each clock's registers, and each domain's scan enables take their
+# own clock's budget. Against the fabric clock's, the core registers would need hold against a
+# tree 340 ps deeper at the slow corner, although one tester edge drives scan_en for both.
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to $core_registers
+# The same pairing, the core budget to the fabric registers.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to $fabric_registers
 
 # asynchronous resets
 set_input_delay {*}$core -max 4000 [get_ports core_rst_n]

@@ -61,7 +61,7 @@ export LAYER_PARASITICS_FILE = flow/eba_pool/wire_rc.tcl
 export PRE_CTS_TCL           = flow/eba_pool/cts_pre.tcl
 export POST_CTS_TCL          = flow/eba_pool/cts_post.tcl
 export POOL_MEMORY_CLOCK_CELL  = BUFx12f_ASAP7_75t_R
-export POOL_MEMORY_CLOCK_LEVEL = 2
+export POOL_MEMORY_CLOCK_LEVEL = 1
 
 # Port budgets follow the tree, so the repair waits until cts_post.tcl has read
 # the constraints again. SDC_FILE is unset by then.

@@ -46,10 +46,12 @@ while {[llength $pending]} {
 }
 
 # Each memory gets a leaf buffer of its own, fed from the same net as the leaf buffer of the
-# nearest register leaf and standing at the memory's clock pin, so that the memory is clocked
-# with those registers. Hung on a leaf net itself, with a buffer where the leaf lay far, a
-# memory was clocked 20 to 40 ps after the registers that write it, and its 50 ps of hold at
-# every input took 1,371 hold buffers in P-5.
+# nearest register leaf (or from a net POOL_MEMORY_CLOCK_LEVEL - 1 levels further up) and
+# standing at the memory's clock pin, so that the memory is clocked with those registers. Hung
+# on a leaf net itself, with a buffer where the leaf lay far, a memory was clocked 20 to 40 ps
+# after the registers that write it, and its 50 ps of hold at every input took 1,371 hold
+# buffers in P-5. Fed a level further up, the memories came 45 ps ahead of every register,
+# which widened the core clock's skew across the hierarchy by as much.
 set index 0
 foreach name $::pool_memories {
   set pin [[$block findInst $name] findITerm clk]
