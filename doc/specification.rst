@@ -764,7 +764,7 @@ that compares the layout with the RTL found a loop there). Both levels are laid 
 frozen RTL (runs P-5 and T-9). A later RTL change needs a reason from a report, a review or a
 failing test, and coverage runs in CI with the bench from this point on.
 
-One RTL change follows freeze, for a second review of the plan. The review found three faults in the
+Two RTL changes follow freeze. A second review of the plan found three faults in the
 credit scheme. Credits could stay with the peers that the grant engine reached first, because
 the caps could add up to more than 512. A peer's unspent credits could not be taken back, since
 a total falls only on a release. After a core reset alone the senders still held the credits of
@@ -775,6 +775,102 @@ interface specification, Resets. The review of that fix added the ERROR answers 
 clear is done and the dropped answers after a fabric reset alone (see Clocking and resets). The
 rows are in the Zither-EBA design review. The change is in top-level units only, so the pool and
 its layout P-5 stand, while the top was laid out again from the new RTL (run T-12).
+
+The second change puts clock gates on register banks that hold their value in nearly every cycle.
+Its reason is the power breakdown of release 1.0.1 (run W-1), on the workload at TT. These banks
+were clocked in every cycle, so their flops' clock pins took most of the standard-cell power: a
+flop behind a clock gate draws about 0.29 uW, an ungated one 1.1 uW. The registers drew 2.20 mW of
+the pool's 4.40 mW of standard-cell power, and 5.9 mW of the top's 14.5 mW.
+
+.. list-table:: Banks gated by the second change, as run W-1 measured them
+   :header-rows: 1
+
+   * - Bank
+     - Flops
+     - Q toggles a cycle
+     - Power (mW)
+   * - ``u_evict_list.entry_stamp``
+     - 384
+     - 0.001
+     - 0.420
+   * - ``u_evict_list.entry_index``
+     - 336
+     - 0.001
+     - 0.368
+   * - ``u_evict_list.entry_valid``
+     - 48
+     - 0.004
+     - 0.053
+   * - ``u_notice.ring``
+     - 328
+     - 0.014
+     - 0.363
+   * - ``u_notice.pending_tag``
+     - 256
+     - 0.003
+     - 0.267
+   * - ``u_notice.pending_slot``
+     - 144
+     - 0.0045
+     - 0.151
+   * - ``u_notice.pending_peer``
+     - 128
+     - 0.012
+     - 0.131
+   * - ``u_notice.pending_len``
+     - 112
+     - 0.011
+     - 0.115
+   * - ``u_credit.below``
+     - 256
+     - 0.000
+     - 0.279
+
+The first three rows are in each pool, the others in the top. An ICGx1 draws about as much clock
+power as one flop, so each gate serves 16 flops or more.
+
+.. list-table:: Clock gates of the second change
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Flops
+     - A gate opens for
+   * - ``eba_evict_list``
+     - valid bit, slot index and stamp of an entry
+     - 48, one an entry
+     - 768
+     - an append or a shift into the entry, the reset
+   * - ``eba_notice``
+     - notice ring
+     - 8, one an entry
+     - 328
+     - a push into the entry
+   * - ``eba_notice``
+     - slot, peer, tag and length of a waiting message
+     - 16, one an entry
+     - 640
+     - a launch into the entry
+   * - ``eba_credit``
+     - below-cap bits
+     - 16, one for 16 peers
+     - 256
+     - a table write of one of its peers, the reset
+
+Each pool thus has 53 clock gates (5 before) and the top's own logic 65 (25 before). Every gate
+takes ``scan_en`` on its test enable, so scan shift still clocks every flop, and the eviction list
+and the credit unit now take ``scan_en`` for this. The resets are synchronous, so a gate whose
+bank has a reset also opens while the reset is asserted. The function at every port is the same
+in every cycle, and no pipeline changed. The gated entries lose their hold multiplexers, so
+synthesis gives the pool 13,037 cells (13,640 before) with the same 2,872 flops.
+
+The slot allocator's state and available bits (384 flops) and the eviction list's unlisted
+bitmap (128 flops) hold their values as long, but stay ungated. Gated in groups of eight and
+sixteen slots, they let four more of the pool's mutants survive the bench, 27 of 30 against 29,
+since a fault that acts only while a group's gate is open for another slot shows at no port in
+any run. The bench is held to its release 1.0.1 form, so these banks keep their clocks, at a cost
+of about 0.4 mW in each pool.
 
 Verification
 ------------

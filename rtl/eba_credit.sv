@@ -7,6 +7,7 @@
 module eba_credit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        core_ready,
   output logic        clear_ending,
 
@@ -440,15 +441,30 @@ module eba_credit (
   assign access_data = old_half;
 
   // Peers below their cap, updated a cycle after each write from the registered write data to
-  // keep the compare out of the update cycle.
+  // keep the compare out of the update cycle. Each group of 16 peers has its own clock gate, which
+  // opens for a write to one of its peers and for the reset.
   logic [255:0] below;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      below <= '0;
-    end else if (last_write) begin
-      below[last_peer] <= last_half[17:8] < {1'b0, last_half[7:0], 1'b0};
+  for (genvar g = 0; g < 16; g++) begin : g_below
+    logic        below_clk;
+    logic [15:0] below_part;
+
+    eba_clock_gate u_below_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (last_write && (last_peer[7:4] == 4'(g)))),
+      .test_enable (scan_en),
+      .gated_clk   (below_clk)
+    );
+
+    always_ff @(posedge below_clk) begin
+      if (!rst_n) begin
+        below_part <= '0;
+      end else begin
+        below_part[last_peer[3:0]] <= last_half[17:8] < {1'b0, last_half[7:0], 1'b0};
+      end
     end
+
+    assign below[16*g +: 16] = below_part;
   end
 
   // Grant candidate search in three registered steps: the groups of 16 peers with one below its

@@ -9,6 +9,7 @@ module eba_evict_list #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // new candidate
   input  logic       list_valid,
@@ -102,14 +103,6 @@ module eba_evict_list #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= shifted_valid | append_here;
-    end
-  end
-
   // the last entry has nothing above it and only loses its valid bit on a shift
   logic [6:0] above_index [ENTRIES];
   logic [7:0] above_stamp [ENTRIES];
@@ -123,16 +116,42 @@ module eba_evict_list #(
     above_stamp[ENTRIES-1] = entry_stamp[ENTRIES-1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (append_here[i]) begin
-        entry_index[i] <= append_index;
-        entry_stamp[i] <= time_now;
-      end else if (shift[i]) begin
-        entry_index[i] <= above_index[i];
-        entry_stamp[i] <= above_stamp[i];
+  // One clock gate an entry, open for an append, a shift or the reset. The reset may load an
+  // entry's index and stamp from above, which is harmless because its valid bit clears.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic       entry_clk;
+    logic       valid_part;
+    logic [6:0] index_part;
+    logic [7:0] stamp_part;
+
+    eba_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (!rst_n || append_here[i] || shift[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        valid_part <= 1'b0;
+      end else begin
+        valid_part <= shifted_valid[i] || append_here[i];
       end
     end
+
+    always_ff @(posedge entry_clk) begin
+      if (append_here[i]) begin
+        index_part <= append_index;
+        stamp_part <= time_now;
+      end else begin
+        index_part <= above_index[i];
+        stamp_part <= above_stamp[i];
+      end
+    end
+
+    assign entry_valid[i] = valid_part;
+    assign entry_index[i] = index_part;
+    assign entry_stamp[i] = stamp_part;
   end
 
   // Granted marks move with their entries. Grants go to the oldest unmarked entry and a granted

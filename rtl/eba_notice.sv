@@ -170,13 +170,32 @@ module eba_notice (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (launch_valid) begin
-      pending_slot[pending_tail] <= launch_slot;
-      pending_peer[pending_tail] <= launch_peer;
-      pending_tag[pending_tail] <= launch_tag;
-      pending_len[pending_tail] <= launch_len;
+  // message fields, one clock gate an entry
+  for (genvar e = 0; e < PENDING; e++) begin : g_pending
+    logic        pending_clk;
+    logic [8:0]  slot_part;
+    logic [7:0]  peer_part;
+    logic [15:0] tag_part;
+    logic [6:0]  len_part;
+
+    eba_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (launch_valid && (pending_tail == 4'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      slot_part <= launch_slot;
+      peer_part <= launch_peer;
+      tag_part <= launch_tag;
+      len_part <= launch_len;
     end
+
+    assign pending_slot[e] = slot_part;
+    assign pending_peer[e] = peer_part;
+    assign pending_tag[e] = tag_part;
+    assign pending_len[e] = len_part;
   end
 
   // candidate and ingress returns
@@ -248,11 +267,23 @@ module eba_notice (
   end
 
   // Every push is written at the tail, and the tail only moves when the notice stays in the ring,
-  // which keeps ntf_ready off the write enables.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      ring[ring_tail] <= push_notice;
+  // which keeps ntf_ready off the write enables. Each ring entry has its own clock gate.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_ring
+    logic                   ring_clk;
+    logic [NOTICE_BITS-1:0] ring_part;
+
+    eba_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (push && (ring_tail == 3'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      ring_part <= push_notice;
     end
+
+    assign ring[k] = ring_part;
   end
 
   logic out_clk;

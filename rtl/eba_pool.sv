@@ -227,6 +227,7 @@ module eba_pool #(
   ) u_evict_list (
     .clk           (core_clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .list_valid    (list_accept),
     .list_index    (list_index),
     .remove_valid  (commit_change),

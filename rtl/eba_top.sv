@@ -512,6 +512,7 @@ module eba_top (
   eba_credit u_credit (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .core_ready      (core_ready),
     .clear_ending    (clear_ending),
     .release_read    (credit_read),
