@@ -114,8 +114,9 @@ export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_repair.tcl
 # ingress enable net into the entries' clock gates, and by 6 ps of hold between registers and
 # 14 ps from the ingress inputs, whose budget counts from the mean clock arrival that each
 # extraction finds for itself (trials on T-9's netlist and T-10). The repair on the detailed
-# routes aims past that.
-export TOP_ROUTE_HOLD_MARGIN   = 12
+# routes aims past that. In T-13 a pool's output into the ingress kept 12 ps there and 5.3 ps at
+# sign-off.
+export TOP_ROUTE_HOLD_MARGIN   = 16
 export TOP_ROUTE_SETUP_MARGIN  = 45
 
 # final report
