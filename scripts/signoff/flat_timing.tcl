@@ -1,5 +1,6 @@
 # Flat timing of the top with its four pools, one mode and one corner a session
-set skew_limit 100.0
+# the specification's 100 ps, less the margin that release 1.1 restored
+set skew_limit 90.0
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 

@@ -5,7 +5,10 @@ import os
 import re
 import sys
 
+# The specification's limit at every level, and tighter ones by level (HOLD_LIMITS: level=percent)
 LIMIT = 10.0
+limits = {level: float(share) for level, share in
+          (item.split("=", 1) for item in os.environ.get("HOLD_LIMITS", "").split())}
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign"}
 hold_name = re.compile(os.environ["HOLD_NAME_PATTERN"])
@@ -72,8 +75,9 @@ for level, netlist in (item.split("=", 1) for item in os.environ.get("HOLD_NETLI
     verdict(holds <= inserted and (holds > 0 or inserted == 0),
             f"{level}: {holds} cells named as hold buffers, {inserted} inserted by the logs' count")
     share = 100.0 * hold_area / cell_area
-    verdict(share < LIMIT, f"{level}: hold buffers {hold_area:.1f} of {cell_area:.1f} um2, {share:.2f}% "
-                           f"of cell area, under {LIMIT:.0f}%")
+    limit = min(LIMIT, limits.get(level, LIMIT))
+    verdict(share <= limit, f"{level}: hold buffers {hold_area:.1f} of {cell_area:.1f} um2, {share:.2f}% "
+                            f"of cell area, at most {limit:g}%")
 
 if not os.environ.get("HOLD_NETLISTS", "").split():
     verdict(False, "HOLD_NETLISTS names no netlist")
