@@ -608,6 +608,12 @@ pad.
    * - M5
      - top, over its own rows
      - 0.12 um every 2.976 um
+   * - M5
+     - top, over its memories
+     - 0.216 um every 1.08 um
+   * - M7
+     - top, vertical, over the pools
+     - 0.416 um every 2.7 um
    * - M8
      - top, horizontal, over the pools
      - 0.48 um every 1.44 um
@@ -622,8 +628,11 @@ Each net gets a third of M8 and of M9. The sign-off analysis draws a pool's powe
 of each of its M5 straps, about 2.7 mA a strap, so the M8 pitch over the pools gives every strap
 a stacked via within 0.72 um of its middle, and the strap width gives each stack two columns of
 cuts. Over the top's own rows the straps are coarser, because a stacked via at every crossing
-there took the M6 tracks that the core clock routes on. The grid was sized from drop runs on the
-routed layouts (run G-1), and the early drop runs (``make early-drop-pool`` and
+there took the M6 tracks that the core clock routes on. Because each pool's current enters at its
+straps' middles, along its centre line, M7 straps between the pool's strap pairs carry it north
+and south to the bump rows beside M9. Each top memory has M5 straps of its own over its M4 supply
+bars, with a stack up to M8 at each crossing. The grid was sized from drop runs on the
+routed layouts (runs G-1 and G-2), and the early drop runs (``make early-drop-pool`` and
 ``make early-drop-top``) judge it on each placed floorplan.
 
 Clocking and resets

@@ -41,10 +41,19 @@ define_pdn_grid -macro -cells eba_pool -name pool -voltage_domains CORE -halo {2
 # its minimum width (M7.W.3). At 84 nm two columns fit, and the landing is 116 nm.
 add_pdn_stripe -grid pool -layer M8 -width 0.48 -spacing 0.24 -pitch 1.44 -offset 0.3
 add_pdn_connect -grid pool -layers {M5 M8} -cut_pitch {0.084 0.08} -max_rows 7
+
+# The drop analysis draws each pool strap's current at its middle, so a pool's current rises along
+# its centre line, 8 to 16 um from the bump rows, and only M9 carried it on from there (G-2).
+# M7 straps between the pool's strap pairs join the M8 straps on the way. Few signals use M7 here.
+add_pdn_stripe -grid pool -layer M7 -width 0.416 -spacing 0.684 -pitch 2.7 -offset 2.1
+add_pdn_connect -grid pool -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid pool -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # memories
-# Their supply rails are on M4, under the top's M5 straps.
+# Their supply rails are on M4. The top's M5 straps crossed the per-peer table three times a net,
+# too few for its 16 mA (G-2), so each memory has finer M5 straps of its own, stacked up to M8.
 define_pdn_grid -macro -cells {fakeram7_256x34 fakeregfile_128x64} -name memory -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memory -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch {0.084 0.08} -max_rows 7
