@@ -54,3 +54,22 @@ output_ns = [0.0, 0.7]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Release 1.1 holds what release 1.0.1 reached (run S-5) and the recovery that it was for.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0803
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0101
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2346.7
+
+# standard-cell power on the workload, the memories' aside: 10% under release 1.0.1's 4.40 mW
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 3.96
