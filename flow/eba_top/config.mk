@@ -91,9 +91,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export HOLD_SLACK_MARGIN      = 5
 
 # Clock cells placed by hand: each memory's own leaf buffer, and the chain in front of each
-# pool's clock pin (cts_repair.tcl)
+# pool's clock pin (cts_repair.tcl). The pools of release 1.1 end their trees earlier than their
+# views' latest register, so two BUFx4 stages put their registers last across the hierarchy
+# (T-14: skew 82.7 ps at SS, and the mean arrival late enough to cost flat setup); one stage put
+# them first, and hold on the pools' outputs would not close. Two BUFx6f stages sit between.
 export TOP_MEMORY_CLOCK_CELL        = BUFx12f_ASAP7_75t_R
-export TOP_POOL_CLOCK_DELAY_CELL    = BUFx4_ASAP7_75t_R
+export TOP_POOL_CLOCK_DELAY_CELL    = BUFx6f_ASAP7_75t_R
 export TOP_POOL_CLOCK_DELAY_STAGES  = 2
 
 # The top's share of the 100 ps of core-clock skew across the hierarchy; the rest is the pool's
@@ -115,9 +118,11 @@ export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW_DIR)/route_repair.tcl
 # 14 ps from the ingress inputs, whose budget counts from the mean clock arrival that each
 # extraction finds for itself (trials on T-9's netlist and T-10). The repair on the detailed
 # routes aims past that. In T-13 a pool's output into the ingress kept 12 ps there and 5.3 ps at
-# sign-off.
+# sign-off. Flat timing counts the port budgets from the mean arrival over the pools' registers
+# too, which arrive later, and in T-14 the egress ready input into its output gate kept 42 ps
+# flat with a 45 ps setup margin here.
 export TOP_ROUTE_HOLD_MARGIN   = 16
-export TOP_ROUTE_SETUP_MARGIN  = 45
+export TOP_ROUTE_SETUP_MARGIN  = 55
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis (PSM-0021).
