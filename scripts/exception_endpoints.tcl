@@ -8,7 +8,7 @@
 # -to ends there. Its endpoints are counted from the timing paths of the check that it leaves
 # timed, one path an endpoint: a false path on hold alone is counted on the setup paths of the
 # same points, a false path on setup alone on the hold paths, and a maximum delay on its own
-# setup paths. Case analysis is counted as the scan flops' scan data (SI) and scan enable (SE)
+# setup paths. A false path on both checks is counted on its setup paths while it is lifted. Case analysis is counted as the scan flops' scan data (SI) and scan enable (SE)
 # inputs that it leaves with no timed path: with the scan enable constant, the flop's
 # functional input is the only one selected.
 #
@@ -143,7 +143,22 @@ foreach item $lines {
           set timed_check min
           set label "setup (counted on hold)"
         } else {
-          fail "line $line: a false path on both checks cannot be counted on the other check"
+          # A false path on both checks leaves none timed on its points, so it is lifted while
+          # its setup paths are counted, and set again.
+          if {[catch {unset_path_exceptions {*}$selection} message]} {
+            fail "line $line: cannot lift '$text': $message"
+            continue
+          }
+          set ends [endpoints_of $selection max $line]
+          uplevel #0 $text
+          if {[endpoints_of $selection max] != 0} {
+            fail "line $line: the false path did not come back after its count"
+            continue
+          }
+          puts "row\t$mode\t$line\t$command\tsetup and hold (counted on setup, lifted)\t$ends\t$text"
+          if {$ends == 0} {
+            fail "line $line: covers no endpoint"
+          }
           continue
         }
       } elseif {$command eq "set_min_delay"} {
