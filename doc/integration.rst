@@ -305,11 +305,10 @@ is 1. In ``func`` it must be held at 0, and the constraints hold it there by cas
 
 Each pool chain holds 1,436 flops (P-5), and each core chain 1,129 of the top's (chain 7: 1,123,
 T-12). Every scan flop's only output is QN, so chains 0 to 7, with an odd number of flops, come
-out inverted at ``scan_out``. The top's flops sit in each chain leaf by leaf of the clock tree, in
-the order in which the leaves first appear along the chain, so that only the hops between leaves
-have a skew to cover (run T-10). In T-12 that leaves 588 hops between leaves, where stitching by
-location alone gave 6,415. The scan shift simulations of runs S-4 and S-5 passed through every chain of
-T-12's final netlists. In ``func`` the core scan inputs,
+out inverted at ``scan_out``. At both levels the flops sit in each chain leaf by leaf of the clock
+tree, in the order in which the leaves first appear along the chain, so that only the hops between
+leaves have a skew to cover (runs T-10 and P-6). In T-14 that leaves 548 hops between leaves at
+the top, where stitching by location gave 7,217, and 200 in each pool (P-7), where it gave 1,093. In ``func`` the core scan inputs,
 which feed only the first flop of their pool chain, are false paths for setup and are still timed
 for hold.
 

@@ -654,13 +654,17 @@ Clocking and resets
 Setup uncertainty is 30 ps and hold uncertainty 8 ps. Timing is signed off at SS (0.63 V,
 100 C) with 5% OCV, and hold also at FF. Paths between the clocks are bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups. In
-``shift`` these exceptions name the registers of each clock, so that ``scan_en``, whose budget
-counts from both clocks, stays timed to every flop. The Zither-EBA integration notes, Timing
-exceptions, list every exception with the endpoints that it covers.
+``shift`` these exceptions name the registers of each clock. ``scan_en`` has a budget against
+each clock there, and each clock's scan enables are timed against their own clock's budget,
+since one tester edge drives both trees. The Zither-EBA integration notes, Timing exceptions,
+list every exception with the endpoints that it covers.
 
 The core clock is built as a balanced trunk from the north centre to the four pool clock pins
 and the top's regions. The top's tree allows for each pool's own insertion delay, which it takes
 from the pool's timing views, and core-clock skew over the whole hierarchy stays within 100 ps.
+Each memory, in a pool or in the top, has a clock buffer of its own at its clock pin, fed from
+the same net as the leaf buffer of the nearest registers, so that it is clocked with the
+registers that write it and its 50 ps of hold at every input costs few hold buffers.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each is synchronized into its own
 domain and then used as a synchronous reset, and the pools get a registered copy of the core
