@@ -57,24 +57,21 @@ set_input_delay {*}$fabric -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # clock crossing
-# The crossing takes the registers of each side alone.
+# The crossing ends at the registers of each side, and starts at the other clock's registers and
+# at the ports whose budget counts from the other clock. scan_en has a budget against each clock,
+# and each domain's scan enables are held to their own clock's: against the fabric clock's, the
+# core registers would need hold against a tree 340 ps deeper at the slow corner, although one
+# tester edge drives scan_en for both.
 set fabric_registers [all_registers -clock fabric_clk]
 set core_registers [all_registers -clock core_clk]
 # Chains never mix clocks, and the functional crossing keeps its toggle and synchronizer, so one shift cycle bounds it.
-set_max_delay 10000 -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $core_registers
 # The answer and the read data cross back the same way.
-set_max_delay 10000 -ignore_clock_latency -from $core_registers -to $fabric_registers
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_registers
 # The clocks are asynchronous, so hold between them has no meaning.
-set_false_path -hold -from $fabric_registers -to $core_registers
+set_false_path -hold -from [get_clocks fabric_clk] -to $core_registers
 # The same holds in the other direction.
-set_false_path -hold -from $core_registers -to $fabric_registers
-
-# scan_en's budget counts from each clock's registers, and each domain's scan enables take their
-# own clock's budget. Against the fabric clock's, the core registers would need hold against a
-# tree 340 ps deeper at the slow corner, although one tester edge drives scan_en for both.
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to $core_registers
-# The same pairing, the core budget to the fabric registers.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to $fabric_registers
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_registers
 
 # asynchronous resets
 set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
