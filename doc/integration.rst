@@ -55,14 +55,13 @@ would remove those bounds, so the block's own exceptions must be kept instead.
 Timing exceptions
 -----------------
 
-The top's constraints hold one case analysis and sixteen exceptions in its two modes, and the
+The top's constraints hold one case analysis and fourteen exceptions in its two modes, and the
 table gives each with the endpoints that it covers in the final layout of T-14 at SS. The counts
 come from ``make exception-endpoints-top``, which runs ``scripts/exception_endpoints.tcl`` on the
 routed netlist in one timing session a mode, with the pool as its timing view (runs X-1 to X-3 in
 ``runs/``). An exception covers an endpoint when at least one of its paths ends there, and it is
 counted on the check that it leaves timed: a false path on hold alone on the setup paths of the
-same points, and a false path on both checks on its setup paths while it is lifted. The case
-analysis is counted as the scan inputs that it leaves untimed. The names of the endpoints of each
+same points. The case analysis is counted as the scan inputs that it leaves untimed. The names of the endpoints of each
 row are listed by the same target.
 
 .. list-table::
@@ -125,25 +124,22 @@ row are listed by the same target.
      - Inside one clock, as above: a reset with no clock has no hold relation to the
        synchronizer's clock, whose first stage may go metastable by design.
    * - ``shift``
-     - ``set_max_delay 10000 -ignore_clock_latency`` from the ``fabric_clk`` registers to the
-       ``core_clk`` registers, and back (two exceptions)
-     - 37 and 38
-     - the register crossing, the same endpoints as in ``func``
+     - ``set_max_delay 10000 -ignore_clock_latency`` from ``fabric_clk`` to the ``core_clk``
+       registers, and from ``core_clk`` to the ``fabric_clk`` registers (two exceptions)
+     - 9,067 and 110
+     - the register crossing (37 and 38, the endpoints of ``func``), the scan enables of each
+       side against the other clock's budget of ``scan_en`` (9,026 and 72), and the pools'
+       ``scan_en`` pins (4)
      - Chains never mix clocks, and the functional crossing keeps its toggle and synchronizer, so
-       one shift cycle bounds it.
+       one shift cycle bounds it. ``scan_en`` has a budget against each clock, and each domain's
+       scan enables are held to their own clock's. One tester edge drives both trees, and
+       against the fabric clock's budget the core scan enables would need hold against a tree
+       340 ps deeper at SS (run T-13).
    * - ``shift``
-     - ``set_false_path -hold`` between the same registers, both ways (two exceptions)
-     - 37 and 38
+     - ``set_false_path -hold`` on the same points, both ways (two exceptions)
+     - 9,067 and 110
      - the same endpoints
-     - Between asynchronous clocks.
-   * - ``shift``
-     - ``set_false_path -from fabric_clk -through scan_en`` to the ``core_clk`` registers, and
-       ``-from core_clk -through scan_en`` to the ``fabric_clk`` registers (two exceptions)
-     - 9,026 and 72
-     - the scan enables of each domain, against the other clock's budget of ``scan_en``
-     - ``scan_en`` has a budget against each clock, and each domain's scan enables take their
-       own clock's. One tester edge drives both trees, and against the fabric clock's budget the
-       core scan enables would need hold against a tree 340 ps deeper at SS (run T-13).
+     - Between asynchronous clocks, and between the two budgets of ``scan_en``.
    * - ``shift``
      - ``set_max_delay 10000 -ignore_clock_latency``, and ``set_false_path -hold``, from both
        resets (two exceptions)
@@ -154,11 +150,10 @@ row are listed by the same target.
 In ``shift`` the crossing exceptions named the two clocks until run X-1 found that they covered
 9,088 and 110 endpoints. Beside the crossing they took every scan enable, since ``scan_en`` has a
 budget against each clock and its paths from the other clock's budget were counted as crossing.
-They now name the registers of each side. Sign-off timed the layout with them in run X-2: every
-slack at SS, TT and FF is as before, and the excepted endpoints that sign-off records fell from
-18,562 to 316. That left ``scan_en`` timed to every flop against both budgets, which T-12 met
-only through a deep ``scan_en`` tree and the layouts of release 1.1 did not (run T-13), so the
-two pairs across the clocks are now set false alone. The layout flow alone
+Run X-2 narrowed them to the registers of each side, which left ``scan_en`` timed to every flop
+against both budgets. The layouts of release 1.1 could not meet that (run T-13), and the
+exceptions now start at the other clock again and end at the registers of each side, with the
+scan enables named in their reason (run X-3). The layout flow alone
 reads one more line, a false setup path from ``scan_en`` in place of the case analysis, so that
 hold repair sees the scan enables; sign-off never takes it.
 

@@ -69,8 +69,10 @@ each budget to every flop. Counted from the fabric clock's registers, whose tree
 shallower at SS, the budget asked the core registers' scan enables for that much hold. No flow
 step repairs it, since the functional constraints set hold false from the fabric clock to the
 core clock. T-12 had met it only because its ``scan_en`` tree happened to be eleven buffers
-deep. Each domain's scan enables now take their own clock's budget alone (0ba2057), and the two
-new exceptions are counted in run X-3.
+deep. Each domain's scan enables are now held to their own clock's budget alone: the shift
+crossing exceptions start at the other clock and end at each side's registers, so that the pairs
+across the two budgets are bounded by one shift cycle with their hold false, as the crossing is
+(run X-3 gives the two forms tried and their counts).
 
 Pools' clock delay
 ------------------

@@ -1,26 +1,33 @@
 X-3: exception endpoints of release 1.1
 =======================================
 
-``make exception-endpoints-top`` on the routed top of T-14 (trial T-14d), after the shift
-constraints gave each domain's scan enables their own clock's budget of ``scan_en`` alone
-(0ba2057). The script could not count a false path on both checks, which leaves no check timed on
-its points, and stopped with a failure on the two new lines. It now lifts such an exception,
-counts the setup paths that its selection then has, sets it again and checks that they are gone.
+``make exception-endpoints-top`` on the routed top of T-14 (trial T-14d). The layouts of this
+release missed hold in the shift mode from ``scan_en`` to the core scan enables (run T-13),
+against ``scan_en``'s budget counted from the fabric clock's registers.
+
+A first form set the two pairs across the clocks false on both checks, with ``-through
+[get_ports scan_en]``. The script could not count a false path on both checks, which leaves no
+check timed on its points, so it learned to lift such an exception, count the setup paths of its
+selection and set it again: 9,026 core and 72 fabric scan enables. Sign-off then failed that form
+twice. Its ``exceptions`` check found that neither false path matched a path, and its
+``constrained`` check found the scan enables of each side with no bound against the other clock's
+budget, since a full false path removes the crossing's bound.
+
+The form kept starts the shift crossing exceptions at the other clock, as before X-2, and still
+ends them at the registers of each side:
 
 .. code-block:: text
 
-   shift   64  set_max_delay   setup                                      37
-   shift   66  set_max_delay   setup                                      38
-   shift   68  set_false_path  hold (counted on setup)                    37
-   shift   70  set_false_path  hold (counted on setup)                    38
-   shift   75  set_false_path  setup and hold (counted on setup, lifted)  9026
-   shift   77  set_false_path  setup and hold (counted on setup, lifted)  72
-   shift   86  set_max_delay   setup                                       2
-   shift   88  set_false_path  hold (counted on setup)                     2
+   shift   68  set_max_delay   setup                     9067
+   shift   70  set_max_delay   setup                      110
+   shift   72  set_false_path  hold (counted on setup)   9067
+   shift   74  set_false_path  hold (counted on setup)    110
+   shift   83  set_max_delay   setup                        2
+   shift   85  set_false_path  hold (counted on setup)      2
 
-Every ``func`` row keeps its count of X-1 but the case analysis, which now leaves 9,163 scan
-enables untimed: the 9,098 scan flops and the 65 clock gates of the top, 40 of them new in this
-release. The two new ``shift`` rows cover the scan enables of each domain and nothing else, 9,026
-of the core clock's and 72 of the fabric clock's. The integration notes' table gives each row
-with its reason. ``make exception-endpoints-top-refuses`` still refuses the shift constraints with
-a dead exception added.
+The 9,067 endpoints are the register crossing's 37, the 9,026 core scan enables and the four
+pools' ``scan_en`` pins; the 110 are the crossing's 38 and the 72 fabric scan enables. Every
+``func`` row keeps its count of X-1 but the case analysis, which now leaves 9,163 scan enables
+untimed: the 9,098 scan flops and the 65 clock gates of the top, 40 of them new in this release.
+The integration notes' table gives each row with its reason. ``make
+exception-endpoints-top-refuses`` still refuses the shift constraints with a dead exception added.
