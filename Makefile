@@ -16,7 +16,7 @@ include tools/tools.mk
 
 .PHONY: all platform synth-pool floorplan-pool place-gp-pool place-pool timing-pool equivalence-pool early-pool early-drop-pool \
         cts-pool grt-pool route-pool final-pool views-pool \
-        check-floorplan-pool check-floorplan-pool-refuses layout-checks-pool picture-pool \
+        check-floorplan-pool check-floorplan-pool-refuses layout-checks-pool picture-pool picture-pool-route \
         bench bench-pool bench-top model ci signoff clean
 
 all: place-pool
@@ -251,6 +251,14 @@ early-drop-pool: $(POOL_RESULTS)/3_place.def flow/scripts/early_drop.tcl
 picture-pool: $(POOL_RESULTS)/3_place.def flow/scripts/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(POOL_CHECK_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$(POOL_REPORTS)/3_place.png \
 	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(POOL_LOGS)/picture.log 2>&1
+
+# picture of the routed pool, scaled down to a small file
+picture-pool-route: doc/images/eba_pool_route.png
+
+doc/images/eba_pool_route.png: $(POOL_RESULTS)/6_final.def flow/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(POOL_CHECK_LEFS)' PICTURE_DEF=$< PICTURE_PNG=$(POOL_REPORTS)/6_final.png \
+	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(POOL_LOGS)/picture_route.log 2>&1
+	convert $(POOL_REPORTS)/6_final.png -resize 900x -colors 64 $@
 
 # ---------------------------------------------------------------------------
 # the top level's flow

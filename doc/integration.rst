@@ -8,10 +8,10 @@ the west end of the top. The link layer lies to the north and the host interface
 The top routes signals on M1 to M7, the pools on M1 to M5, and M8 and M9 carry the top's supply
 mesh across the whole die.
 
-The pool is signed off (run P-5). The top was laid out again from the RTL change in the credit
-unit and the register block (run T-12), with +41.6 ps of setup slack at SS and +7.7 ps of hold
-slack at FF. The clean run of release 1.0.1 (S-5) passed every sign-off check on it but one DRC
-item, which is a limit of the sign-off command (Open items below), so the top is not signed off.
+Release 1.1 is laid out from the RTL with clock gates on its held register banks (runs P-7 and
+T-14). The pool is signed off. The top has +60.4 ps of setup slack at SS and +9.0 ps of hold slack
+at FF, and passes every sign-off check but one DRC item, which is a limit of the sign-off command
+(Open items below), so the top is not signed off.
 What is seen at the ports and registers is given in the Zither-EBA interface. This note covers what the chip around the block has to provide
 and what it receives.
 
@@ -40,11 +40,11 @@ Clocks
 
 The core clock is built as a balanced trunk from its pin to the four pool clock pins and the
 top's own regions. Each pool's clock pin stands at the middle of the pool's north edge, on M5,
-and the pool's own tree adds 203 ps of insertion delay with 29 ps of skew (P-5). The top's tree
+and the pool's own tree adds 208 ps of insertion delay with 26 ps of skew (P-7). The top's tree
 takes that delay from the pool's timing views and reaches the pool pins earlier than its own
-registers by about that much. Skew over every register and macro clock pin of both levels is
-94.3 ps at SS and 73.7 ps at FF, against a limit of 100 ps (flat timing of P-5 and T-12, runs
-S-4 and S-5).
+registers by about that much, with two buffers in front of each pool pin that set the pools
+among the top's registers. Skew over every register and macro clock pin of both levels is
+66.6 ps at SS and 46.3 ps at FF, against a limit of 100 ps (flat timing of P-7 and T-14).
 
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. The clock
 uncertainty is 30 ps for setup and 8 ps for hold. The constraints bound the paths between the
@@ -309,8 +309,8 @@ is 1. In ``func`` it must be held at 0, and the constraints hold it there by cas
      - 72
      - as shifted in
 
-Each pool chain holds 1,436 flops (P-5), and each core chain 1,129 of the top's (chain 7: 1,123,
-T-12). Every scan flop's only output is QN, so chains 0 to 7, with an odd number of flops, come
+Each pool chain holds 1,436 flops (P-7), and each core chain 1,129 of the top's (chain 7: 1,123,
+T-14). Every scan flop's only output is QN, so chains 0 to 7, with an odd number of flops, come
 out inverted at ``scan_out``. At both levels the flops sit in each chain leaf by leaf of the clock
 tree, in the order in which the leaves first appear along the chain, so that only the hops between
 leaves have a skew to cover (runs T-10 and P-6). In T-14 that leaves 548 hops between leaves at
@@ -322,8 +322,9 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. The top's grid has M1 and M2 rails, M5 straps over
-its own rows, and an M8 (horizontal) and M9 (vertical) mesh across the die with stacked vias
-down to the pools' M5 straps (Zither-EBA specification, Floorplan). The static drop figures
+its own rows and its memories, M7 straps over the pools, and an M8 (horizontal) and M9 (vertical)
+mesh across the die with stacked vias down to the pools' M5 straps (Zither-EBA specification,
+Floorplan). The static drop figures
 assume the bump plan below, which stands in until the package's own drawing exists. A different
 plan needs a new drop run, whose feed points ``scripts/bump_sources.py`` writes from the
 layout's DEF.
@@ -349,7 +350,7 @@ bumps to the pool straps and the top's own cells.
 
 Sign-off takes the memories' power as the specification assumes it, 5 mW for each pool macro
 and 6 mW for each top macro. Every figure below rests on that assumption and is an estimate. The
-top's figures are those of T-12, measured in runs S-4 and S-5.
+top's figures are those of T-14 and the pool's those of P-7.
 
 .. list-table::
    :header-rows: 1
@@ -364,17 +365,17 @@ top's figures are those of T-12, measured in runs S-4 and S-5.
      - 3 x 6 mW = 18 mW
      - assumed
    * - Pool power on the workload
-     - 72.4 mW
-     - P-5
+     - 71.4 mW, of which 3.4 mW in standard cells
+     - P-7
    * - Block power on the workload, the four pools included
-     - 332.5 mW
-     - T-12
+     - 326.9 mW, of which 26.6 mW in standard cells
+     - T-14, W-1
    * - Static drop in the pool
-     - 0.15% (limit 0.5%)
-     - P-5
+     - 0.18% (limit 0.5%)
+     - P-7
    * - Static drop in the top
-     - 1.95% VDD, 1.95% VSS (limit 2.0%)
-     - T-12
+     - 1.53% VDD, 1.61% VSS (limit 2.0%)
+     - T-14
 
 Hand-off files
 --------------
@@ -445,17 +446,17 @@ The views need some care in a parent flow:
   form. The model times each reset against the clock pin and counts the tree's latency to the
   synchronizer in its favour, which allows ``core_rst_n`` 363 ps and ``fabric_rst_n`` 86 ps more
   than the block's own bounds at SS (T-12). The parent should keep a bound of its own on each
-  reset. With the 450 ps port budget the block's bounds leave +588 ps and +1,950 ps at SS (T-12).
+  reset. With the 450 ps port budget the block's bounds leave +588 ps and +1,950 ps at SS (T-12;
+  these reset figures were not measured again on T-14).
 * The top's clock latency in its model covers the top's tree up to the pool pins. It leaves out
-  each pool's own tree, 175 to 255 ps at SS (P-5).
+  each pool's own tree, 180 to 235 ps at SS (P-7).
 * Memory timing is typical-only, and the constraints give the memories a 10% derate, so every
   path through a memory is an estimate.
 
 Open items
 ----------
 
-Every open sign-off item stands in ``signoff/pending`` with its figure. The table also lists
-what is still to run on T-12.
+Every open sign-off item stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -466,12 +467,12 @@ what is still to run on T-12.
      - Reason
    * - DRC rule M4.W.3, 670 markers
      - ``eba_top``
-     - open, a limit of the sign-off command (T-9, T-12)
+     - open, a limit of the sign-off command (T-9, T-12, T-14)
      - Every marker is an M4 landing of the pool's M4-to-M5 supply vias on a memory's supply
        bar. The memories have no layout, and the top's run takes only the top's own memories as
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
        own check ``memory-landings`` stands in for it. All 3,130 such landings in the pool lie on a
-       bar of their own net (S-4, S-5).
+       bar of their own net (S-4, S-5, T-14).
    * - Eviction-list mutant, ``match[22]`` of ``u_pool1``
      - ``eba_top``
      - closed, caught by ``slow_matcher`` (run B-1)
