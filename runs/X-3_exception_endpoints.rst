@@ -29,5 +29,7 @@ The 9,067 endpoints are the register crossing's 37, the 9,026 core scan enables 
 pools' ``scan_en`` pins; the 110 are the crossing's 38 and the 72 fabric scan enables. Every
 ``func`` row keeps its count of X-1 but the case analysis, which now leaves 9,163 scan enables
 untimed: the 9,098 scan flops and the 65 clock gates of the top, 40 of them new in this release.
-The integration notes' table gives each row with its reason. ``make
+The integration notes' table gives each row with its reason. The excepted endpoints that sign-off
+records, counted for each check and mode, come to 18,520 (316 in release 1.0.1, 18,562 before
+X-2), and the exceptions to 15, as in release 1.0.1. ``make
 exception-endpoints-top-refuses`` still refuses the shift constraints with a dead exception added.
