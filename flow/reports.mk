@@ -84,3 +84,15 @@ power-breakdown:
 	  $(PYTHON) scripts/power_breakdown.py $$level $(POWER_RUNS)/$$level/power/instances.tsv \
 	    --limits signoff/$$level.limits.toml || exit 1; \
 	done | tee $(REPORTS_DIR)/power_breakdown.txt
+
+# The pool's hold buffers grouped by the path that each serves, with the worst hold path through
+# each at the fast corner on the final layout's extraction (run P-6)
+.PHONY: hold-buffer-groups-pool
+hold-buffer-groups-pool:
+	mkdir -p $(REPORTS_DIR)
+	GROUPS_LEFS='$(POOL_CHECK_LEFS)' GROUPS_DEF=$(POOL_RESULTS)/6_final.def GROUPS_LIBS='$(POOL_CORNER_LIBS_fast)' \
+	  GROUPS_SDC=$(POOL_SDC) GROUPS_SPEF=$(POOL_RESULTS)/6_final.spef GROUPS_HOLD_PATTERN='$(OWN_HOLD_NAME_PATTERN)' \
+	  GROUPS_OUT=$(REPORTS_DIR)/eba_pool_hold_buffers.tsv \
+	  openroad -no_init -no_splash -exit scripts/hold_buffer_groups.tcl > $(REPORTS_DIR)/eba_pool_hold_buffers.log 2>&1 \
+	  || { tail -5 $(REPORTS_DIR)/eba_pool_hold_buffers.log; exit 1; }
+	grep "buffers .* um2" $(REPORTS_DIR)/eba_pool_hold_buffers.log
