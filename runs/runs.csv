@@ -50,3 +50,22 @@ X-2,eba_top,sign-off timing,41.6,0,7.7,,,,5ede905,"shift crossing exceptions nar
 B-1,both,bench,,,,,,,3b7afad,"phase evict_each_position in slow_matcher: top mutant u_pool1 match[22] caught; mutants top 29 of 30, control 19 of 20; pool 29 of 30, 19 of 20; coverage top 100% lines, 99.4% branches"
 S-5,both,sign-off,41.6,0,7.7,0,670,5416.2,ffdea6d,"release run of 1.0.1: clean make signoff in a fresh clone with the lock beside it, 34 min, exit 0: pool PASS (29 passed); top OPEN on the pending DRC tool item alone (29 passed, record and lock included); own checks 12 of 12; layouts equal to P-5 and T-12; handoff 52 s; CI 10 of 10 in 1110 s"
 S-5R,both,release,41.6,0,7.7,0,670,5416.2,ffdea6d,"signoff run --release on S-5's build: pool SIGNOFF PASS (29 passed); top SIGNOFF FAIL on the pending DRC tool item alone (670 markers of M4.W.3, the same windows), 29 checks passed"
+W-1,both,power breakdown,,,,,,,c4cc744,"power by kind of cell and unit on the workload (make power-breakdown): 1.0.1 block standard cells 32.16 mW (pool 4.40 x 4, top 14.54); 1.1 26.61 mW (pool 3.38, top 13.09), -17.3%"
+P-6a,eba_pool,sign-off timing,75.7,0,11.2,,,,e197b12,"trial: hold repaired only on extracted routes, setup alone before; chains restitched (trace stopped at an inverter: 221 flops); 1268 hold buffers, 92.5 um2"
+P-6b,eba_pool,sign-off timing,67.6,0,17.9,,,2328.7,e197b12,"trial: restitch through inverters (1121 hops between leaves to 163); memories on own clock buffers fed like their leaf; 938 hold buffers, 2.96%"
+P-6c,eba_pool,sign-off timing,68.0,0,17.9,,,2319.3,e197b12,"trial: memories' buffers fed a tree level further up; 786 hold buffers, 2.51%; memories 45 ps ahead of every register at SS"
+P-6d,eba_pool,sign-off timing,57.2,0,15.2,,,2318.9,e197b12,"trial: P-6c with a 20 ps skew aim; 678 hold buffers, 2.17%; setup lost, not kept"
+P-6e,eba_pool,sign-off timing,88.3,0,17.2,,,2320.1,e197b12,"trial: P-6c with 75 ps setup margin at the tree and on the routes; 799 hold buffers, 2.54%"
+P-6f,eba_pool,sign-off timing,112.8,0,16.8,,,2327.4,0ba2057,"memories fed like their leaf again: pool arrivals 212 to 253 ps at SS; 912 hold buffers, 2.88%"
+B-2,both,bench,,,,,,,d9b2cae,"clock gates: first form (slot allocator and unlisted bitmap gated too) pool mutants 27 of 30, 17 of 20; form kept pool 29 of 30, 19 of 20, top 29 of 30, 19 of 20, coverage unchanged; equivalence of the placed pool passes"
+P-7,eba_pool,sign-off,104.4,0,14.0,0,0,2298.4,d9b2cae,"pool of release 1.1 on the gated RTL: 777 hold buffers, 2.74%; standard-cell power 3.38 mW; drop 0.18%; whole sign-off run passed every check but record, then recorded"
+T-13a,eba_top,sign-off timing,,,-218,,,,e197b12,"trial on P-6e: shift hold missed from scan_en to the core scan enables against the fabric clock's budget; flat skew 102.2 ps at SS"
+T-13b,eba_top,flat timing,,,,,,5400.2,0ba2057,"trial on P-6f with the shift constraints mended: flat skew 81.4 ps SS, 54.0 FF; flat setup +49.2 ps"
+T-13c,eba_top,sign-off timing,71.0,0,5.3,,,5221.1,d9b2cae,"trial on the gated RTL and P-7: hold 5.3 ps on a pool output into the ingress; flat skew 81.3 ps"
+T-13d,eba_top,sign-off timing,71.0,0,9.3,,,5233.5,d9e1b16,"route hold margin 16 ps: 671 hold buffers, 1.00%"
+G-2,eba_top,sign-off drop,,,,0,,,5b7a479,"M7 straps over the pools and M5 straps over the top's memories: drop 1.552% VDD, 1.635% VSS on 1.0.1's pools (from 1.946%, 1.947%)"
+T-14a,eba_top,sign-off timing,51.9,0,8.3,0,,5302.2,5b7a479,"trial with the grid of G-2: hold buffers 2.16%; flat setup +42.1 ps on the egress ready input, skew 83.0 ps"
+T-14b,eba_top,sign-off timing,55.5,0,8.3,0,,5302.2,5b7a479,"trial: route setup margin 55 ps; flat setup unchanged at +42.1 ps"
+T-14c,eba_top,sign-off timing,59.6,0,-1.9,0,,5266.0,5b7a479,"trial: one BUFx4 stage before each pool's clock pin; flat skew 51.7 ps but hold on the pools' outputs unclosed"
+T-14d,eba_top,sign-off,60.4,0,9.0,0,670,5297.1,80a1602,"top of release 1.1: two BUFx6f stages before each pool pin; flat setup +60.4 ps, skew 66.6 ps SS and 46.3 FF; drop 1.53% VDD, 1.61% VSS; standard-cell power 13.09 mW; whole run open on the DRC tool item, constraints kept after X-3"
+X-3,eba_top,exception count,,,,,,,930db05,"shift crossing exceptions from the other clock to each side's registers: 9067 and 110 endpoints, the crossing and the scan enables against the other clock's budget; case analysis 9163; sign-off records 18520 excepted endpoints"

@@ -9,29 +9,72 @@ built in ASAP7 for 900 MHz at the slow corner: a top level `eba_top` and one har
 
 ![eba_top after routing](doc/images/eba_top_route.png)
 
-The picture is the routed top level (run T-12 in `runs/`). The four pools sit in a row, west to
-east, with the control units and the three top memories at the west end, ingress and steering in
-the north band and the egress merge in the south band.
+The picture is the routed top level of release 1.1 (run T-14 in `runs/`). The four pools sit in a
+row, west to east, with the control units and the three top memories at the west end, ingress and
+steering in the north band and the egress merge in the south band. `doc/images/eba_pool_route.png`
+shows one routed pool (P-7).
 
 ## Status
 
 `eba_pool` is signed off: **SIGNOFF PASS**. `eba_top` is **not signed off**: SIGNOFF OPEN on one
 item of the pending list, which is a limit of the sign-off command. Timing, clocks, crossings,
 the RTL and netlist comparisons, routing, LVS, power, static IR drop, gate-level simulation,
-coverage and mutants pass at the top. DRC rule M4.W.3 marks 670 M4 landings of the pool's supply
-vias on its memories' supply bars. The memories have no layout, and the top's run takes only the
-top's own memories as their LEF pins, so there each landing stands alone. The own check
-`memory-landings` stands in for this item: every one of the pool's 3,130 such landings lies on a
-bar of its own net. Every open item stands in `signoff/pending` with its figure.
+coverage, mutants and the goals of release 1.1 pass at the top. DRC rule M4.W.3 marks 670 M4
+landings of the pool's supply vias on its memories' supply bars. The memories have no layout, and
+the top's run takes only the top's own memories as their LEF pins, so there each landing stands
+alone. The own check `memory-landings` stands in for this item: every one of the pool's 3,130 such
+landings lies on a bar of its own net. Every open item stands in `signoff/pending` with its
+figure.
 
-Known weaknesses: the top's static drop (1.95% against 2.0%) and the flat core-clock skew
-(94.3 ps against 100 ps) leave little margin. Four mutants survive, each with a reason that no
-port can see it or that the specification leaves the choice free (run B-1 in `runs/`).
+Known weaknesses: the top's hold slack (+9.0 ps at FF) is thin, and its hold buffers doubled with
+the supply grid of release 1.1 (2.05% of its cell area). The slot allocator's state and the
+eviction list's unlisted bitmap stay ungated, about 0.4 mW in each pool, because their gates hid
+four mutants from the bench (run B-2). Four mutants survive, each with a reason that no port can
+see it or that the specification leaves the choice free (runs B-1 and B-2).
 
-The RTL was frozen and then changed once, in the credit unit and the register block, for a
-second review of the plan: a budget on the sum of the weights, the `RECLAIM` register and the
-register port's answers around resets (the specification, RTL freeze). The pool is unchanged and
-the top was laid out again from the new RTL.
+The RTL was frozen and then changed twice (the specification, RTL freeze). The first change, in
+the credit unit and the register block, followed a second review of the plan: a budget on the
+sum of the weights, the `RECLAIM` register and the register port's answers around resets. The
+second put clock gates on the register banks that hold their value in nearly every cycle, with
+the power breakdown of run W-1 as its reason. Both levels were laid out again from it.
+
+## Release 1.1
+
+Release 1.1 is commit 39cfdaa. It recovers area and power at both levels and restores the margins
+of drop, skew and hold, with the function unchanged and the testbench held to its release 1.0.1
+form. `make signoff` ran on it in a fresh clone with the lock beside it, an empty build folder and
+an empty environment (run S-6 in `runs/`) and exited 0:
+
+* `eba_pool`: **SIGNOFF PASS**, `lock`, `record` and `goals` among the checks passed.
+* `eba_top`: SIGNOFF OPEN, with only the pending tool item open (DRC rule M4.W.3, 670 markers,
+  above). **The top is not signed off.**
+* Own checks: 12 of 12 passed.
+
+`signoff run --release` on each level of the same build gave **SIGNOFF PASS** for `eba_pool` and
+SIGNOFF FAIL for `eba_top` on its DRC tool item alone (S-6R), and `make handoff` wrote every
+hand-off view of both levels.
+
+| Figure | Target of 1.1 | 1.0.1 (S-5) | 1.1 (S-6) | Runs |
+|---|---|---|---|---|
+| Pool hold buffers, share of its cell area | at most 3% | 7.41% (2,150) | 2.74% (777) | P-6 |
+| Pool hold slack, FF | no worse than +10.1 ps | +10.1 ps | +14.0 ps | P-7 |
+| Pool cell area | at most 2,346.7 um2 (-4%) | 2,444.5 um2 | 2,298.4 um2 (-6.0%) | P-7 |
+| Top cell area | at most 5,416.2 um2 | 5,416.2 um2 | 5,297.1 um2 (-2.2%) | T-14 |
+| Standard-cell power of the block on the workload | at least 10% under 1.0.1 | 32.16 mW | 26.61 mW (-17.3%) | W-1 |
+| of which one pool | | 4.40 mW | 3.38 mW (-23%) | W-1 |
+| of which the top's own | | 14.54 mW | 13.09 mW (-10.0%) | W-1 |
+| Top static drop, VDD and VSS | at most 1.80% each | 1.95%, 1.95% | 1.53%, 1.61% | G-2 |
+| Core-clock skew across the hierarchy, SS and FF | at most 90 ps at SS | 94.3, 73.7 ps | 66.6, 46.3 ps | T-14 |
+| Top hold slack, FF | no worse than +7.7 ps | +7.7 ps | +9.0 ps | T-14 |
+| Setup slack, pool, top and flat, SS | no worse than +80.3, +41.6, +43.7 ps | +80.3, +41.6, +43.7 ps | +104.4, +60.4, +60.4 ps | P-7, T-14 |
+
+The power saving came from the registers behind the new clock gates (4.16 mW), the pool's hold
+buffers (0.79 mW), the clock tree (0.35 mW) and the hold multiplexers that the gated flops lost
+(0.25 mW). The pool's hold buffers fell because its memories are now clocked beside the registers
+that write them, hold is repaired once on the extracted routes, and its scan chains run in clock
+tree order (P-6). The drop fell with M7 straps over the pools and finer M5 straps over the top's
+memories (G-2), and the skew with the pools' clock delay set between the top's registers (T-14).
+Every figure that rests on the memories' typical-only views or assumed power is an estimate.
 
 ## Release 1.0.1
 
@@ -69,33 +112,33 @@ committed record still held the figures of the top before the RTL change; those 
 recorded after the release commit (S-4r, commit 6396c66). On that record `signoff run --release`
 gave SIGNOFF PASS for `eba_pool` and SIGNOFF FAIL for `eba_top` on its DRC item alone.
 
-The table gives the figures of release 1.0.1.
+The table gives the figures of release 1.1.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +80.3 ps; top +41.6 ps | S-5, ffdea6d |
-| Hold at FF and SS | no negative slack | pool +10.1 ps; top +7.7 ps | S-5, ffdea6d |
-| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | S-5, ffdea6d |
-| Scan shift | 10 ns (100 MHz) | pool setup +8.39 ns; top +4.69 ns | S-5, ffdea6d |
-| Release to first egress beat | at most 7 cycles | 7 | S-5, ffdea6d |
-| Release to credit word | at most 6 cycles | 6 | S-5, ffdea6d |
-| Ingress, egress cycles a message | at most 2.02 | 2.000, 2.000 (`workload`); 2.000, 2.008 (`all_evicted`); 2.0185, 2.0185 with register accesses in traffic (`regs`) | S-5, ffdea6d |
-| Pool utilization | 52% | 52.0% at placement | S-5, ffdea6d |
-| Channels between pools | at most 12 um | 9.83 um, no cells | S-5, ffdea6d |
-| Core-clock skew across the hierarchy | at most 100 ps | 94.3 ps SS, 73.7 ps FF, flat over both levels | S-5, ffdea6d |
-| Flat timing over both levels | no negative slack | setup +43.7 ps at SS; hold +26.5 ps at SS, +7.7 ps at FF | S-5, ffdea6d |
-| SLVT cells | at most 25% | 0% at both levels | S-5, ffdea6d |
-| Hold buffers | under 10% of cell area | pool 7.41%; top 0.62% | S-5, ffdea6d |
-| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.15%; top 1.95% (estimates: abstract SRAM power) | S-5, ffdea6d |
-| Withdrawn 256x64 shape | in no netlist | none found | S-5, ffdea6d |
-| Outline | pool at most 11,040 um2, top at most 73,000 um2 | 11,037 um2; 72,997 um2 | S-5, ffdea6d |
-| Cells | pool 44,000, top 30,000 at most | pool 13,640 synthesized, 17,495 placed; top 23,303 synthesized, 29,854 placed | S-5, ffdea6d |
-| Coverage from the top's bench | 90% of lines and branches | 100% lines, 99.4% branches | S-5, ffdea6d |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | pool 29 of 30, 19 of 20; top 29 of 30, 19 of 20 (survivors and their reasons in B-1) | S-5, ffdea6d |
+| Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +104.4 ps; top +60.4 ps | S-6, 39cfdaa |
+| Hold at FF and SS | no negative slack | pool +14.0 ps; top +9.0 ps | S-6, 39cfdaa |
+| Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | S-6, 39cfdaa |
+| Scan shift | 10 ns (100 MHz) | pool setup +8.30 ns; top +4.79 ns | S-6, 39cfdaa |
+| Release to first egress beat | at most 7 cycles | 7 | S-6, 39cfdaa |
+| Release to credit word | at most 6 cycles | 6 | S-6, 39cfdaa |
+| Ingress, egress cycles a message | at most 2.02 | 2.000, 2.000 (`workload`); 2.000, 2.008 (`all_evicted`); 2.0185, 2.0185 with register accesses in traffic (`regs`) | S-6, 39cfdaa |
+| Pool utilization | 52% | 51.6% on the final layout | S-6, 39cfdaa |
+| Channels between pools | at most 12 um | 9.83 um, no cells | S-6, 39cfdaa |
+| Core-clock skew across the hierarchy | at most 100 ps | 66.6 ps SS, 46.3 ps FF, flat over both levels | S-6, 39cfdaa |
+| Flat timing over both levels | no negative slack | setup +60.4 ps at SS; hold +37.7 ps at SS, +11.2 ps at FF | S-6, 39cfdaa |
+| SLVT cells | at most 25% | 0% at both levels | S-6, 39cfdaa |
+| Hold buffers | under 10% of cell area | pool 2.74%; top 2.05% | S-6, 39cfdaa |
+| Static IR drop | 0.5% in a pool, 2.0% in the top | pool 0.18%; top 1.53% VDD, 1.61% VSS (estimates: abstract SRAM power) | S-6, 39cfdaa |
+| Withdrawn 256x64 shape | in no netlist | none found | S-6, 39cfdaa |
+| Outline | pool at most 11,040 um2, top at most 73,000 um2 | 11,037 um2; 72,997 um2 | S-6, 39cfdaa |
+| Cells | pool 44,000, top 30,000 at most | pool 13,028 synthesized, 15,567 placed; top 21,172 synthesized, 28,347 placed | S-6, 39cfdaa |
+| Coverage from the top's bench | 90% of lines and branches | 100% lines, 99.4% branches | S-6, 39cfdaa |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | pool 29 of 30, 19 of 20; top 29 of 30, 19 of 20 (survivors and their reasons in B-1 and B-2) | S-6, 39cfdaa |
 
 Figures that rest on the SRAMs' abstract power and typical-only views are estimates. Every
-figure is from run S-5, the clean `make signoff` of commit ffdea6d, whose layouts are those of
-runs P-5 (pool) and T-12 (top), figure for figure.
+figure is from run S-6, the clean `make signoff` of commit 39cfdaa, whose layouts are those of
+runs P-7 (pool) and T-14 (top), figure for figure.
 
 ## Using it
 
@@ -120,6 +163,9 @@ runs of both levels. It takes about 18 minutes on 15 cores. Other targets:
 | `make check-pin-order-pool`, `make check-pin-order-top` | each level's final pins against its pin-order table in `flow/` |
 | `make read-path-pool`, `make read-path-top` | the slot read path of each routed level at SS and FF, for the rebanking note |
 | `make exception-endpoints-top` | the endpoints that each exception and case analysis of the top's constraints covers on the routed netlist, for the integration notes |
+| `make power-breakdown` | each level's power on the workload by kind of cell and by unit, from the last sign-off run |
+| `make hold-buffer-groups-pool` | the routed pool's hold buffers grouped by the path that each serves, with its hold slack at FF |
+| `make picture-top`, `make picture-pool-route` | pictures of the placed and routed top and of the routed pool, in `doc/images/` |
 | `make own-checks` | the project's own checks of the targets that sign-off does not measure |
 | `make early-drop-pool`, `make early-drop-top` | static drop of each supply net on the placed floorplan |
 
