@@ -131,8 +131,8 @@ early-top: $(TOP_RESULTS)/3_place.def $(TOP_POOL_VIEWS)/eba_pool_typical.lib
 	signoff run signoff/eba_top.toml --early $<
 
 # Early static drop of the placed top, fed at its bumps. Each pool takes the power of its
-# sign-off run (P-5), and the broken input feeds the top from its first bump alone.
-EARLY_POOL_WATTS ?= 0.0724
+# sign-off run (P-7), and the broken input feeds the top from its first bump alone.
+EARLY_POOL_WATTS ?= 0.0714
 DROP_SDC_eba_top  = $(TOP_SDC)
 DROP_TOP_LIBS     = $(TYP_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(TOP_POOL_VIEWS)/eba_pool_typical.lib
 DROP_TOP_WATTS    = fakeram7_256x34 0.006 fakeregfile_128x64 0.006 eba_pool $(EARLY_POOL_WATTS)
