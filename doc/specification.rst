@@ -709,8 +709,8 @@ instance. Where synthesis and layout have measured a planned figure, its row giv
      - Figure
    * - Instances
      - planned 22,000 a pool and 15,000 in the top's own logic, about 103,000 placed; measured
-       at ``EVICT_ENTRIES`` 48, pool run P-5, top run T-12
-     - pool 13,640 synthesized, 17,495 placed; top 23,303 synthesized, 29,854 placed
+       at ``EVICT_ENTRIES`` 48, pool run P-7, top run T-14
+     - pool 13,028 synthesized, 15,567 placed; top 21,172 synthesized, 28,347 placed
    * - Cell limits
      - twice the estimate at each level
      - 44,000 a pool, 30,000 at the top
@@ -718,8 +718,8 @@ instance. Where synthesis and layout have measured a planned figure, its row giv
      - 8 x 361.2 um2 + 351.1 um2 (LEF sizes)
      - 3,241 um2
    * - Pool cell area
-     - planned 22,000 x 0.13 um2; measured on the layout, run P-5
-     - planned about 2,860 um2 (estimate), measured 2,444 um2
+     - planned 22,000 x 0.13 um2; measured on the layout, run P-7
+     - planned about 2,860 um2 (estimate), measured 2,298 um2
    * - Pool core
      - planned (3,241 + 2,860) / 0.52 utilization; measured from the pool's core at freeze
        (Floorplan)
@@ -758,10 +758,14 @@ instance. Where synthesis and layout have measured a planned figure, its row giv
      - 0.5% in the pool, 2.0% in the top
 
 The pool comes out well under the plan's trial estimate, because every unit needs fewer cells
-than was assumed and nothing is added to reach a size. With the top of run T-12 the block places
-4 x 17,495 + 29,854 = 99,834 instances, a little below the requirement's about 103,000. The top
-places more cells than it synthesizes because of its clock tree, the repair of long wires and
-setup, and its hold buffers; T-9 placed 35,716 with 6,776 hold buffers, T-12 29,854 with 502.
+than was assumed and nothing is added to reach a size. With the layouts of release 1.1 (P-7 and
+T-14) the block places 4 x 15,567 + 28,347 = 90,615 instances, 12% under the requirement's
+estimate of about 103,000; release 1.0.1 placed 99,834. The clock gates of the second RTL change
+took the hold multiplexers of the flops behind them (768 in each pool and 1,224 in the top), and
+each pool lost 1,373 of its hold buffers (run P-6).
+The top places more cells than it synthesizes because of its clock tree, the repair of long
+wires and setup, and its hold buffers; T-9 placed 35,716 with 6,776 hold buffers, T-12 29,854
+with 502 and T-14 28,347 with 1,452.
 
 The pool gets the smaller share of the drop because it is fed along all its M5 straps over
 about 108 um, which keeps its own drop small, while the top carries the whole current from point
