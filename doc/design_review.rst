@@ -170,7 +170,7 @@ specification, whose section RTL freeze records the RTL change that they needed.
      - Over the pools the top's M8 runs at 0.48 um every 1.44 um, the pool's straps are 0.216 um wide, which gives
        each stack two columns of cuts, and every site of the 40 um checkerboard whose pad lies on
        the die has a bump (13 by 4).
-     - run G-1, early drop runs, ``signoff`` ir at both levels (P-5, T-9)
+     - runs G-1 and G-2, early drop runs, ``signoff`` ir at both levels (P-5, T-9; P-7, T-14)
    * - R-18
      - medium
      - The far pools are 400 um from the scan input ports on the west edge. Timed at the
