@@ -122,6 +122,70 @@ Release 1.1 (P-7 and T-14)
      - 32.16
      - 26.61
 
+.. list-table:: Standard cells by unit, mW (registers and clock gates by unit; the rest by kind)
+   :header-rows: 1
+
+   * - Unit or kind
+     - Pool, 1.0.1
+     - Pool, 1.1
+     - Top, 1.0.1
+     - Top, 1.1
+   * - ``u_evict_list``
+     - 1.005
+     - 0.339
+     -
+     -
+   * - ``u_slot_alloc``
+     - 0.466
+     - 0.468
+     -
+     -
+   * - ``u_store``
+     - 0.317
+     - 0.318
+     -
+     -
+   * - the pool's own registers and its two gates
+     - 0.427
+     - 0.431
+     -
+     -
+   * - ``u_notice``
+     -
+     -
+     - 1.208
+     - 0.294
+   * - ``u_credit``
+     -
+     -
+     - 0.586
+     - 0.332
+   * - ``u_egress``, ``u_ingress``
+     -
+     -
+     - 3.074
+     - 3.136
+   * - ``u_release``, ``u_regs``, ``u_desc`` and the top's other registers
+     -
+     -
+     - 1.085
+     - 1.062
+   * - clock tree
+     - 1.108
+     - 1.050
+     - 2.588
+     - 2.069
+   * - hold buffers
+     - 0.329
+     - 0.094
+     - 0.133
+     - 0.284
+   * - combinational, flattened
+     - 0.752
+     - 0.680
+     - 5.870
+     - 5.909
+
 The block's standard-cell power fell by 5.55 mW, 17.3%: 4.16 mW from the registers behind the new
 gates, 0.79 mW from the hold buffers, 0.35 mW from the clock tree and 0.25 mW from the
 combinational logic, where the gated flops lost their hold multiplexers. The pool's own fell by 23%
