@@ -26,8 +26,9 @@ alone. The own check `memory-landings` stands in for this item: every one of the
 landings lies on a bar of its own net. Every open item stands in `signoff/pending` with its
 figure.
 
-Known weaknesses: the top's hold slack (+9.0 ps at FF) is thin, and its hold buffers doubled with
-the supply grid of release 1.1 (2.05% of its cell area). The slot allocator's state and the
+Known weaknesses: the top's hold slack (+9.0 ps at FF) is thin, and its hold buffers rose from
+0.62% to 2.05% of its cell area in release 1.1, half of that with the new supply grid over the
+pools (run T-13). The slot allocator's state and the
 eviction list's unlisted bitmap stay ungated, about 0.4 mW in each pool, because their gates hid
 four mutants from the bench (run B-2). Four mutants survive, each with a reason that no port can
 see it or that the specification leaves the choice free (runs B-1 and B-2).
@@ -68,9 +69,9 @@ hand-off view of both levels.
 | Top hold slack, FF | no worse than +7.7 ps | +7.7 ps | +9.0 ps | T-14 |
 | Setup slack, pool, top and flat, SS | no worse than +80.3, +41.6, +43.7 ps | +80.3, +41.6, +43.7 ps | +104.4, +60.4, +60.4 ps | P-7, T-14 |
 
-The power saving came from the registers behind the new clock gates (4.16 mW), the pool's hold
-buffers (0.79 mW), the clock tree (0.35 mW) and the hold multiplexers that the gated flops lost
-(0.25 mW). The pool's hold buffers fell because its memories are now clocked beside the registers
+The power saving came from the registers behind the new clock gates (4.16 mW), the hold buffers
+(0.79 mW, fewer in the pools and more in the top), the clock tree (0.35 mW) and the hold
+multiplexers that the gated flops lost (0.25 mW). The pool's hold buffers fell because its memories are now clocked beside the registers
 that write them, hold is repaired once on the extracted routes, and its scan chains run in clock
 tree order (P-6). The drop fell with M7 straps over the pools and finer M5 straps over the top's
 memories (G-2), and the skew with the pools' clock delay set between the top's registers (T-14).
