@@ -69,3 +69,5 @@ T-14b,eba_top,sign-off timing,55.5,0,8.3,0,,5302.2,5b7a479,"trial: route setup m
 T-14c,eba_top,sign-off timing,59.6,0,-1.9,0,,5266.0,5b7a479,"trial: one BUFx4 stage before each pool's clock pin; flat skew 51.7 ps but hold on the pools' outputs unclosed"
 T-14d,eba_top,sign-off,60.4,0,9.0,0,670,5297.1,80a1602,"top of release 1.1: two BUFx6f stages before each pool pin; flat setup +60.4 ps, skew 66.6 ps SS and 46.3 FF; drop 1.53% VDD, 1.61% VSS; standard-cell power 13.09 mW; whole run open on the DRC tool item, constraints kept after X-3"
 X-3,eba_top,exception count,,,,,,,930db05,"shift crossing exceptions from the other clock to each side's registers: 9067 and 110 endpoints, the crossing and the scan enables against the other clock's budget; case analysis 9163; sign-off records 18520 excepted endpoints"
+S-6,both,sign-off,60.4,0,9.0,0,670,5297.1,39cfdaa,"release run of 1.1: clean make signoff in a fresh clone with the lock beside it, 37 min, exit 0: pool PASS (29 passed, goals and record included); top OPEN on the pending DRC tool item alone (29 passed); own checks 12 of 12; layouts equal to P-7 and T-14; handoff 24 s; CI 10 of 10 in 1191 s"
+S-6R,both,release,60.4,0,9.0,0,670,5297.1,39cfdaa,"signoff run --release on S-6's build: pool SIGNOFF PASS (29 passed); top SIGNOFF FAIL on the pending DRC tool item alone (670 markers of M4.W.3, the same windows), 29 checks passed"

@@ -52,8 +52,10 @@ an empty environment (run S-6 in `runs/`) and exited 0:
 * Own checks: 12 of 12 passed.
 
 `signoff run --release` on each level of the same build gave **SIGNOFF PASS** for `eba_pool` and
-SIGNOFF FAIL for `eba_top` on its DRC tool item alone (S-6R), and `make handoff` wrote every
-hand-off view of both levels.
+SIGNOFF FAIL for `eba_top` on its DRC tool item alone (S-6R), since a release admits no open
+item. `make handoff` on the same build wrote every hand-off view of both levels, and CI passed in
+20 minutes. The commits after 39cfdaa change only documents, run records, report targets and the
+pool power that the top's early drop run assumes.
 
 | Figure | Target of 1.1 | 1.0.1 (S-5) | 1.1 (S-6) | Runs |
 |---|---|---|---|---|
@@ -120,7 +122,7 @@ The table gives the figures of release 1.1.
 | Core clock, setup at SS with 5% OCV | 1.111 ns (900 MHz) | pool +104.4 ps; top +60.4 ps | S-6, 39cfdaa |
 | Hold at FF and SS | no negative slack | pool +14.0 ps; top +9.0 ps | S-6, 39cfdaa |
 | Fabric clock | 2.5 ns (400 MHz) | met, in the top's setup and hold above | S-6, 39cfdaa |
-| Scan shift | 10 ns (100 MHz) | pool setup +8.30 ns; top +4.79 ns | S-6, 39cfdaa |
+| Scan shift | 10 ns (100 MHz) | pool setup +8.30 ns; top +4.67 ns | S-6, 39cfdaa |
 | Release to first egress beat | at most 7 cycles | 7 | S-6, 39cfdaa |
 | Release to credit word | at most 6 cycles | 6 | S-6, 39cfdaa |
 | Ingress, egress cycles a message | at most 2.02 | 2.000, 2.000 (`workload`); 2.000, 2.008 (`all_evicted`); 2.0185, 2.0185 with register accesses in traffic (`regs`) | S-6, 39cfdaa |
@@ -150,7 +152,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
 the pool's layout through detailed placement with its own layout and floorplan checks and its
 early drop run, the equivalence check of that netlist against the RTL, and the early sign-off
-runs of both levels. It takes about 18 minutes on 15 cores. Other targets:
+runs of both levels. It takes about 20 minutes on 15 cores. Other targets:
 
 | Target | What it does |
 |---|---|
