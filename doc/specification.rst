@@ -880,13 +880,13 @@ takes ``scan_en`` on its test enable, so scan shift still clocks every flop, and
 and the credit unit now take ``scan_en`` for this. The resets are synchronous, so a gate whose
 bank has a reset also opens while the reset is asserted. The function at every port is the same
 in every cycle, and no pipeline changed. The gated entries lose their hold multiplexers, so
-synthesis gives the pool 13,037 cells (13,640 before) with the same 2,872 flops.
+synthesis gives the pool 13,028 cells (13,640 before) with the same 2,872 flops.
 
 The slot allocator's state and available bits (384 flops) and the eviction list's unlisted
 bitmap (128 flops) hold their values as long, but stay ungated. Gated in groups of eight and
-sixteen slots, they let four more of the pool's mutants survive the bench, 27 of 30 against 29,
-since a fault that acts only while a group's gate is open for another slot shows at no port in
-any run. The bench is held to its release 1.0.1 form, so these banks keep their clocks, at a cost
+sixteen slots, they let four more of the pool's mutants survive the bench, 27 of 30 against 29
+(run B-2), since a fault that acts only while a group's gate is open for another slot shows at no
+port in any run. The bench is held to its release 1.0.1 form, so these banks keep their clocks, at a cost
 of about 0.4 mW in each pool.
 
 Verification
