@@ -110,7 +110,7 @@ sign-off's ``equiv`` and ``rtl`` checks compare it.
    * - ``eba_pool``
      - synthesized cells, registers, clock gates
      - 13,640, 2,872, 5
-     - 13,037, 2,872, 53
+     - 13,028, 2,872, 53
    * - ``eba_top``
      - clock gates of its own logic
      - 25
