@@ -60,7 +60,7 @@ pool power that the top's early drop run assumes.
 | Figure | Target of 1.1 | 1.0.1 (S-5) | 1.1 (S-6) | Runs |
 |---|---|---|---|---|
 | Pool hold buffers, share of its cell area | at most 3% | 7.41% (2,150) | 2.74% (777) | P-6 |
-| Pool hold slack, FF | no worse than +10.1 ps | +10.1 ps | +14.0 ps | P-7 |
+| Pool hold slack, FF and SS | no worse than 1.0.1 | +10.1, +33.3 ps | +14.0, +41.6 ps | P-7 |
 | Pool cell area | at most 2,346.7 um2 (-4%) | 2,444.5 um2 | 2,298.4 um2 (-6.0%) | P-7 |
 | Top cell area | at most 5,416.2 um2 | 5,416.2 um2 | 5,297.1 um2 (-2.2%) | T-14 |
 | Standard-cell power of the block on the workload | at least 10% under 1.0.1 | 32.16 mW | 26.61 mW (-17.3%) | W-1 |
@@ -68,7 +68,7 @@ pool power that the top's early drop run assumes.
 | of which the top's own | | 14.54 mW | 13.09 mW (-10.0%) | W-1 |
 | Top static drop, VDD and VSS | at most 1.80% each | 1.95%, 1.95% | 1.53%, 1.61% | G-2 |
 | Core-clock skew across the hierarchy, SS and FF | at most 90 ps at SS | 94.3, 73.7 ps | 66.6, 46.3 ps | T-14 |
-| Top hold slack, FF | no worse than +7.7 ps | +7.7 ps | +9.0 ps | T-14 |
+| Top hold slack, FF and SS | no worse than +7.7 ps | +7.7, +26.5 ps | +9.0, +36.4 ps | T-14 |
 | Setup slack, pool, top and flat, SS | no worse than +80.3, +41.6, +43.7 ps | +80.3, +41.6, +43.7 ps | +104.4, +60.4, +60.4 ps | P-7, T-14 |
 
 The power saving came from the registers behind the new clock gates (4.16 mW), the hold buffers
