@@ -95,8 +95,7 @@ Form kept (d9b2cae)
      - 7, 6
 
 The survivors are those of B-1, with the reasons given there. ``make sim`` passed all 17 runs in
-both simulators on the first form; on the form kept the bench ran in the sign-off command's bench
-check alone. ``make equivalence-pool`` proves the placed pool of each form
+both simulators on each form. ``make equivalence-pool`` proves the placed pool of each form
 equal to the RTL, with ``scan_en`` held at 0. The top has no equivalence target of its own, and
 sign-off's ``equiv`` and ``rtl`` checks compare it.
 
