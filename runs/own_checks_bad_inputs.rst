@@ -100,3 +100,18 @@ chains shift through 2553 to 2555 flops.
 The two-flop difference from the chain report on chains 0 to 7 is not a fault of the
 design. The top was being laid out again during the run, and its chain report was replaced by
 the new run's before its placed netlist was.
+
+Release 1.1's limits
+--------------------
+
+Release 1.1 holds the pool's hold buffers to 3% of its cell area and the core-clock skew across
+the hierarchy to 90 ps. The hold buffer check passes the pool of P-7 (2.74%) and refuses release
+1.0.1's pool netlist and logs (P-5):
+
+.. code-block:: text
+
+   ok    pool: 2150 cells named as hold buffers, 2150 inserted by the logs' count
+   FAIL  pool: hold buffers 181.2 of 2444.5 um2, 7.41% of cell area, at most 3%
+
+The flat timing check refused the trial top T-13a with the 100 ps limit (102.2 ps at SS), and
+passed T-14 at 90 ps (66.6 ps).
