@@ -265,6 +265,9 @@ doc/images/eba_pool_route.png: $(POOL_RESULTS)/6_final.def flow/scripts/save_pic
 
 -include flow/eba_top/top.mk
 
+# Release 1.2: the ECO of the routed top
+-include eco/eco.mk
+
 # the project's own checks of the targets that sign-off does not measure
 include scripts/signoff/checks.mk
 

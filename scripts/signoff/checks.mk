@@ -165,9 +165,10 @@ own-check-slvt-share-bad:
 	  $(PYTHON) scripts/signoff/slvt_share.py)
 
 # hold buffers
-# The specification allows 10% at each level; release 1.1 holds the pool to 3%.
+# The specification allows 10% at each level; release 1.1 holds the pool to 3%, and release 1.2 the
+# top too.
 OWN_HOLD = HOLD_NAME_PATTERN='$(OWN_HOLD_NAME_PATTERN)' HOLD_LOG_PATTERN='$(OWN_HOLD_LOG_PATTERN)' \
-           HOLD_LEFS='$(OWN_ALL_LEFS)' HOLD_LOG_DIRS='pool=$(POOL_LOGS) top=$(TOP_LOGS)' HOLD_LIMITS='pool=3'
+           HOLD_LEFS='$(OWN_ALL_LEFS)' HOLD_LOG_DIRS='pool=$(POOL_LOGS) top=$(TOP_LOGS)' HOLD_LIMITS='pool=3 top=3'
 
 own-check-hold-buffers:
 	@$(call own_report,hold_buffers,$(OWN_HOLD) HOLD_NETLISTS='pool=$(OWN_POOL_NETLIST) top=$(OWN_TOP_NETLIST)' \

@@ -1,0 +1,112 @@
+# Release 1.2: the functional change ECC_ERR_AT, made as an ECO on the routed top of release 1.1.
+# The frozen design's RTL, bench and scripts stay as they are; the change lives in this folder as
+# patches to copies of rtl/ and tb/, a synthesis of the patched RTL, and a script that carries its
+# logic into the routed top database.
+
+.PHONY: eco eco-sources eco-synth
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+
+# Patched copies of the RTL and the bench. The copy is made afresh whenever a patch or a frozen
+# source changes, and the patch must apply cleanly.
+ECO_RTL_STAMP := $(ECO_SRC)/rtl/.patched
+ECO_TB_STAMP  := $(ECO_SRC)/tb/.patched
+
+eco-sources: $(ECO_RTL_STAMP) $(ECO_TB_STAMP)
+
+$(ECO_RTL_STAMP): eco/rtl.patch $(shell find rtl -type f)
+	rm -rf $(ECO_SRC)/rtl && mkdir -p $(ECO_SRC) && cp -r rtl $(ECO_SRC)/rtl
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < eco/rtl.patch
+	touch $@
+
+$(ECO_TB_STAMP): eco/tb.patch $(shell find tb -type f)
+	rm -rf $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r tb $(ECO_SRC)/tb
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < eco/tb.patch
+	touch $@
+
+# RTL of the patched top, as its design description lists it
+ECO_TOP_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eba_top-eco.json"))["files"]))')
+
+# Synthesis of the patched RTL, with the same script, constraints and views as the frozen top
+ECO_NETLIST := $(ECO_DIR)/synth/eba_top.v
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_RTL_STAMP) $(TOP_SDC) tools/synth.tcl designs/eba_top-eco.json $(TOP_POOL_VIEW_FILES) | $(PLATFORM_STAMP)
+	$(call run_synthesis,eba_top,$(ECO_TOP_FILES),$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS),$(ECO_DIR)/synth)
+
+# The patched netlist with the routed top's scan flops and chains, and the chain report with the
+# new registers in it
+ECO_BASE_RESULTS := $(TOP_RESULTS)
+ECO_BASE_REPORTS := $(TOP_REPORTS)
+ECO_RESULTS      := $(TOP_WORK)/results/asap7/eba_top/eco
+ECO_REPORTS      := $(TOP_WORK)/reports/asap7/eba_top/eco
+ECO_LOGS         := $(TOP_WORK)/logs/asap7/eba_top/eco
+ECO_SCAN_NETLIST := $(ECO_DIR)/patch/eba_top_scan.v
+
+$(ECO_SCAN_NETLIST): $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_BASE_RESULTS)/6_final.def eco/prepare_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/prepare_netlist.py --new $(ECO_NETLIST) --old $(TOP_NETLIST) \
+	  --layout $(ECO_BASE_RESULTS)/6_final.v --def $(ECO_BASE_RESULTS)/6_final.def \
+	  --chains $(ECO_BASE_REPORTS)/scan_chains.txt $(addprefix --lib ,$(TOP_LIBS)) \
+	  --netlist-out $@ --chains-out $(@D)/scan_chains.txt --report $(@D)/prepare.txt
+
+# The ECO on the routed database, then the flow's own final report and GDS stages on it
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_SCAN_NETLIST) eco/eco_top.tcl tools/eco_netlist.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START_DB=$(abspath $<) ECO_START_SDC=$(abspath $(ECO_BASE_RESULTS)/6_final.sdc) \
+	ECO_NETLIST=$(abspath $(ECO_SCAN_NETLIST)) ECO_TOOL_TCL=$(abspath tools/eco_netlist.tcl) \
+	  $(call TOP_LAYOUT,FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath eco/eco_top.tcl) RUN_LOG_NAME_STEM=6_0_eco) \
+	  > $(ECO_LOGS)/6_0_eco.out 2>&1 || { tail -30 $(ECO_LOGS)/6_0_eco.out; exit 1; }
+	grep "^eco:" $(ECO_LOGS)/6_0_eco.out
+	cp $(ECO_DIR)/patch/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call TOP_LAYOUT,FLOW_VARIANT=eco do-6_report)
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb ;
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(call TOP_LAYOUT,FLOW_VARIANT=eco do-gds)
+
+eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+
+# The project's own checks on the ECO'd top: flat timing and skew across the hierarchy on the
+# sign-off run's extraction, hold buffers, scan shift through every chain, pin order and layers,
+# and the four-state reset of the patched RTL. The hold repair's log of the ECO joins those of
+# the flow, and its buffers carry the prefix eco_.
+ECO_SIGNOFF    := build/signoff/eba_top-eco
+ECO_HOLD_LOGS  := $(ECO_DIR)/hold_logs
+ECO_OWN_CHECKS := flat-timing hold-buffers scan-shift-top pin-order four-state-reset
+ECO_OWN_VARS    = OWN_DIR=build/own_checks/eco OWN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+                  OWN_TOP_DEF=$(ECO_RESULTS)/6_final.def TOP_REPORTS=$(ECO_REPORTS) TOP_LOGS=$(ECO_HOLD_LOGS) \
+                  'OWN_HOLD_NAME_PATTERN=$(subst ^,^(eco_)?,$(OWN_HOLD_NAME_PATTERN))' \
+                  OWN_FLAT_TOP=$(ECO_SIGNOFF)/layout/final.v OWN_FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef \
+                  'TOP_FILES=$(ECO_TOP_FILES)'
+
+.PHONY: own-checks-eco
+own-checks-eco: $(ECO_RESULTS)/6_final.def
+	rm -rf $(ECO_HOLD_LOGS) && mkdir -p $(ECO_HOLD_LOGS)
+	ln -s $(abspath $(wildcard $(TOP_LOGS)/*.log) $(ECO_LOGS)/6_0_eco.log) $(ECO_HOLD_LOGS)/
+	@passed=0; failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "== $$check, ECO'd top"; \
+	  if $(OWN_MAKE) own-check-$$check $(ECO_OWN_VARS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks of the ECO'd top: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Run E-1: the patch as the netlist update carries it into the routed top, before placement
+ECO_PATCH_REPORT := $(ECO_DIR)/patch/patch.txt
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH_REPORT)
+
+$(ECO_PATCH_REPORT): $(ECO_BASE_RESULTS)/6_final.odb $(ECO_SCAN_NETLIST) eco/patch_report.tcl tools/eco_netlist.tcl
+	ECO_LIBS='$(TOP_LIBS)' ECO_START_DB=$< ECO_NETLIST=$(ECO_SCAN_NETLIST) ECO_TOOL_TCL=tools/eco_netlist.tcl \
+	ECO_PATCH_REPORT=$@ $(call run_pnr_script,eco/patch_report.tcl,$(@D)/patch.log)
+	grep "ECO-00" $(@D)/patch.log
+	grep "^cells" $@

@@ -1,0 +1,299 @@
+# ECO of the routed top of release 1.1: ECC_ERR_AT (release 1.2)
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+source $::env(ECO_TOOL_TCL)
+source $::env(LAYOUT_TOOL_TCL)
+
+set block [ord::get_db_block]
+
+# the start's cells and how each is placed
+remove_fillers
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# the patched logic, from the patched synthesis with the layout's scan chains
+global_route -start_incremental
+eco_take_netlist $::env(ECO_NETLIST)
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "eco: [llength $added] cells from the patched netlist"
+
+# The netlist update leaves each new cell beside one of its pins. A new register goes instead to
+# the mean of the start cells and ports that its data input is taken from, so that the new
+# registers gather by the logic they sample, and each new gate then moves, over some rounds, to
+# the mean of its nets' other pins. Clock and scan pins and nets of many pins do not pull.
+proc eco_pin_point {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc eco_data_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch {CLK SE SI} [[$iterm getMTerm] getName]] < 0} {
+      lappend nets [list $iterm $net]
+    }
+  }
+  return $nets
+}
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+foreach inst $added {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set points {}
+  set front [list $inst]
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach cell $front {
+      foreach pair [eco_data_nets $cell] {
+        lassign $pair iterm net
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          lappend points [eco_pin_point $bterm]
+        }
+        foreach other [$net getITerms] {
+          set source [$other getInst]
+          if {![$other isOutputSignal] || [dict exists $seen [$source getName]]} {
+            continue
+          }
+          dict set seen [$source getName] 1
+          if {[dict exists $new_names [$source getName]] && ![[$source getMaster] isSequential]} {
+            lappend next $source
+          } elseif {![dict exists $new_names [$source getName]]} {
+            lappend points [eco_pin_point $source]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  $inst setLocation [expr {int($sum_x / [llength $points])}] [expr {int($sum_y / [llength $points])}]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $added {
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach pair [eco_data_nets $inst] {
+      set net [lindex $pair 1]
+      set others {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend others [eco_pin_point [$other getInst]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend others [eco_pin_point $bterm]
+      }
+      if {[llength $others] == 0 || [llength $others] > 24} {
+        continue
+      }
+      foreach point $others {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    }
+  }
+}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s at (%.1f, %.1f)" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# New cells go into free space; every start cell is held where it is.
+proc eco_hold_start {block start_status} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc eco_release_start {block start_status} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+      $inst setPlacementStatus [dict get $start_status $name]
+    }
+  }
+}
+eco_hold_start $block $start_status
+detailed_placement
+
+# A new register takes the clock leaf and the scan enable of the nearest start register whose
+# leaf the clock reaches through buffers alone, so that it is clocked like its neighbours. No
+# leaf takes more than three new registers.
+proc eco_clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
+    }
+    if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaf_root [dict create]
+set leaf_use [dict create]
+set registers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaf_root [$leaf getName]]} {
+      dict set leaf_root [$leaf getName] [eco_clock_root $leaf]
+    }
+    lappend registers $inst
+  }
+}
+foreach inst $added {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set root [eco_clock_root [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other $registers {
+    set leaf [[$other findITerm CLK] getNet]
+    if {[dict get $leaf_root [$leaf getName]] ne $root} {
+      continue
+    }
+    if {[dict exists $leaf_use [$leaf getName]] && [dict get $leaf_use [$leaf getName]] >= 3} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf of $root for [$inst getName]"
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  dict incr leaf_use [$leaf getName]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $leaf
+  [$inst findITerm SE] disconnect
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  puts "eco: [$inst getName] on [$leaf getName] beside [$best getName]"
+}
+
+# Repair of the new nets' slew, load and setup. Start cells, and start nets that no new cell is
+# on, are dont_touch, so that only the change is repaired.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setDoNotTouch 1
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco: [dict size $touched] nets with new cells on them"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
+detailed_placement
+eco_release_start $block $start_status
+check_placement -verbose
+
+# incremental global and detailed routing of the nets that changed
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# hold and setup on the extracted routes, where the change needs it
+eco_hold_start $block $start_status
+layout_repair_routed_timing $::env(TOP_ROUTE_SETUP_MARGIN) $::env(TOP_ROUTE_HOLD_MARGIN) \
+  $::env(PLATFORM_DIR)/rcx_patterns.rules
+eco_release_start $block $start_status
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# New gates and buffers are named eco_N, and the hold repair's buffers eco_hold_N; new registers
+# keep their RTL names.
+set count 0
+set holds 0
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    continue
+  }
+  incr added
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    $inst rename eco_hold_$holds
+    incr holds
+  } elseif {![[$inst getMaster] isSequential]} {
+    $inst rename eco_$count
+    incr count
+  }
+}
+puts "eco: $added cells added, [expr {[dict size $start_status] - ([llength [$block getInsts]] - $added)}] start cells removed"
+
+# timing on the extracted routes
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -through [get_cells eco_*] -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -through [get_cells eco_*] -group_path_count 5 -format end -digits 3
+
+# fill, and the database that the flow's final report and GDS stages take
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
