@@ -309,8 +309,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every level to GDS, the pool first since the top reads its views, then the
-# sign-off command on each level and the project's own checks.
+# Every level to GDS, the pool first since the top reads its views, then the ECO of release 1.2
+# on the routed top, the sign-off command on the pool, the top and the ECO'd top, and the
+# project's own checks of both levels and of the ECO'd top.
 # Each step after the layouts runs even if one before it failed; any failure fails the whole.
 # The top's steps name the hand-off views, which did not exist yet when this make started, so
 # that they do not inherit its choice of the placed pool's abstract.
@@ -318,10 +319,13 @@ signoff:
 	$(MAKE) final-pool views-pool
 	$(MAKE) pool-handoff-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) final-top gds-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
+	$(MAKE) eco-sources eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	@status=0; \
 	signoff run signoff/eba_pool.toml || status=1; \
 	signoff run signoff/eba_top.toml || status=1; \
+	signoff run signoff/eba_top-eco.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
 	exit $$status
 
 clean:

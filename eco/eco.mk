@@ -110,3 +110,6 @@ $(ECO_PATCH_REPORT): $(ECO_BASE_RESULTS)/6_final.odb $(ECO_SCAN_NETLIST) eco/pat
 	ECO_PATCH_REPORT=$@ $(call run_pnr_script,eco/patch_report.tcl,$(@D)/patch.log)
 	grep "ECO-00" $(@D)/patch.log
 	grep "^cells" $@
+
+# The hand-off carries the ECO'd top.
+HANDOFF_TOP_RESULTS := $(ECO_RESULTS)

@@ -150,17 +150,23 @@ proc eco_release_start {block start_status} {
 eco_hold_start $block $start_status
 detailed_placement
 
-# A new register takes the clock leaf and the scan enable of the nearest start register whose
-# leaf the clock reaches through buffers alone, so that it is clocked like its neighbours. No
-# leaf takes more than three new registers.
+# A new register joins the clock leaf of the nearest start register whose leaf the clock reaches
+# through buffers alone, if that register is within 10 um, and takes its scan enable. No leaf
+# takes more than three new registers, since a long stub or extra load slows the clock edge of
+# every register on the leaf. The other new registers, in groups of 20 um across, each get a
+# leaf buffer of their own, of the nearest such leaf buffer's master and fed from its input, so
+# that they are clocked like their neighbours.
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 proc eco_clock_root {net} {
   while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [eco_driver $net]
     if {$driver eq ""} {
       set bterms [$net getBTerms]
       return [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : ""}]
@@ -171,6 +177,11 @@ proc eco_clock_root {net} {
     set net [[$driver findITerm A] getNet]
   }
   return ""
+}
+proc eco_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 set leaf_root [dict create]
@@ -185,23 +196,19 @@ foreach inst [$block getInsts] {
     lappend registers $inst
   }
 }
+set lone {}
 foreach inst $added {
   if {![[$inst getMaster] isSequential]} {
     continue
   }
   set root [eco_clock_root [[$inst findITerm CLK] getNet]]
-  lassign [$inst getLocation] x y
   set best ""
   foreach other $registers {
     set leaf [[$other findITerm CLK] getNet]
     if {[dict get $leaf_root [$leaf getName]] ne $root} {
       continue
     }
-    if {[dict exists $leaf_use [$leaf getName]] && [dict get $leaf_use [$leaf getName]] >= 3} {
-      continue
-    }
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    set distance [eco_distance $inst $other]
     if {$best eq "" || $distance < $best_distance} {
       set best $other
       set best_distance $distance
@@ -210,14 +217,54 @@ foreach inst $added {
   if {$best eq ""} {
     error "no clock leaf of $root for [$inst getName]"
   }
-  set leaf [[$best findITerm CLK] getNet]
-  dict incr leaf_use [$leaf getName]
-  [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] disconnect
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  puts "eco: [$inst getName] on [$leaf getName] beside [$best getName]"
+  set leaf [[$best findITerm CLK] getNet]
+  if {$best_distance <= 10000 && (![dict exists $leaf_use [$leaf getName]] || [dict get $leaf_use [$leaf getName]] < 3)} {
+    dict incr leaf_use [$leaf getName]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $leaf
+    puts "eco: [$inst getName] on [$leaf getName] beside [$best getName]"
+  } else {
+    lappend lone [list $inst $best]
+  }
 }
+set leaf_count 0
+while {[llength $lone]} {
+  lassign [lindex $lone 0] first nearest
+  set group {}
+  set rest {}
+  foreach entry $lone {
+    if {[eco_distance [lindex $entry 0] $first] <= 20000} {
+      lappend group [lindex $entry 0]
+    } else {
+      lappend rest $entry
+    }
+  }
+  set lone $rest
+  set leaf_buffer [eco_driver [[$nearest findITerm CLK] getNet]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco_clock_$leaf_count]
+  set net [odb::dbNet_create $block eco_clock_net_$leaf_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  puts "eco: eco_clock_$leaf_count ([[$buffer getMaster] getName]) beside [$leaf_buffer getName] for [llength $group] registers"
+  incr leaf_count
+}
+detailed_placement
+global_connect
 
 # Repair of the new nets' slew, load and setup. Start cells, and start nets that no new cell is
 # on, are dont_touch, so that only the change is repaired.

@@ -4,6 +4,9 @@
         check-pin-order-pool-refuses check-pin-order-top-refuses
 
 HANDOFF_DIR     := build/handoff
+
+# The top's layout that the hand-off carries: release 1.2's ECO'd top (eco/eco.mk)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
@@ -25,7 +28,7 @@ HANDOFF_POOL_VIEWS_AGREE = ( scratch=$$(mktemp) && tclsh flow/eba_top/pool_lef.t
 # stand, and make does not ask whether these are older than their sources. A fresh checkout gives
 # every source a newer time than a build folder's layouts, even when those are current.
 HANDOFF_BUILT := $(POOL_VIEW_FILES) $(POOL_RESULTS)/6_final.def $(POOL_RESULTS)/6_final.gds \
-                 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+                 $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_TOP_RESULTS)/6_final.gds
 
 # The layouts come first, in the order that make signoff takes them. The top's view of the pool
 # is chosen when a make starts, so the top's steps run in a make of their own that names the
@@ -35,6 +38,7 @@ ifeq ($(HANDOFF_AS_BUILT),)
 	$(MAKE) --no-print-directory final-pool views-pool
 	$(HANDOFF_POOL_VIEWS_AGREE) || $(MAKE) --no-print-directory pool-handoff-top
 	$(MAKE) --no-print-directory final-top gds-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-views TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 else
 	@$(HANDOFF_POOL_VIEWS_AGREE) || { echo "handoff: the top was laid out with other pool views than $(POOL_VIEWS)"; exit 1; }
@@ -42,7 +46,7 @@ else
 endif
 
 handoff-views: $(HANDOFF_FILES)
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) eba_pool=$(POOL_RESULTS) eba_top=$(TOP_RESULTS) \
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) eba_pool=$(POOL_RESULTS) eba_top=$(HANDOFF_TOP_RESULTS) \
 	  $(if $(HANDOFF_AS_BUILT),--as-built)
 
 # pool: netlist, Liberty and SPEF as views-pool wrote them
@@ -59,12 +63,12 @@ $(HANDOFF_DIR)/eba_pool.gds: $(POOL_VIEWS)/eba_pool.gds scripts/merge_block_gds.
 	mkdir -p $(@D) && $(KLAYOUT_PYTHON) scripts/merge_block_gds.py $< $@ --allow-empty '$(HANDOFF_EMPTY_CELLS)'
 
 # top: layout with the pools' layouts in it, and the final netlist
-$(HANDOFF_DIR)/eba_top.gds: $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/eba_pool.gds scripts/merge_block_gds.py
+$(HANDOFF_DIR)/eba_top.gds: $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/eba_pool.gds scripts/merge_block_gds.py
 	mkdir -p $(@D) && $(KLAYOUT_PYTHON) scripts/merge_block_gds.py $< $@ \
 	  --block eba_pool=$(HANDOFF_DIR)/eba_pool.gds --allow-empty '$(HANDOFF_EMPTY_CELLS)'
 
-$(HANDOFF_DIR)/eba_top.v: $(TOP_RESULTS)/6_final.def
-	mkdir -p $(@D) && cp $(TOP_RESULTS)/6_final.v $@
+$(HANDOFF_DIR)/eba_top.v: $(HANDOFF_TOP_RESULTS)/6_final.def
+	mkdir -p $(@D) && cp $(HANDOFF_TOP_RESULTS)/6_final.v $@
 
 # Top Liberty and SPEF at each corner, each in a session of its own with the pool's Liberty of
 # that corner, and the abstract with the slow corner. Each session works in a folder of its own,
@@ -74,11 +78,11 @@ HANDOFF_TOP_LIBS_slow    = $(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
 HANDOFF_TOP_LIBS_typical = $(TYP_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
 HANDOFF_TOP_LIBS_fast    = $(FAST_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
 
-$(HANDOFF_DIR)/eba_top_%.lib $(HANDOFF_DIR)/eba_top_%.spef: $(TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/eba_pool_%.lib \
+$(HANDOFF_DIR)/eba_top_%.lib $(HANDOFF_DIR)/eba_top_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/eba_pool_%.lib \
                                                             $(TOP_SDC) flow/scripts/write_views.tcl
 	rm -rf $(HANDOFF_WORK)/eba_top_$* && mkdir -p $(HANDOFF_WORK)/eba_top_$*
 	env -u TOP_SCAN_EN_FREE VIEW_DESIGN=eba_top VIEW_CORNER=$* VIEW_LIBS='$(HANDOFF_TOP_LIBS_$*) $(HANDOFF_DIR)/eba_pool_$*.lib' \
-	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_RULES=$(PLATFORM_COPY)/rcx_patterns.rules \
+	  VIEW_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_RULES=$(PLATFORM_COPY)/rcx_patterns.rules \
 	  VIEW_DIR=$(HANDOFF_WORK)/eba_top_$* $(call run_pnr_script,flow/scripts/write_views.tcl,$(HANDOFF_WORK)/eba_top_$*.log)
 	mv $(HANDOFF_WORK)/eba_top_$*/eba_top_$*.lib $(HANDOFF_WORK)/eba_top_$*/eba_top_$*.spef $(HANDOFF_DIR)/
 	if [ -e $(HANDOFF_WORK)/eba_top_$*/eba_top.lef ]; then mv $(HANDOFF_WORK)/eba_top_$*/eba_top.lef $(HANDOFF_DIR)/; fi
@@ -99,10 +103,10 @@ $(HANDOFF_DIR)/eba_pool_%.sdc: $(POOL_RESULTS)/6_final.def $(HANDOFF_DIR)/eba_po
 	  SDC_SOURCE=$(HANDOFF_SDC_eba_pool_$*) SDC_OUT=$@ \
 	  $(call run_pnr_script,flow/scripts/write_mode_sdc.tcl,$(HANDOFF_WORK)/eba_pool_$*_sdc.log)
 
-$(HANDOFF_DIR)/eba_top_%.sdc: $(TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/eba_top_slow.spef $(HANDOFF_DIR)/eba_pool_slow.lib \
+$(HANDOFF_DIR)/eba_top_%.sdc: $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/eba_top_slow.spef $(HANDOFF_DIR)/eba_pool_slow.lib \
                               $(TOP_SDC) $(TOP_SHIFT_SDC) flow/scripts/write_mode_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
-	env -u TOP_SCAN_EN_FREE SDC_LIBS='$(HANDOFF_TOP_LIBS_slow) $(HANDOFF_DIR)/eba_pool_slow.lib' SDC_DB=$(TOP_RESULTS)/6_final.odb \
+	env -u TOP_SCAN_EN_FREE SDC_LIBS='$(HANDOFF_TOP_LIBS_slow) $(HANDOFF_DIR)/eba_pool_slow.lib' SDC_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb \
 	  SDC_SPEF=$(HANDOFF_DIR)/eba_top_slow.spef SDC_SOURCE=$(HANDOFF_SDC_eba_top_$*) SDC_OUT=$@ \
 	  $(call run_pnr_script,flow/scripts/write_mode_sdc.tcl,$(HANDOFF_WORK)/eba_top_$*_sdc.log)
 
@@ -111,8 +115,8 @@ $(HANDOFF_DIR)/eba_pool_pin_order.csv: flow/eba_pool/pin_order.csv $(POOL_RESULT
 	$(PYTHON) scripts/check_pin_order.py $(POOL_RESULTS)/6_final.def $<
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_DIR)/eba_top_pin_order.csv: flow/eba_top/pin_order.csv $(TOP_RESULTS)/6_final.def scripts/check_pin_order.py
-	$(PYTHON) scripts/check_pin_order.py $(TOP_RESULTS)/6_final.def $<
+$(HANDOFF_DIR)/eba_top_pin_order.csv: flow/eba_top/pin_order.csv $(HANDOFF_TOP_RESULTS)/6_final.def scripts/check_pin_order.py
+	$(PYTHON) scripts/check_pin_order.py $(HANDOFF_TOP_RESULTS)/6_final.def $<
 	mkdir -p $(@D) && cp $< $@
 
 # pin-order checks of the final layouts
