@@ -5,3 +5,8 @@
 proc eco_take_netlist {netlist} {
   update_netlist $netlist
 }
+
+# Extraction that timing reads at once, without a SPEF written and read back
+proc eco_extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
