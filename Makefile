@@ -292,11 +292,11 @@ bench-top:
 model:
 	$(MAKE) -C model
 
-# What CI runs on every landing: the benches at both levels, the pool's layout
-# through detailed placement with its checks and its early drop run, equivalence
-# with the RTL, and the early sign-off run at both levels. Every step runs, and any that failed
-# fails the whole.
-CI_STEPS := bench-pool bench-top place-pool layout-checks-pool check-floorplan-pool \
+# What CI runs on every landing: the benches at both levels and the patched bench of release 1.2
+# on the patched RTL, the pool's layout through detailed placement with its checks and its early
+# drop run, equivalence with the RTL, and the early sign-off run at both levels. Every step
+# runs, and any that failed fails the whole.
+CI_STEPS := bench-pool bench-top bench-eco place-pool layout-checks-pool check-floorplan-pool \
             check-floorplan-pool-refuses equivalence-pool early-pool early-drop-pool early-top
 
 ci:

@@ -3,7 +3,7 @@
 # patches to copies of rtl/ and tb/, a synthesis of the patched RTL, and a script that carries its
 # logic into the routed top database.
 
-.PHONY: eco eco-sources eco-synth
+.PHONY: eco eco-sources eco-synth bench-eco
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -24,6 +24,10 @@ $(ECO_TB_STAMP): eco/tb.patch $(shell find tb -type f)
 	rm -rf $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r tb $(ECO_SRC)/tb
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < eco/tb.patch
 	touch $@
+
+# The patched bench on the patched RTL. Mutants run in make signoff alone.
+bench-eco: $(ECO_RTL_STAMP) $(ECO_TB_STAMP)
+	signoff run signoff/eba_top-eco.toml --only lock,design,bench,coverage --out build/signoff_bench/eba_top-eco
 
 # RTL of the patched top, as its design description lists it
 ECO_TOP_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eba_top-eco.json"))["files"]))')
@@ -53,7 +57,8 @@ $(ECO_SCAN_NETLIST): $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_BASE_RESULTS)/6_final.d
 	  --netlist-out $@ --chains-out $(@D)/scan_chains.txt --report $(@D)/prepare.txt
 
 # The ECO on the routed database, then the flow's own final report and GDS stages on it
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_SCAN_NETLIST) eco/eco_top.tcl tools/eco_netlist.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_SCAN_NETLIST) eco/eco_top.tcl eco/eco_procs.tcl \
+                             tools/eco_netlist.tcl
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_START_DB=$(abspath $<) ECO_START_SDC=$(abspath $(ECO_BASE_RESULTS)/6_final.sdc) \
 	ECO_NETLIST=$(abspath $(ECO_SCAN_NETLIST)) ECO_TOOL_TCL=$(abspath tools/eco_netlist.tcl) \
@@ -113,3 +118,13 @@ $(ECO_PATCH_REPORT): $(ECO_BASE_RESULTS)/6_final.odb $(ECO_SCAN_NETLIST) eco/pat
 
 # The hand-off carries the ECO'd top.
 HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
+
+# Layers that the ECO changed: the frozen check of the ECO'd top with every metal layer held,
+# which must fail on those the ECO rerouted (for run E-2)
+.PHONY: eco-layers
+eco-layers: $(ECO_RESULTS)/6_final.def
+	sed 's/^layers = .*/layers = [$(foreach layer,1 2 3 4 5 6 7 8,"M$(layer)", )"M9"]/' signoff/eba_top-eco.toml \
+	  > $(ECO_DIR)/eba_top-eco-layers.toml
+	signoff run $(ECO_DIR)/eba_top-eco-layers.toml --only frozen --out build/signoff_eco_layers || true
+	$(PYTHON) -c 'import json; items = json.load(open("build/signoff_eco_layers/report.json"))["checks"]["frozen"]["items"]; \
+	  [print(item["name"], item["text"].split(":")[0]) for item in items if item["name"].startswith("layer/")]'
