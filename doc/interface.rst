@@ -223,7 +223,8 @@ waiting for the pool's macros or for egress goes ahead of any eviction that has 
 Each 64-bit word of a stored beat carries eight check bits (SEC-DED). A single-bit error in a
 word is corrected and ``ECC_CORR`` counts one. A double-bit error in a word is detected: the word
 leaves as stored, ``egr_ecc_err`` is high on that beat and ``ECC_UNCORR`` counts one. ECC counters
-count words of beats that leave egress.
+count words of beats that leave egress. ``ECC_ERR_AT`` keeps the slot and peer of the first beat
+with an uncorrectable error (see Registers).
 
 Evictions
 ---------
@@ -410,6 +411,12 @@ an ERROR response instead.
      - WO, reads 0
      -
      - bits 7:0, peer whose unspent credits go back to ``FREE_CREDITS``
+   * - 0x044
+     - ``ECC_ERR_AT``
+     - RO, write clears
+     - 0
+     - bit 31 valid, bits 18:11 ``egr_peer``, bit 10 ``egr_evict``, bit 9 ``egr_last``, bits 8:0
+       ``egr_slot`` of the first beat with an uncorrectable error (added in release 1.2)
    * - 0x400 + 4p
      - ``PEER[p]``
      - RW
@@ -442,6 +449,22 @@ Error injection. While ``INJECT`` bit 0 is set, the first beat of the next store
 written with one codeword bit flipped (bit 1 clear) or two (bit 1 set), in the 64-bit word
 selected by bits 3:2. A bit position from 0 to 63 is a data bit of that word and 64 to 71 one of
 its check bits. The two positions must differ. Bit 0 clears when the beat is written.
+
+Error location. ``ECC_ERR_AT`` tells software where the first uncorrectable error since its last
+clear was seen. While bit 31 is 0, the first egress beat that is taken with ``egr_ecc_err`` high
+sets bit 31 and stores that beat's ``egr_slot`` in bits 8:0, ``egr_last`` in bit 9, ``egr_evict``
+in bit 10 and ``egr_peer`` in bits 18:11. Later errors leave the register as it is, and
+``ECC_UNCORR`` goes on counting them. A write of any value clears it, as for the counters. The
+other bits read as 0, and so do the fields while bit 31 is 0. For example, a double-bit error in
+the first beat of a message of peer 0x5A, matched from slot 0x181, reads 0x8002D181. The
+register was added in release 1.2, and release 1.1 reads 0x044 as 0 like any address not listed.
+
+Each register access is served in one cycle of ``core_clk`` on its way across the clocks. A read
+of ``ECC_ERR_AT`` shows the beats taken before that cycle. A clearing write acts at the end of
+it, and a beat with an uncorrectable error that is taken in the same cycle is still captured, so
+no error is lost. Bit 31 is then 1 and the fields are those of that beat. A core reset clears
+the register. A fabric reset alone leaves it as it is and capture goes on, and a clearing write
+that the fabric reset ends is done in full or not at all, as any other access is.
 
 Resets
 ------

@@ -117,6 +117,16 @@ SRAMs, clock gates and synchronizers stand behind wrappers (``eba_sram_*``,
 error-injection register that flips one or two chosen bits of the next pool write, so that
 correction and detection can be tested from the ports.
 
+Since release 1.2 the register block also keeps ``ECC_ERR_AT``, the slot, beat, kind and peer of
+the first beat that left egress with an uncorrectable error, so that software can find the
+message behind an ``ECC_UNCORR`` count. ``eba_regs`` watches the egress outputs (``egr_valid``,
+``egr_ready``, ``egr_ecc_err``, ``egr_slot``, ``egr_last``, ``egr_evict`` and ``egr_peer``) and
+loads the fields and sets the valid bit at the edge that takes such a beat while the valid bit is
+0. A write to the register is decoded when the request is taken, as a counter clear is, and acts
+in the cycle in which the access is served. In that cycle a capture goes ahead of the clear, so a
+beat taken then is kept and the valid bit stays 1. Only the valid bit has a reset. The fields read
+as 0 while it is 0, so their flops need none.
+
 The eviction list holds slot indexes and the tick count at which each became a candidate, in
 that order. A release or an eviction removes its slot wherever it stands. A candidate that finds
 the list full waits in an unlisted bitmap and joins the tail as room appears, so age order is
@@ -889,6 +899,11 @@ sixteen slots, they let four more of the pool's mutants survive the bench, 27 of
 port in any run. The bench is held to its release 1.0.1 form, so these banks keep their clocks, at a cost
 of about 0.4 mW in each pool.
 
+Release 1.2 adds ``ECC_ERR_AT`` for diagnosis in the field (see Units). The change is in the
+register block and the top's wiring alone and leaves the pool as it is. It is made as an ECO on
+the routed top of release 1.1, so the frozen RTL and bench stay as they are, and the RTL change
+and the bench's new run are patches that make applies to copies of them.
+
 Verification
 ------------
 
@@ -960,6 +975,15 @@ that it covers. A phase starts once its run has settled and its final checks hav
        in each pool every codeword position as a single error in every word, and every data bit
        paired with every check bit as a double error in every word
      - correction, ``egr_ecc_err``, counters read after each injection, in all four pools
+   * - ``error_capture``
+     - double-bit errors through ``INJECT`` in matched and evicted messages, in slots 511 and 0,
+       before and after clears and with no access between a clear and the error beats, then a
+       read and a clearing write of ``ECC_ERR_AT`` while an error beat waits at egress and is let
+       go at each core edge across the access, and fabric and core resets (added in release 1.2)
+     - capture, hold against later errors, clear, capture after a clear, the clear that meets an
+       error beat in one cycle (at each offset exactly one of the read and the clear holds the
+       beat), a clear cut by a fabric reset done in full or not at all, a core reset clearing it,
+       ``ECC_UNCORR`` beside it
    * - ``regs``
      - register reads and weight changes during the workload, then the phase
        ``credit_back_to_back``: updates of one peer, and of the two peers of one word, in

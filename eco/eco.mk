@@ -128,3 +128,31 @@ eco-layers: $(ECO_RESULTS)/6_final.def
 	signoff run $(ECO_DIR)/eba_top-eco-layers.toml --only frozen --out build/signoff_eco_layers || true
 	$(PYTHON) -c 'import json; items = json.load(open("build/signoff_eco_layers/report.json"))["checks"]["frozen"]["items"]; \
 	  [print(item["name"], item["text"].split(":")[0]) for item in items if item["name"].startswith("layer/")]'
+
+# The released bench, unpatched, on the patched RTL: every run of the released design
+# description. The failing runs are listed by name, and the target then fails.
+.PHONY: eco-bench-released
+
+ECO_RELEASED_DIR   := $(ECO_DIR)/released_bench
+ECO_RELEASED_FILES := $(ECO_RELEASED_DIR)/files.f
+ECO_RELEASED_BIN   := $(ECO_RELEASED_DIR)/sim/eba_tb
+ECO_RELEASED_RUNS   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eba_top.json"))["bench"]["plusargs"]))')
+
+$(ECO_RELEASED_FILES): $(ECO_RTL_STAMP) designs/eba_top-eco.json tb/eba_tb.f
+	mkdir -p $(@D)
+	printf '%s\n' $(wildcard rtl/macros/*.sv) $(ECO_TOP_FILES) $(SIM_BENCH) > $@
+
+$(ECO_RELEASED_BIN): $(ECO_RELEASED_FILES) $(SIM_BENCH)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -CFLAGS -O0 -Mdir $(@D)/obj -o ../eba_tb -f $< > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+eco-bench-released: $(ECO_RELEASED_BIN)
+	@failed=""; \
+	for run in $(ECO_RELEASED_RUNS); do \
+	  log=$(ECO_RELEASED_DIR)/$${run#+test=}.log; \
+	  $(ECO_RELEASED_BIN) $$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  tests/bench_verdict.sh $$log || failed="$$failed $${run#+test=}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "released bench on the patched RTL, failing runs:$$failed"; exit 1; fi; \
+	echo "released bench on the patched RTL: all $(words $(ECO_RELEASED_RUNS)) runs pass"
