@@ -11,7 +11,9 @@ mesh across the whole die.
 Release 1.1 is laid out from the RTL with clock gates on its held register banks (runs P-7 and
 T-14). The pool is signed off. The top has +60.4 ps of setup slack at SS and +9.0 ps of hold slack
 at FF, and passes every sign-off check but one DRC item, which is a limit of the sign-off command
-(Open items below), so the top is not signed off.
+(Open items below), so the top is not signed off. Release 1.2 adds the register ``ECC_ERR_AT`` by
+an ECO on that routed top (Zither-EBA late changes by ECO), and the hand-off carries the ECO'd
+top. Its ports, pins, outline and pools are those of release 1.1.
 What is seen at the ports and registers is given in the Zither-EBA interface. This note covers what the chip around the block has to provide
 and what it receives.
 
@@ -301,8 +303,8 @@ is 1. In ``func`` it must be held at 0, and the constraints hold it there by cas
      - ``core_clk``
      - chain 1 of pool (k - 1)/2, then flops of the south band along that stretch and of the
        west end
-     - 2,565 (chain 7: 2,559)
-     - inverted
+     - 2,565 (chain 1: 2,586, chain 7: 2,559)
+     - inverted (chain 1: as shifted in)
    * - 8
      - ``fabric_clk``
      - flops of the register port at the west end
@@ -310,11 +312,13 @@ is 1. In ``func`` it must be held at 0, and the constraints hold it there by cas
      - as shifted in
 
 Each pool chain holds 1,436 flops (P-7), and each core chain 1,129 of the top's (chain 7: 1,123,
-T-14). Every scan flop's only output is QN, so chains 0 to 7, with an odd number of flops, come
-out inverted at ``scan_out``. At both levels the flops sit in each chain leaf by leaf of the clock
-tree, in the order in which the leaves first appear along the chain, so that only the hops between
-leaves have a skew to cover (runs T-10 and P-6). In T-14 that leaves 548 hops between leaves at
-the top, where stitching by location gave 7,217, and 200 in each pool (P-7), where it gave 1,093. In ``func`` the core scan inputs,
+T-14). The 21 registers of ``ECC_ERR_AT`` joined chain 1 in release 1.2 (E-1), which makes it the
+longest at 2,586 flops and leaves chain 1 with an even count, so it comes out as shifted in. Every
+scan flop's only output is QN, so the core chains with an odd number of flops come out inverted at
+``scan_out``. At both levels the flops sit in each chain leaf by leaf of the clock tree, in the
+order in which the leaves first appear along the chain, so that only the hops between leaves have a
+skew to cover (runs T-10 and P-6). In T-14 that leaves 548 hops between leaves at the top, where
+stitching by location gave 7,217, and 200 in each pool (P-7), where it gave 1,093. In ``func`` the core scan inputs,
 which feed only the first flop of their pool chain, are false paths for setup and are still timed
 for hold.
 
@@ -380,8 +384,8 @@ top's figures are those of T-14 and the pool's those of P-7.
 Hand-off files
 --------------
 
-``make handoff`` first brings both layouts up to date and then writes the views of both levels
-into ``build/handoff/``. ``make handoff HANDOFF_AS_BUILT=1`` takes the layouts and the pool's
+``make handoff`` first brings both layouts and the ECO of release 1.2 up to date and then writes
+the views of the pool and of the ECO'd top into ``build/handoff/``. ``make handoff HANDOFF_AS_BUILT=1`` takes the layouts and the pool's
 views as they are built, without asking make whether they are older than their sources, because a
 fresh checkout makes every source look newer than a build folder's layouts. It stops if the top was
 laid out with other pool views than the ones it hands off. ``MANIFEST.txt`` gives the commit, the
