@@ -156,3 +156,12 @@ eco-bench-released: $(ECO_RELEASED_BIN)
 	done; \
 	if [ -n "$$failed" ]; then echo "released bench on the patched RTL, failing runs:$$failed"; exit 1; fi; \
 	echo "released bench on the patched RTL: all $(words $(ECO_RELEASED_RUNS)) runs pass"
+
+# Picture of the ECO'd top with the ECO's cells in red
+.PHONY: picture-eco
+picture-eco: doc/images/eba_top_eco.png
+
+doc/images/eba_top_eco.png: $(ECO_RESULTS)/6_final.def eco/eco_picture.py
+	$(PYTHON) eco/eco_picture.py $< $(ECO_DIR)/eco_picture.ppm '^(eco_|u_regs\.error_at|u_regs\.clear_error_at)' \
+	  $(TOP_PICTURE_LEFS)
+	convert $(ECO_DIR)/eco_picture.ppm -scale 200% -colors 16 $@

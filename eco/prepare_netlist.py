@@ -13,10 +13,8 @@ import argparse
 import gzip
 import math
 import re
-import sys
 from collections import defaultdict
 
-sys.setrecursionlimit(100000)
 
 STD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 STATE_CELL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
@@ -37,9 +35,8 @@ def liberty_groups(text, start):
 
 
 def read_liberty_pins(paths):
-    """Direction of every pin of every cell, and the logic function of combinational outputs."""
+    """Direction of every pin of every cell."""
     cells = {}
-    functions = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
@@ -54,27 +51,13 @@ def read_liberty_pins(paths):
                 direction = re.search(r'direction\s*:\s*"?(\w+)"?', group)
                 if direction:
                     pins.setdefault(match.group(2), direction.group(1))
-                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', group)
-                if function and direction and direction.group(1) == "output":
-                    functions[(name, match.group(2))] = function.group(1)
-    return cells, functions
-
-
-def compile_function(text):
-    """A Liberty function as a Python function of a dict of pin values."""
-    expression = text.replace("!", " not ").replace("*", " and ").replace("+", " or ")
-    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: m.group(1) if m.group(1) in ("not", "and", "or")
-                        else f"v[{m.group(1)!r}]", expression)
-    if "^" in expression:
-        raise SystemExit(f"function not handled: {text}")
-    return eval(f"lambda v: bool({expression})")
+    return cells
 
 
 class Netlist:
     """A flat structural Verilog netlist as written by synthesis or the layout."""
 
-    def __init__(self, path, liberty):
-        pins, self.functions = liberty
+    def __init__(self, path, pins):
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         text = re.sub(r"//[^\n]*", "", text)

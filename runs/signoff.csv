@@ -34,3 +34,21 @@ eba_top,setup_slack_ns,0.060377
 eba_top,synth_cells,21172
 eba_top,timed_endpoints,49559
 eba_top,wire_length_um,575630
+eba_top-eco,bench_egress_cycles_per_message,2
+eba_top-eco,bench_ingress_cycles_per_message,2
+eba_top-eco,bench_release_to_credit_cycles,6
+eba_top-eco,bench_release_to_egress_cycles,7
+eba_top-eco,cell_area_um2,5321.1
+eba_top-eco,cell_power_mw,13.1477
+eba_top-eco,core_area_um2,71602.1
+eba_top-eco,die_area_um2,72996.6
+eba_top-eco,excepted_endpoints,18566
+eba_top-eco,exceptions,15
+eba_top-eco,hold_slack_ns,0.009618
+eba_top-eco,max_delays_ns,13.611
+eba_top-eco,period_ns,1.111
+eba_top-eco,power_mw,326.94
+eba_top-eco,setup_slack_ns,0.060379
+eba_top-eco,synth_cells,21331
+eba_top-eco,timed_endpoints,49664
+eba_top-eco,wire_length_um,588596
