@@ -12,12 +12,15 @@ built in ASAP7 for 900 MHz at the slow corner: a top level `eba_top` and one har
 The picture is the routed top level of release 1.1 (run T-14 in `runs/`). The four pools sit in a
 row, west to east, with the control units and the three top memories at the west end, ingress and
 steering in the north band and the egress merge in the south band. `doc/images/eba_pool_route.png`
-shows one routed pool (P-7).
+shows one routed pool (P-7), and `doc/images/eba_top_eco.png` the cells that the ECO of
+release 1.2 added (E-2).
 
 ## Status
 
 `eba_pool` is signed off: **SIGNOFF PASS**. `eba_top` is **not signed off**: SIGNOFF OPEN on one
-item of the pending list, which is a limit of the sign-off command. Timing, clocks, crossings,
+item of the pending list, which is a limit of the sign-off command. The same holds for the top
+of release 1.2, `eba_top-eco`, which adds `ECC_ERR_AT` by an ECO on the routed top of 1.1 and is
+the top that the hand-off carries. Timing, clocks, crossings,
 the RTL and netlist comparisons, routing, LVS, power, static IR drop, gate-level simulation,
 coverage, mutants and the goals of release 1.1 pass at the top. DRC rule M4.W.3 marks 670 M4
 landings of the pool's supply vias on its memories' supply bars. The memories have no layout, and
@@ -38,6 +41,43 @@ the credit unit and the register block, followed a second review of the plan: a 
 sum of the weights, the `RECLAIM` register and the register port's answers around resets. The
 second put clock gates on the register banks that hold their value in nearly every cycle, with
 the power breakdown of run W-1 as its reason. Both levels were laid out again from it.
+
+## Release 1.2
+
+Release 1.2 is commit c31a0e2. It adds the register `ECC_ERR_AT` at offset 0x044, which holds
+the slot, beat, kind and peer of the first egress beat with an uncorrectable error since the last
+clear, for diagnosis in the field. The change was made as a late change is made on a frozen
+design: as an ECO on the routed top of release 1.1, with the RTL, bench and scripts of 1.1 left
+as they are, so that make still rebuilds that top exactly (`doc/eco.rst`). The RTL change and the
+bench's new run `error_capture` are patches in `eco/` that make applies to copies, and the pool
+is that of release 1.1. The hand-off carries the ECO'd top.
+
+S7_RESULTS
+
+| Figure | Target of 1.2 | 1.1 (S-6) | 1.2, ECO'd top (E-2, S-7) | Runs |
+|---|---|---|---|---|
+| Start cells moved | none | | 0 (none resized) | E-2 |
+| Cells added | at most 340, twice the patch's 170 | | 263, and 67 removed | E-1, E-2 |
+| Layers changed | M8 and M9 untouched | | M1 to M7; M8 and M9 untouched | E-2 |
+| Top setup slack, SS | at least +41.6 ps | +60.4 ps | +60.4 ps | E-2 |
+| Top hold slack, FF | at least +7.7 ps | +9.0 ps | +9.6 ps | E-2 |
+| Top cell area | at most 5,416.2 um2 | 5,297.1 um2 | 5,321.1 um2 | E-2 |
+| Top static drop, VDD and VSS | at most 1.80% | 1.53%, 1.61% | 1.53%, 1.61% | E-2 |
+| Top standard-cell power on the workload | at most 14.54 mW | 13.09 mW | 13.15 mW | E-2 |
+| Core-clock skew across the hierarchy, SS | at most 90 ps | 66.6 ps | 68.9 ps | E-2 |
+| Top hold buffers | under 3% of cell area | 2.05% | 2.04% | E-2 |
+| DRC of the top | M4.W.3 alone, at most 670 markers | 670 | 670 | E-2 |
+| Coverage from the patched bench | no lower than 1.1 | 100% lines, 99.4% branches | 100% lines, 99.43% branches | S-7 |
+| Mutants caught | at least 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | S-7 |
+
+The patched bench passes its 12 runs on the patched RTL and, in gate-level simulation, on the
+patched synthesis and the ECO'd top's final netlist. The released bench, unpatched, passes all
+its 12 runs on the patched RTL (`make eco-bench-released`), since a read of 0x044 returns 0
+there until an uncorrectable error is seen. The new logic has two cases that no test reaches from
+the ports: bit 9 (the beat) is always 0 at a capture, since `INJECT` corrupts only first beats,
+and the clear's port-open term changes nothing after a core reset. The sign-off draw put no
+mutant there. Release 1.1 has no spare cells, so this is a placement ECO. E-2 and `doc/eco.rst`
+give what a metal-only change would need on a next base.
 
 ## Release 1.1
 
@@ -150,9 +190,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
-the pool's layout through detailed placement with its own layout and floorplan checks and its
+the patched bench of release 1.2 on the patched RTL, the pool's layout through detailed placement with its own layout and floorplan checks and its
 early drop run, the equivalence check of that netlist against the RTL, and the early sign-off
-runs of both levels. It takes about 20 minutes on 15 cores. Other targets:
+runs of both levels. It takes about 25 minutes on 15 cores. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -161,8 +201,11 @@ runs of both levels. It takes about 20 minutes on 15 cores. Other targets:
 | `make place-pool`, `make place-top` | synthesis and layout through detailed placement |
 | `make timing-pool`, `make timing-top` | placed timing at both corners |
 | `make final-pool views-pool`, `make final-top` | both levels to GDS, and the pool's hand-off views |
-| `make signoff` | every level to GDS, the sign-off command on both, then `make own-checks` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
+| `make signoff` | every level to GDS and the ECO of release 1.2, the sign-off command on the pool, the top and the ECO'd top, then `make own-checks` and `make own-checks-eco` |
+| `make eco` | the ECO of release 1.2 on the routed top, to GDS (`make eco-patch` counts the patch alone) |
+| `make bench-eco`, `make eco-bench-released` | the patched bench on the patched RTL; the released bench on the patched RTL |
+| `make own-checks-eco`, `make eco-layers`, `make picture-eco` | the own checks of the ECO'd top; the layers that the ECO changed; its picture |
+| `make handoff` | the hand-off views of the pool and the ECO'd top in `build/handoff/`, with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
 | `make check-pin-order-pool`, `make check-pin-order-top` | each level's final pins against its pin-order table in `flow/` |
 | `make read-path-pool`, `make read-path-top` | the slot read path of each routed level at SS and FF, for the rebanking note |
 | `make exception-endpoints-top` | the endpoints that each exception and case analysis of the top's constraints covers on the routed netlist, for the integration notes |
@@ -190,4 +233,5 @@ README gives their versions and which step each one runs.
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `doc/rebanking.rst` | the payload memory's two banks, the bank mux in the read cycle and its slack |
 | `doc/integration.rst` | what chip integration needs: clocks, resets, budgets, scan, power, hand-off files, open items |
+| `doc/eco.rst` | the ECO flow of release 1.2 on the frozen routed top, and what a metal-only change would need |
 | `runs/` | the run table and a record of each run that decided something |
