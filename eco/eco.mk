@@ -81,7 +81,9 @@ eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 # The project's own checks on the ECO'd top: flat timing and skew across the hierarchy on the
 # sign-off run's extraction, hold buffers, scan shift through every chain, pin order and layers,
 # and the four-state reset of the patched RTL. The hold repair's log of the ECO joins those of
-# the flow, and its buffers carry the prefix eco_.
+# the flow, and its buffers carry the prefix eco_. Only the checks' own inputs are named anew:
+# naming the top's RTL anew would make the frozen top's synthesis out of date, and the check's
+# make would synthesize it again from the patched RTL.
 ECO_SIGNOFF    := build/signoff/eba_top-eco
 ECO_HOLD_LOGS  := $(ECO_DIR)/hold_logs
 ECO_OWN_CHECKS := flat-timing hold-buffers scan-shift-top pin-order four-state-reset
@@ -89,7 +91,7 @@ ECO_OWN_VARS    = OWN_DIR=build/own_checks/eco OWN_TOP_NETLIST=$(ECO_RESULTS)/6_
                   OWN_TOP_DEF=$(ECO_RESULTS)/6_final.def TOP_REPORTS=$(ECO_REPORTS) TOP_LOGS=$(ECO_HOLD_LOGS) \
                   'OWN_HOLD_NAME_PATTERN=$(subst ^,^(eco_)?,$(OWN_HOLD_NAME_PATTERN))' \
                   OWN_FLAT_TOP=$(ECO_SIGNOFF)/layout/final.v OWN_FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef \
-                  'TOP_FILES=$(ECO_TOP_FILES)'
+                  'OWN_RESET_FILES=$(OWN_MACRO_MODELS) $(ECO_TOP_FILES) tb/cells/ICGx1_ASAP7_75t_R.sv tests/reset_idle_tb.sv'
 
 .PHONY: own-checks-eco
 own-checks-eco: $(ECO_RESULTS)/6_final.def
