@@ -44,7 +44,7 @@ the power breakdown of run W-1 as its reason. Both levels were laid out again fr
 
 ## Release 1.2
 
-Release 1.2 is commit c31a0e2. It adds the register `ECC_ERR_AT` at offset 0x044, which holds
+Release 1.2 is commit 71e2bfb. It adds the register `ECC_ERR_AT` at offset 0x044, which holds
 the slot, beat, kind and peer of the first egress beat with an uncorrectable error since the last
 clear, for diagnosis in the field. The change was made as a late change is made on a frozen
 design: as an ECO on the routed top of release 1.1, with the RTL, bench and scripts of 1.1 left
@@ -52,7 +52,22 @@ as they are, so that make still rebuilds that top exactly (`doc/eco.rst`). The R
 bench's new run `error_capture` are patches in `eco/` that make applies to copies, and the pool
 is that of release 1.1. The hand-off carries the ECO'd top.
 
-S7_RESULTS
+`make signoff` ran on it in a fresh clone with the lock beside it, an empty build folder and an
+empty environment (run S-7 in `runs/`) and exited 0 after 76 minutes:
+
+* `eba_pool`: **SIGNOFF PASS**, its record that of release 1.1.
+* `eba_top`, the frozen top of 1.1: SIGNOFF OPEN on the pending DRC tool item alone, its record
+  that of release 1.1.
+* `eba_top-eco`, the ECO'd top: SIGNOFF OPEN on the same DRC tool item alone (670 markers of
+  M4.W.3, no other rule), with `frozen`, `equiv` against the patched synthesis, `rtl` against the
+  patched RTL, gate-level simulation, LVS, `record` and `goals` among its 30 passed checks.
+  **The top is not signed off.**
+* Own checks: 12 of 12, and 5 of 5 on the ECO'd top.
+
+`signoff run --release` on each configuration of the same build gave **SIGNOFF PASS** for
+`eba_pool` and SIGNOFF FAIL for both tops on their DRC tool item alone (S-7R). `make handoff`
+wrote the views of the pool and the ECO'd top in 26 s, and CI passed with 11 steps. The
+commits after 71e2bfb change only documents and run records.
 
 | Figure | Target of 1.2 | 1.1 (S-6) | 1.2, ECO'd top (E-2, S-7) | Runs |
 |---|---|---|---|---|
@@ -155,7 +170,8 @@ committed record still held the figures of the top before the RTL change; those 
 recorded after the release commit (S-4r, commit 6396c66). On that record `signoff run --release`
 gave SIGNOFF PASS for `eba_pool` and SIGNOFF FAIL for `eba_top` on its DRC item alone.
 
-The table gives the figures of release 1.1.
+The table gives the figures of release 1.1, whose pool and frozen top release 1.2 keeps; the ECO'd
+top's figures are in the section on release 1.2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
