@@ -470,8 +470,8 @@ Every open sign-off item stands in ``signoff/pending`` with its figure.
      - State
      - Reason
    * - DRC rule M4.W.3, 670 markers
-     - ``eba_top``
-     - open, a limit of the sign-off command (T-9, T-12, T-14)
+     - ``eba_top``, and the ECO'd top of release 1.2
+     - open, a limit of the sign-off command (T-9, T-12, T-14, E-2, S-7)
      - Every marker is an M4 landing of the pool's M4-to-M5 supply vias on a memory's supply
        bar. The memories have no layout, and the top's run takes only the top's own memories as
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
