@@ -60,7 +60,7 @@ Release runs
 
    SIGNOFF PASS eba_pool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL eba_top (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
-   S7R_ECO
+   SIGNOFF FAIL eba_top-eco (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
 
 A release admits no open item, so each top fails there on its DRC tool item alone.
 

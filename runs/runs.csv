@@ -75,3 +75,4 @@ E-1,eba_top,ECO patch,,,,,,,c31a0e2,"patched RTL (ECC_ERR_AT) synthesized: 21338
 E-2,eba_top,ECO layout,60.4,0,9.6,0,670,5321.1,c31a0e2,"ECO on the routed top of 1.1: 263 cells added, 67 removed, 0 moved or resized, 1671 nets rerouted, M1 to M7 changed, M8 and M9 untouched; two new leaf buffers for 13 registers; flat skew 68.9 ps SS; drop 1.53% VDD, 1.61% VSS; standard-cell power 13.15 mW; sign-off run with --record OPEN on the DRC tool item, levels and power taken again once the pool run had passed"
 S-7a,all,sign-off,60.4,0,9.6,0,670,5321.1,c31a0e2,"first clean make signoff of release 1.2: pool PASS, both tops OPEN on the DRC tool item, own checks 12 of 12, then own-checks-eco failed: its make resynthesized the frozen top from the patched RTL (fixed in 71e2bfb); CI 11 of 11 in 1617 s beside it"
 S-7,all,sign-off,60.4,0,9.6,0,670,5321.1,71e2bfb,"release run of 1.2: clean make signoff in a fresh clone with the lock beside it, 76 min, exit 0: pool PASS (29 passed); frozen top OPEN and ECO'd top OPEN (30 passed, frozen, equiv, rtl, gatesim, record and goals among them) on the pending DRC tool item alone; own checks 12 of 12 and 5 of 5 on the ECO'd top; layouts equal to P-7, T-14 and E-2; handoff 26 s"
+S-7R,all,release,60.4,0,9.6,0,670,5321.1,71e2bfb,"signoff run --release on S-7's build: pool SIGNOFF PASS (29 passed); frozen top SIGNOFF FAIL on the DRC tool item alone (29 passed); ECO'd top SIGNOFF FAIL on the DRC tool item alone (30 passed), 670 markers of M4.W.3 in each"
