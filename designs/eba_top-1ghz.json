@@ -1,0 +1,96 @@
+{
+  "top": "eba_top",
+  "files": [
+    "build/eco/src/rtl/eba_clock_gate.sv",
+    "build/eco/src/rtl/eba_sync.sv",
+    "build/eco/src/rtl/eba_reset_sync.sv",
+    "build/eco/src/rtl/eba_sram_128x64.sv",
+    "build/eco/src/rtl/eba_sram_256x32.sv",
+    "build/eco/src/rtl/eba_sram_256x34.sv",
+    "build/eco/src/rtl/eba_regfile_128x64.sv",
+    "build/eco/src/rtl/eba_ecc_encode.sv",
+    "build/eco/src/rtl/eba_ecc_decode.sv",
+    "build/eco/src/rtl/eba_pool_store.sv",
+    "build/eco/src/rtl/eba_slot_alloc.sv",
+    "build/eco/src/rtl/eba_evict_list.sv",
+    "build/eco/src/rtl/eba_pool.sv",
+    "build/eco/src/rtl/eba_ingress.sv",
+    "build/eco/src/rtl/eba_desc.sv",
+    "build/eco/src/rtl/eba_release.sv",
+    "build/eco/src/rtl/eba_credit.sv",
+    "build/eco/src/rtl/eba_egress.sv",
+    "build/eco/src/rtl/eba_notice.sv",
+    "build/eco/src/rtl/eba_ahb_slave.sv",
+    "build/eco/src/rtl/eba_regs.sv",
+    "build/eco/src/rtl/eba_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eba_tb",
+    "files": [
+      "build/eco/src/tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "build/eco/src/tb/eba_model.sv",
+      "build/eco/src/tb/eba_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=evict_race",
+      "+test=rel_errors,reclaim",
+      "+test=nocredit_framing,stale_credit",
+      "+test=gaps,budget",
+      "+test=one_pool",
+      "+test=slow_matcher",
+      "+test=ecc,error_capture",
+      "+test=regs,clear_access",
+      "+test=resets,reg_resets",
+      "+test=all_evicted"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/tb/eba_model.sv",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeregfile_128x64",
+    "eba_pool",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/eba_top-1ghz/config.mk",
+    "sdc": [
+      "constraints/eba_top-1ghz.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
