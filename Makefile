@@ -268,6 +268,9 @@ doc/images/eba_pool_route.png: $(POOL_RESULTS)/6_final.def flow/scripts/save_pic
 # Release 1.2: the ECO of the routed top
 -include eco/eco.mk
 
+# Release 1.3: the 1 GHz speed grade of both levels
+-include flow/grade_1ghz.mk
+
 # the project's own checks of the targets that sign-off does not measure
 include scripts/signoff/checks.mk
 
@@ -294,38 +297,59 @@ model:
 
 # What CI runs on every landing: the benches at both levels and the patched bench of release 1.2
 # on the patched RTL, the pool's layout through detailed placement with its checks and its early
-# drop run, equivalence with the RTL, and the early sign-off run at both levels. Every step
-# runs, and any that failed fails the whole.
+# drop run, equivalence with the RTL, and the early sign-off run at both levels; beside them, in a
+# second stream with a log of its own, the early sign-off runs of the 1 GHz grade's two levels.
+# Every step runs, and any that failed fails the whole.
 CI_STEPS := bench-pool bench-top bench-eco place-pool layout-checks-pool check-floorplan-pool \
             check-floorplan-pool-refuses equivalence-pool early-pool early-drop-pool early-top
+CI_GRADE_STEPS := early-pool-1ghz early-top-1ghz
+CI_GRADE_LOG   := build/ci_grade.log
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# $(1) steps; prints a line "ci: N passed, M failed" last
+define ci_stream
+	passed=0; failed=0; \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "ci: $$passed passed, $$failed failed"
+endef
+
+# The platform copy and the patched sources are made first, since both streams read them.
+ci:
+	$(MAKE) --no-print-directory platform eco-sources
+	@mkdir -p $(dir $(CI_GRADE_LOG)); \
+	( $(call ci_stream,$(CI_GRADE_STEPS)) ) > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
+	$(call ci_stream,$(CI_STEPS)) | tee build/ci_main.log; \
+	wait $$grade; \
+	echo "== the 1 GHz grade's steps, from $(CI_GRADE_LOG)"; cat $(CI_GRADE_LOG); \
+	main=$$(tail -1 build/ci_main.log); second=$$(tail -1 $(CI_GRADE_LOG)); \
+	echo "ci: main $${main#ci: }; grade $${second#ci: }"; \
+	[ "$$main" = "ci: $(words $(CI_STEPS)) passed, 0 failed" ] && [ "$$second" = "ci: $(words $(CI_GRADE_STEPS)) passed, 0 failed" ]
 
 # Every level to GDS, the pool first since the top reads its views, then the ECO of release 1.2
-# on the routed top, the sign-off command on the pool, the top and the ECO'd top, and the
-# project's own checks of both levels and of the ECO'd top.
+# on the routed top and the 1 GHz grade of both levels, the sign-off command on the five
+# configurations, and the project's own checks of both levels, of the ECO'd top and of the grade.
 # Each step after the layouts runs even if one before it failed; any failure fails the whole.
 # The top's steps name the hand-off views, which did not exist yet when this make started, so
-# that they do not inherit its choice of the placed pool's abstract.
+# that they do not inherit its choice of the placed pool's abstract. Each top's run reads its
+# pool's run, so the runs go one at a time, each pool ahead of its tops.
 signoff:
 	$(MAKE) final-pool views-pool
 	$(MAKE) pool-handoff-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) final-top gds-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) eco-sources eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
+	$(MAKE) grade-1ghz
 	@status=0; \
 	signoff run signoff/eba_pool.toml || status=1; \
 	signoff run signoff/eba_top.toml || status=1; \
 	signoff run signoff/eba_top-eco.toml || status=1; \
+	signoff run signoff/eba_pool-1ghz.toml || status=1; \
+	signoff run signoff/eba_top-1ghz.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
 
 clean:

@@ -40,9 +40,12 @@ ifeq ($(HANDOFF_AS_BUILT),)
 	$(MAKE) --no-print-directory final-top gds-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-views TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory grade-1ghz
+	$(MAKE) --no-print-directory handoff-1ghz
 else
 	@$(HANDOFF_POOL_VIEWS_AGREE) || { echo "handoff: the top was laid out with other pool views than $(POOL_VIEWS)"; exit 1; }
 	$(MAKE) --no-print-directory handoff-views TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) $(addprefix -o ,$(HANDOFF_BUILT))
+	$(MAKE) --no-print-directory handoff-1ghz HANDOFF_AS_BUILT=1
 endif
 
 handoff-views: $(HANDOFF_FILES)

@@ -96,3 +96,13 @@ hold-buffer-groups-pool:
 	  openroad -no_init -no_splash -exit scripts/hold_buffer_groups.tcl > $(REPORTS_DIR)/eba_pool_hold_buffers.log 2>&1 \
 	  || { tail -5 $(REPORTS_DIR)/eba_pool_hold_buffers.log; exit 1; }
 	grep "buffers .* um2" $(REPORTS_DIR)/eba_pool_hold_buffers.log
+
+# Worst setup path of each class of the top's known long paths at the slow corner, on the routed
+# top as it stands (run records of the 1 GHz grade)
+.PHONY: path-classes-top
+path-classes-top:
+	mkdir -p $(REPORTS_DIR)
+	READ_CORNER=slow READ_LIBS='$(READ_LIBS_top_slow)' READ_SDC=$(READ_SDC_top) \
+	  READ_DB=$(READ_LAYOUT_top).odb READ_SPEF=$(READ_LAYOUT_top).spef \
+	  $(call run_pnr_script,flow/scripts/report_path_classes.tcl,$(REPORTS_DIR)/eba_top_path_classes.log)
+	grep -v "^read \|^\[\|generated-by" $(REPORTS_DIR)/eba_top_path_classes.log > $(REPORTS_DIR)/eba_top_path_classes.txt

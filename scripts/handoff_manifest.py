@@ -47,7 +47,14 @@ def main():
         lines.append(f"{'':9} 6_final.odb {sha256(database)}, written {written(database)}")
     lines += ["", "Files", "", f"{'bytes':>11}  {'sha256':64}  {'run':9} file"]
     count = 0
-    for root, _, names in sorted(os.walk(folder)):
+    beside = []
+    for root, folders, names in sorted(os.walk(folder)):
+        # a folder with a manifest of its own is another hand-off, such as a speed grade's
+        for inner in sorted(folders):
+            if os.path.isfile(os.path.join(root, inner, "MANIFEST.txt")):
+                beside.append(os.path.relpath(os.path.join(root, inner), folder))
+        folders[:] = sorted(inner for inner in folders
+                            if not os.path.isfile(os.path.join(root, inner, "MANIFEST.txt")))
         for name in sorted(names):
             path = os.path.join(root, name)
             relative = os.path.relpath(path, folder)
@@ -56,6 +63,8 @@ def main():
             level = next((level for level in runs if os.path.basename(path).startswith(level)), "-")
             lines.append(f"{os.path.getsize(path):>11}  {sha256(path)}  {level:9} {relative}")
             count += 1
+    if beside:
+        lines += ["", "Beside these, with manifests of their own: " + ", ".join(beside)]
     with open(os.path.join(folder, "MANIFEST.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"{folder}/MANIFEST.txt: {count} files, commit {state}")

@@ -102,4 +102,12 @@ puts [format "      %s earliest %.1f ps at %s" $clock {*}$earliest]
 puts [format "      %s latest %.1f ps at %s" $clock {*}$latest]
 verdict [expr {$skew <= $skew_limit}] \
   [format "%s skew %.1f ps over %d register and macro clock pins, at most %.0f" $clock $skew [llength $pins] $skew_limit]
+
+# worst paths for the run records, into the log alone; FLAT_PATHS gives their number
+if {[info exists ::env(FLAT_PATHS)]} {
+  report_checks -path_delay max -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -format end
+  report_checks -path_delay min -group_path_count $::env(FLAT_PATHS) -endpoint_path_count 1 -format end
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+}
+
 finish

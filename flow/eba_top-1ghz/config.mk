@@ -1,0 +1,16 @@
+# eba_top layout settings of the 1 GHz speed grade. The grade reuses the frozen settings and hook
+# scripts of release 1.1 (flow/eba_top) and changes only what is named below.
+
+include $(dir $(DESIGN_CONFIG))../eba_top/config.mk
+
+# The frozen settings name their hook scripts from the folder of the design settings: the
+# grade's hooks are the frozen ones unless named again below.
+TOP_FLOW_DIR := $(PROJECT_DIR)/flow/eba_top
+GRADE_FLOW_DIR := $(PROJECT_DIR)/flow/eba_top-1ghz
+
+# the grade's constraints; the netlist and the pool's views come from the grade's make
+export SDC_FILE = $(PROJECT_DIR)/constraints/eba_top-1ghz.sdc
+
+# The grade's pool GDS joins the top's once the grade's pool flow has written it.
+POOL_DIR ?= build/eba_pool-1ghz
+POOL_GDS := $(wildcard $(PROJECT_DIR)/$(POOL_DIR)/orfs/results/asap7/eba_pool/base/6_final.gds)
