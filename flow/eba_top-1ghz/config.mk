@@ -14,3 +14,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/eba_top-1ghz.sdc
 # The grade's pool GDS joins the top's once the grade's pool flow has written it.
 POOL_DIR ?= build/eba_pool-1ghz
 POOL_GDS := $(wildcard $(PROJECT_DIR)/$(POOL_DIR)/orfs/results/asap7/eba_pool/base/6_final.gds)
+
+
+# Hold repair on the detailed routes aims 26 ps above zero, where 1.1 aims 16. At 1.0 ns sign-off
+# read the top's hold 11 to 15 ps below the router's extraction on registers at the end of long,
+# weak clock branches, and missed by 0.016 ps on a pool output into the ingress (run C-2).
+export TOP_ROUTE_HOLD_MARGIN = 26
