@@ -144,6 +144,60 @@ pool a worst setup slack of 65.8 ps, where the sign-off run, with its own extrac
 80.3 ps (P-5), so the two differ by some picoseconds on any one path. The pool's worst path runs
 through ECC correction (P-5), not through the read cycle.
 
+The read cycle at 1 GHz
+-----------------------
+
+The 1 GHz speed grade of release 1.3 takes the same pool RTL to a 1.0 ns core clock (Zither-EBA
+integration notes, The 1 GHz speed grade). The table sets its read cycle beside that of release
+1.1 at 900 MHz, both from ``make read-path-pool`` (``make read-path-pool-1ghz`` for the grade) on
+the final layouts, P-7 for 1.1 and C-1 for the grade. Figures through a memory are estimates, as
+above.
+
+.. list-table:: Paths of the read cycle at 900 MHz (P-7) and at 1 GHz (C-1), make read-path-pool
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS, 900 MHz (ps)
+     - Setup at SS, 1 GHz (ps)
+     - Hold at FF, 900 MHz (ps)
+     - Hold at FF, 1 GHz (ps)
+   * - Payload macro, bank mux, read data register (estimate)
+     - 619.9
+     - 501.2
+     - 196.5
+     - 196.8
+   * - The same, bank 0 only (estimate)
+     - 619.9
+     - 501.2
+     - 198.0
+     - 200.8
+   * - The same, bank 1 only (estimate)
+     - 628.6
+     - 515.5
+     - 196.5
+     - 196.8
+   * - Check macro to ``raw_check`` (estimate)
+     - 749.6
+     - 637.6
+     - 181.6
+     - 187.9
+   * - Bank select flop, through the mux, to the read data register
+     - 414.8
+     - 346.8
+     - 56.4
+     - 66.4
+   * - Address and bank enable into the payload macros, E1 to E2 (estimate)
+     - 355.9
+     - 267.7
+     - 16.8
+     - 11.7
+
+The shorter cycle takes 111 ps from every setup figure, and the grade's layout gives some of it
+back on the bank select (68 ps lost). The read cycle keeps about 500 ps in hand at 1 GHz, and the
+bank select, still the longest path into the read data register, about 350 ps. The pool's worst
+path at 1 GHz lies elsewhere, from the write beat input into the beat clock gate, with 58.3 ps
+at sign-off (run C-1).
+
 The far pool at the top
 -----------------------
 

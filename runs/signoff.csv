@@ -16,6 +16,23 @@ eba_pool,setup_slack_ns,0.104408
 eba_pool,synth_cells,13028
 eba_pool,timed_endpoints,16283
 eba_pool,wire_length_um,149002
+eba_pool-1ghz,bench_egress_cycles_per_message,2
+eba_pool-1ghz,bench_ingress_cycles_per_message,2
+eba_pool-1ghz,bench_release_to_credit_cycles,6
+eba_pool-1ghz,bench_release_to_egress_cycles,7
+eba_pool-1ghz,cell_area_um2,2298.95
+eba_pool-1ghz,cell_power_mw,3.74952
+eba_pool-1ghz,core_area_um2,10587.8
+eba_pool-1ghz,die_area_um2,11037
+eba_pool-1ghz,excepted_endpoints,0
+eba_pool-1ghz,exceptions,1
+eba_pool-1ghz,hold_slack_ns,0.001624
+eba_pool-1ghz,period_ns,1
+eba_pool-1ghz,power_mw,79.6324
+eba_pool-1ghz,setup_slack_ns,0.058321
+eba_pool-1ghz,synth_cells,12939
+eba_pool-1ghz,timed_endpoints,16427
+eba_pool-1ghz,wire_length_um,152525
 eba_top,bench_egress_cycles_per_message,2.0015
 eba_top,bench_ingress_cycles_per_message,2
 eba_top,bench_release_to_credit_cycles,6
@@ -34,6 +51,24 @@ eba_top,setup_slack_ns,0.060377
 eba_top,synth_cells,21172
 eba_top,timed_endpoints,49559
 eba_top,wire_length_um,575630
+eba_top-1ghz,bench_egress_cycles_per_message,2
+eba_top-1ghz,bench_ingress_cycles_per_message,2
+eba_top-1ghz,bench_release_to_credit_cycles,6
+eba_top-1ghz,bench_release_to_egress_cycles,7
+eba_top-1ghz,cell_area_um2,5236.8
+eba_top-1ghz,cell_power_mw,14.3541
+eba_top-1ghz,core_area_um2,71602.1
+eba_top-1ghz,die_area_um2,72996.6
+eba_top-1ghz,excepted_endpoints,18566
+eba_top-1ghz,exceptions,15
+eba_top-1ghz,hold_slack_ns,-1.6e-05
+eba_top-1ghz,max_delays_ns,13.5
+eba_top-1ghz,period_ns,1
+eba_top-1ghz,power_mw,364.155
+eba_top-1ghz,setup_slack_ns,0.018057
+eba_top-1ghz,synth_cells,21307
+eba_top-1ghz,timed_endpoints,49664
+eba_top-1ghz,wire_length_um,579835
 eba_top-eco,bench_egress_cycles_per_message,2
 eba_top-eco,bench_ingress_cycles_per_message,2
 eba_top-eco,bench_release_to_credit_cycles,6
