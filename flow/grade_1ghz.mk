@@ -84,7 +84,8 @@ signoff-$(GRADE):
 # The project's own checks on the grade: the same checks as on release 1.1's layouts, on the
 # grade's layouts, sign-off netlists and extraction, against the grade's constraints (flat timing
 # and skew at 1.0 ns).
-GRADE_OWN_VARS = $(GRADE_TOP_VARS) OWN_DIR=build/own_checks/$(GRADE)$(if $(filter 1,$(OWN_PLACED)),_placed)
+GRADE_OWN_VARS = $(GRADE_TOP_VARS) OWN_DIR=build/own_checks/$(GRADE)$(if $(filter 1,$(OWN_PLACED)),_placed) \
+  'OWN_HOLD_NAME_PATTERN=$(OWN_HOLD_NAME_PATTERN_1GHZ)' 'OWN_HOLD_LOG_PATTERN=$(OWN_HOLD_LOG_PATTERN_1GHZ)'
 ifneq ($(OWN_PLACED),1)
 GRADE_OWN_VARS += OWN_SIGNOFF_NETLISTS='$(GRADE_SIGNOFF_POOL)/layout/final.v $(GRADE_SIGNOFF_TOP)/layout/final.v' \
   OWN_FLAT_POOL=$(GRADE_SIGNOFF_POOL)/layout/final.v OWN_FLAT_TOP=$(GRADE_SIGNOFF_TOP)/layout/final.v \
@@ -175,4 +176,5 @@ bench-error-capture-periods: $(GRADE_BENCH_BIN)
 	done
 
 # the grade's own scripts among the stages' prerequisites
+$(GRADE_TOP_RESULTS)/4_cts.odb: flow/eba_top-$(GRADE)/cts_repair.tcl
 $(GRADE_POOL_RESULTS)/2_floorplan.odb: flow/eba_pool-$(GRADE)/pins.tcl flow/eba_pool-$(GRADE)/pin_places.txt

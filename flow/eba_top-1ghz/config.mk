@@ -20,3 +20,7 @@ POOL_GDS := $(wildcard $(PROJECT_DIR)/$(POOL_DIR)/orfs/results/asap7/eba_pool/ba
 # read the top's hold 11 to 15 ps below the router's extraction on registers at the end of long,
 # weak clock branches, and missed by 0.016 ps on a pool output into the ingress (run C-2).
 export TOP_ROUTE_HOLD_MARGIN = 26
+
+# after the clock tree: the frozen steps, then a delay cell on each top register that a pool output
+# drives directly (run C-4)
+export POST_CTS_TCL = $(GRADE_FLOW_DIR)/cts_repair.tcl
