@@ -457,10 +457,66 @@ The views need some care in a parent flow:
 * Memory timing is typical-only, and the constraints give the memories a 10% derate, so every
   path through a memory is an estimate.
 
+The 1 GHz speed grade
+---------------------
+
+Release 1.3 adds a speed grade of both levels at a core clock of 1.0 ns (1 GHz), beside the
+released designs at 900 MHz. It has the function of release 1.2 (the pool's RTL of 1.1, the top's
+patched RTL with ``ECC_ERR_AT``), the same outline of each level, the same ports and the same pin
+order at both levels, so it drops into the chip where 1.2 does. At two cycles a message it moves
+256 Gb/s each way. Its configurations are ``signoff/eba_pool-1ghz.toml`` and
+``signoff/eba_top-1ghz.toml``, and ``make handoff`` writes its views into
+``build/handoff/1ghz/``, with the same files as the table below.
+
+The grade's constraints (``constraints/eba_*-1ghz*.sdc``) are the ones of 1.1 but for these
+values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz
+     - 1 GHz grade
+     - Reason
+   * - ``core_clk`` in ``func``
+     - 1.111 ns
+     - 1.0 ns
+     - the grade
+   * - Bound on the register crossing, each way
+     - 1,111 ps
+     - 1,000 ps
+     - one core cycle, as before
+   * - Bound on ``core_rst_n`` to its synchronizer
+     - 1,111 ps
+     - 1,000 ps
+     - one cycle of the reset's own domain, as before
+   * - The pool's own share of each registered port path
+     - 411 ps
+     - 300 ps
+     - The top keeps its 700 ps, because its side of these paths crosses the strip.
+
+Every other exception of 1.1, the case analysis on ``scan_en`` and the whole ``shift`` mode are
+carried over unchanged, each with its reason as the table above gives it, and none is dropped.
+The port budgets of the top stay in ns as at 900 MHz (450 ps for ingress, credit return and
+egress, 600 ps for the match releases and notices, 1.25 ns for the register port), so the block's own
+share of each port path is 111 ps shorter than before. The fabric clock and the scan shift clock are
+unchanged.
+
+The pool of the grade takes no SLVT cells, and its pins stand exactly where the pool of 1.1 has
+them (run C-1). The top takes SLVT on the paths that need it (2.9% of its cells), and it has a
+delay cell on each of the 91 registers that a pool output drives directly and behind each of the
+17 match release inputs, since the flow's own extraction reads the hold of those ends 11 to 15 ps
+better than sign-off and flat timing do (runs C-2 to C-6). The core reset
+keeps the least setup slack at the top (+23.7 ps at SS), because its 450 ps budget counts from the
+mean clock arrival and its bound is one core cycle.
+The views of the grade's pool carry a clock latency of 213 ps at SS (C-1), against 208 ps in 1.1.
+The grade's core scan chains hold 2,567 flops each (chain 7: 2,566), each pool chain 1,436 as in
+1.1, and chain 8 holds 72. Each core chain comes out inverted at ``scan_out``.
+
 Open items
 ----------
 
-Every open sign-off item stands in ``signoff/pending`` with its figure.
+Every open sign-off item stands in ``tb/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +533,18 @@ Every open sign-off item stands in ``signoff/pending`` with its figure.
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
        own check ``memory-landings`` stands in for it. All 3,130 such landings in the pool lie on a
        bar of their own net (S-4, S-5, T-14).
+   * - DRC rule M4.W.3 on the grade's top
+     - ``eba_top-1ghz``
+     - open, a limit of the sign-off command (F-1, C-2, S-8)
+     - The same item as above, on the grade's pool. The own check ``memory-landings`` passes on
+       the grade's pool too (3,130 of 3,130).
+   * - The patched bench's run ``ecc,error_capture`` at 1.0 ns, and with it coverage, mutants
+       and its gate-level runs
+     - ``eba_top-1ghz``
+     - open, a fault of the frozen bench (run B-3)
+     - The run's sweep waits for a phase between the two clocks that a 1.0 ns core period never
+       gives, and near 1.0 ns its steps cross in different numbers of core edges. The other 11
+       runs pass at 1.0 ns. The bench is frozen, so the grade's top is not signed off.
    * - Eviction-list mutant, ``match[22]`` of ``u_pool1``
      - ``eba_top``
      - closed, caught by ``slow_matcher`` (run B-1)

@@ -178,3 +178,16 @@ bench-error-capture-periods: $(GRADE_BENCH_BIN)
 # the grade's own scripts among the stages' prerequisites
 $(GRADE_TOP_RESULTS)/4_cts.odb: flow/eba_top-$(GRADE)/cts_repair.tcl
 $(GRADE_POOL_RESULTS)/2_floorplan.odb: flow/eba_pool-$(GRADE)/pins.tcl flow/eba_pool-$(GRADE)/pin_places.txt
+
+# picture of the grade's routed top, scaled down to a small file
+.PHONY: picture-top-$(GRADE)
+picture-top-$(GRADE): doc/images/eba_top-$(GRADE)_route.png
+
+GRADE_PICTURE_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                     $(call macro_lefs,$(TOP_MACROS)) $(GRADE_TOP_DIR)/pool_handoff/eba_pool.lef
+
+doc/images/eba_top-$(GRADE)_route.png: $(GRADE_TOP_RESULTS)/6_final.def flow/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(GRADE_PICTURE_LEFS)' PICTURE_DEF=$< \
+	  PICTURE_PNG=$(GRADE_TOP_DIR)/route_full.png openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl \
+	  > $(GRADE_TOP_DIR)/picture.log 2>&1
+	convert $(GRADE_TOP_DIR)/route_full.png -resize 1800x -colors 64 $@

@@ -76,3 +76,20 @@ E-2,eba_top,ECO layout,60.4,0,9.6,0,670,5321.1,c31a0e2,"ECO on the routed top of
 S-7a,all,sign-off,60.4,0,9.6,0,670,5321.1,c31a0e2,"first clean make signoff of release 1.2: pool PASS, both tops OPEN on the DRC tool item, own checks 12 of 12, then own-checks-eco failed: its make resynthesized the frozen top from the patched RTL (fixed in 71e2bfb); CI 11 of 11 in 1617 s beside it"
 S-7,all,sign-off,60.4,0,9.6,0,670,5321.1,71e2bfb,"release run of 1.2: clean make signoff in a fresh clone with the lock beside it, 76 min, exit 0: pool PASS (29 passed); frozen top OPEN and ECO'd top OPEN (30 passed, frozen, equiv, rtl, gatesim, record and goals among them) on the pending DRC tool item alone; own checks 12 of 12 and 5 of 5 on the ECO'd top; layouts equal to P-7, T-14 and E-2; handoff 26 s"
 S-7R,all,release,60.4,0,9.6,0,670,5321.1,71e2bfb,"signoff run --release on S-7's build: pool SIGNOFF PASS (29 passed); frozen top SIGNOFF FAIL on the DRC tool item alone (29 passed); ECO'd top SIGNOFF FAIL on the DRC tool item alone (30 passed), 670 markers of M4.W.3 in each"
+F-1,eba_pool-1ghz,sign-off,71.6,0,10.1,0,0,2284.2,292d4b4,"1 GHz grade, first layout with the flow of 1.1 and SLVT free: placement +45.8 ps ideal (bank select into the memories); SIGNOFF FAIL on record alone; hold buffers 3.30% (over 3%), 612 SLVT cells, 575 of 658 pins moved within their groups"
+F-1,eba_top-1ghz,sign-off,12.9,0,3.2,0,1149,5238.6,292d4b4,"1 GHz grade, first layout: placement -139.6 ps before the flow's repair (peer check into the pools), +67.0 after; flat +7.9 setup, +3.8 hold, 54.6 ps skew; bench, coverage, mutants and gatesim fail on the patched bench's error_capture at 1.0 ns (B-3); DRC tool item 1149 markers; SLVT 2.6%"
+C-1a,eba_pool-1ghz,detailed route,64.7,0,6.4,0,,,292d4b4,"no SLVT: hold buffers 874, 2.69%; router's figures"
+C-1b,eba_pool-1ghz,detailed route,45.1,0,8.8,0,,,292d4b4,"no SLVT, pins of 1.1: 658 of 658 in order; hold buffers 1008, 3.11% (memory write data 622)"
+C-1c,eba_pool-1ghz,detailed route,48.2,0,14.4,0,,,292d4b4,"as C-1b with setup margin 40 ps: 981 hold buffers, 3.23%; dropped"
+C-1d,eba_pool-1ghz,detailed route,51.2,0,14.2,0,,,292d4b4,"as C-1b with setup margin 25 ps: 986 hold buffers, 3.19%; dropped"
+C-1e,eba_pool-1ghz,detailed route,42.1,0,10.9,0,,,292d4b4,"as C-1b with route hold margin 10 ps: 958 hold buffers, 2.97%"
+C-1,eba_pool-1ghz,sign-off,58.3,0,1.6,0,0,2298.9,292d4b4,"C-1f, kept: no SLVT, pins of 1.1, route hold margin 8 ps: 935 hold buffers, 2.88%; SIGNOFF PASS with --record; hold +1.6 ps on wr_data[76] into its beat register"
+C-2,eba_top-1ghz,sign-off,18.1,0,-0.016,0,670,5236.8,292d4b4,"top on the pool of C-1: hold misses by 0.016 ps on u_pool2/st_offer0[2] to u_ingress.offer0[16] (flow's extraction +11.0 ps); worst register setup path +38.1 ps; 812 SLVT cells"
+C-3a,eba_top-1ghz,detailed route,30.5,0,4.3,0,,,292d4b4,"route setup margin 40 ps: the same ends held back; dropped"
+C-3c,eba_top-1ghz,detailed route,30.4,0,21.2,0,,5395.6,292d4b4,"second hold repair on an exact extraction to 20 ps: 2698 more buffers, hold buffers 3.73%; dropped"
+C-3d,eba_top-1ghz,detailed route,30.4,0,18.6,0,,,292d4b4,"the same to 16 ps: 1749 more buffers; dropped"
+C-3b,eba_top-1ghz,sign-off slack,19.0,0,0.4,0,,5247.2,2df750e,"route hold margin 26 ps: sign-off hold +0.4 ps on u_pool2 to u_ingress.offer0[17]; flat hold -0.1 ps at FF; hold buffers 0.96%"
+C-4,eba_top-1ghz,sign-off slack,21.3,0,3.8,0,,5243.7,2df750e,"and one delay cell on each of the 91 registers that a pool output drives directly: sign-off hold +3.8 ps; flat hold -0.6 ps on rel_peer[4] to u_release.release_peer[4]; hold cells 0.89%"
+C-5,eba_top-1ghz,sign-off slack,19.0,0,-0.15,0,,5263.6,2df750e,"and a delay cell behind 286 ingress, release and notice inputs: sign-off hold -0.15 ps on ing_data, flat -5.5 ps; dropped"
+C-6,eba_top-1ghz,sign-off slack,23.7,0,5.3,0,,5256.3,8b83bce,"C-4 and a delay cell behind each of the 17 match release inputs, kept: flat setup +26.0 ps, hold +3.1 ps at FF, skew 56.0 ps SS and 42.5 ps FF; hold cells 1.13%"
+S-8a,all,sign-off,,,,,,,b2dfc4d,"first clean make signoff of release 1.3 on the layout of C-3b; stopped after the pool's run when flat timing read the grade's top 0.1 ps short of hold"

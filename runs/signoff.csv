@@ -55,20 +55,20 @@ eba_top-1ghz,bench_egress_cycles_per_message,2
 eba_top-1ghz,bench_ingress_cycles_per_message,2
 eba_top-1ghz,bench_release_to_credit_cycles,6
 eba_top-1ghz,bench_release_to_egress_cycles,7
-eba_top-1ghz,cell_area_um2,5236.8
-eba_top-1ghz,cell_power_mw,14.3541
+eba_top-1ghz,cell_area_um2,5256.32
+eba_top-1ghz,cell_power_mw,14.3765
 eba_top-1ghz,core_area_um2,71602.1
 eba_top-1ghz,die_area_um2,72996.6
 eba_top-1ghz,excepted_endpoints,18566
 eba_top-1ghz,exceptions,15
-eba_top-1ghz,hold_slack_ns,-1.6e-05
+eba_top-1ghz,hold_slack_ns,0.005261
 eba_top-1ghz,max_delays_ns,13.5
 eba_top-1ghz,period_ns,1
-eba_top-1ghz,power_mw,364.155
-eba_top-1ghz,setup_slack_ns,0.018057
+eba_top-1ghz,power_mw,364.178
+eba_top-1ghz,setup_slack_ns,0.023737
 eba_top-1ghz,synth_cells,21307
 eba_top-1ghz,timed_endpoints,49664
-eba_top-1ghz,wire_length_um,579835
+eba_top-1ghz,wire_length_um,581053
 eba_top-eco,bench_egress_cycles_per_message,2
 eba_top-eco,bench_ingress_cycles_per_message,2
 eba_top-eco,bench_release_to_credit_cycles,6

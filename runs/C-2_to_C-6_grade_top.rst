@@ -1,5 +1,5 @@
-C-2 and C-3: the grade's top on the pool of C-1, and its hold
-==============================================================
+C-2 to C-6: the grade's top on the pool of C-1, and its hold
+============================================================
 
 C-2 laid the grade's top out again, unchanged from F-1, on the views of the pool of C-1. Its pin
 order is 1.1's on all 778 pins, it takes SLVT on 812 cells, and sign-off passed everything but
@@ -101,11 +101,59 @@ before the flow's last stages, reads many more ends short than the final extract
 ends under 16 ps, against 68 on the final extraction of C-2), and the repair put several delay
 cells on each. That broke the 3% target, and the step was dropped. The higher hold margin of C-3b
 raises the top's hold buffers from 0.63% (F-1) to 0.96% of its cell area and passes sign-off's hold, by 0.4 ps on
-``u_ingress.offer0[17]``, the same class of end. The grade's top keeps it
+``u_ingress.offer0[17]``, the same class of end. The grade's top keeps that margin
 (``flow/eba_top-1ghz/config.mk``).
 
-The grade's top therefore meets hold with almost nothing in hand. The fix at the cause is a
-delay cell on each of the 78 top registers that a pool output drives with no gate between. They
-have more than 700 ps of setup slack on the flow's extraction, and one delay cell would give each
-some 15 ps of hold (an estimate, not tried). The alternative is an ECO on the final database, after fill, that reads the same
-extraction as sign-off. Neither is in this release.
+Flat timing then read the top of C-3b 0.1 ps short at FF, on ``u_ingress.offer0[17]``, the same
+class of end. The fix at the cause followed (C-4): 91 top registers take a pool output with no gate
+between, their setup has more than 700 ps to spare, and each got one delay cell (HB1xp67) at its
+data pin after the clock tree (``flow/eba_top-1ghz/cts_repair.tcl``). Sign-off's hold rose to
++3.8 ps, now on register paths inside the ingress unit, with 0.89% of the top's cell area in hold
+buffers and delay cells together. Flat timing still read hold 0.6 ps short, on the match release
+inputs (``rel_peer[4]`` to ``u_release.release_peer[4]``): flat timing counts an input's budget from
+the mean clock arrival over the registers of both levels, which the pools' registers make later
+than the top's own. C-5 put a delay cell behind each ingress, release and notice input whose
+loads all had over 150 ps of setup (286 cells). Sign-off then missed by 0.15 ps on the ingress
+data inputs and flat timing by 5.5 ps, so C-5 was dropped. C-6 puts the cells on the match
+release inputs alone.
+
+.. list-table:: Hold of the grade's top at FF, sign-off and flat timing
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Sign-off hold
+     - Flat hold
+     - Hold cells
+   * - C-3b
+     - route hold margin 26 ps
+     - +0.4 ps
+     - -0.1 ps
+     - 0.96%
+   * - C-4
+     - and a delay cell on each of the 91 registers that a pool output drives directly
+     - +3.8 ps
+     - -0.6 ps
+     - 0.89%
+   * - C-5
+     - and a delay cell behind 286 data inputs
+     - -0.15 ps
+     - -5.5 ps
+     - 1.27%
+   * - C-6
+     - C-4, and a delay cell behind each match release input
+     - +5.3 ps
+     - +3.1 ps
+     - 1.13%
+
+C-6 passes both. Its 17 cells sit behind the match release inputs (``rel_*``), whose loads all have
+over 150 ps of setup. Sign-off's worst hold is now +5.3 ps, inside the ingress unit
+(``u_ingress.g_entry[1].second_beat[104]`` to ``u_ingress.wr_last``, a scan hop), flat timing's
++3.1 ps, and the delay cells with the hold buffers take 1.13% of the top's cell area. Setup is
++23.7 ps at sign-off (the core reset's bound) and +26.0 ps flat, and the flat skew 56.0 ps at SS and
+42.5 ps at FF. The grade's top keeps C-6 (``flow/eba_top-1ghz/cts_repair.tcl``).
+
+The top's hold is thin at both levels of timing, as it was at 900 MHz. Most of what is left lies
+in the difference between the router's extraction and sign-off's on the registers at the ends of
+long clock branches with small buffers. An ECO on the final database, after fill, that reads the
+same extraction as sign-off would take the rest. It is not in this release.
