@@ -93,3 +93,5 @@ C-4,eba_top-1ghz,sign-off slack,21.3,0,3.8,0,,5243.7,2df750e,"and one delay cell
 C-5,eba_top-1ghz,sign-off slack,19.0,0,-0.15,0,,5263.6,2df750e,"and a delay cell behind 286 ingress, release and notice inputs: sign-off hold -0.15 ps on ing_data, flat -5.5 ps; dropped"
 C-6,eba_top-1ghz,sign-off slack,23.7,0,5.3,0,,5256.3,8b83bce,"C-4 and a delay cell behind each of the 17 match release inputs, kept: flat setup +26.0 ps, hold +3.1 ps at FF, skew 56.0 ps SS and 42.5 ps FF; hold cells 1.13%"
 S-8a,all,sign-off,,,,,,,b2dfc4d,"first clean make signoff of release 1.3 on the layout of C-3b; stopped after the pool's run when flat timing read the grade's top 0.1 ps short of hold"
+S-8,all,sign-off,23.7,0,5.3,0,865,5256.3,8b83bce,"release run of 1.3: clean make signoff in a fresh clone with the lock beside it; all five layouts equal to P-7, T-14, E-2, C-1 and C-6; eba_pool PASS, eba_top-eco OPEN on the DRC tool item, eba_pool-1ghz PASS (record and goals), eba_top-1ghz OPEN on the DRC tool item (865 markers) and the four items of B-3 (25 passed); eba_top's run killed when memory ran out with four heavy runs on the machine, so make exited 1; figures are the grade's top; handoff 139 s, clean"
+S-8R,all,release,23.7,0,5.3,0,865,5256.3,8b83bce,"signoff run --release on S-8's build: both pools PASS; eba_top FAIL on the DRC tool item alone (29 passed), eba_top-eco FAIL on it alone (30 passed), eba_top-1ghz FAIL on it and the items of B-3"

@@ -5,7 +5,8 @@ takes 64-byte eager messages from the link layer into four SRAM pools, tells the
 engine where each one landed, sends a message to host DMA when it is matched or to host overflow
 when it has waited too long, and returns the senders' credits through the transmit side. It is
 built in ASAP7 for 900 MHz at the slow corner: a top level `eba_top` and one hardened partition
-`eba_pool`, placed four times, with 39 SRAM macros in all.
+`eba_pool`, placed four times, with 39 SRAM macros in all. Release 1.3 adds a 1 GHz speed grade of
+both levels on the same outlines and pin orders.
 
 ![eba_top after routing](doc/images/eba_top_route.png)
 
@@ -26,8 +27,13 @@ coverage, mutants and the goals of release 1.1 pass at the top. DRC rule M4.W.3 
 landings of the pool's supply vias on its memories' supply bars. The memories have no layout, and
 the top's run takes only the top's own memories as their LEF pins, so there each landing stands
 alone. The own check `memory-landings` stands in for this item: every one of the pool's 3,130 such
-landings lies on a bar of its own net. Every open item stands in `signoff/pending` with its
+landings lies on a bar of its own net. Every open item stands in `tb/pending` with its
 figure.
+
+The 1 GHz grade of release 1.3: its pool `eba_pool-1ghz` is signed off, **SIGNOFF PASS**. Its top
+`eba_top-1ghz` is **not signed off**: besides the same DRC tool item, the patched bench's run
+`ecc,error_capture` cannot run its sweep at a 1.0 ns core period (run B-3), which fails that run,
+coverage, mutants and its gate-level runs. The bench is frozen, so these stand in `tb/pending`.
 
 Known weaknesses: the top's hold slack (+9.0 ps at FF) is thin, and its hold buffers rose from
 0.62% to 2.05% of its cell area in release 1.1, half of that with the new supply grid over the
@@ -41,6 +47,70 @@ the credit unit and the register block, followed a second review of the plan: a 
 sum of the weights, the `RECLAIM` register and the register port's answers around resets. The
 second put clock gates on the register banks that hold their value in nearly every cycle, with
 the power breakdown of run W-1 as its reason. Both levels were laid out again from it.
+
+## Release 1.3
+
+Release 1.3 is commit 8b83bce. It adds a speed grade of both levels with the core clock at 1.0 ns
+(1 GHz), so that one message in and one out every two cycles gives 256 Gb/s each way. The grade has
+the function of release 1.2, the same outlines and the same pin orders at both levels, and sits
+beside the released designs, which build and sign off as before. Its configurations are
+`signoff/eba_pool-1ghz.toml` and `signoff/eba_top-1ghz.toml`, its constraints
+`constraints/eba_*-1ghz*.sdc`, and its flow variants `flow/eba_pool-1ghz/` and
+`flow/eba_top-1ghz/`, which reuse the frozen scripts of 1.1 and add only what the grade changes
+(`flow/grade_1ghz.mk`). The integration notes say how the grade's constraints differ.
+
+The grade closed at the first layout but for three misses (run F-1): the pool's hold buffers, the
+pool's pin order, and the patched bench's run `ecc,error_capture`. The pool takes no SLVT, keeps
+1.1's pin places, and aims its route hold repair 8 ps above zero (C-1). The top may take SLVT in
+repair, aims its hold repair 26 ps above zero, and puts a delay cell on each register that a pool
+output drives directly and behind each match release input (C-2 to C-6). The bench's sweep waits
+for a phase between the two clocks that a 1.0 ns core period never gives. That is a fault of the
+frozen bench, not of the design, and it is listed, not mended (B-3).
+
+`make signoff` ran on it in a fresh clone with the lock beside it, an empty build folder and an
+empty environment (run S-8 in `runs/`). It rebuilt every layout as before, DEF for DEF, and failed
+after 173 minutes, because the kernel killed the frozen top's run when memory ran out with four
+heavy runs on the machine. That top's release run on the same build ran every check (S-8R):
+
+* `eba_pool`: **SIGNOFF PASS**, and `eba_top-eco` SIGNOFF OPEN on the pending DRC tool item
+  alone, as in 1.2. `eba_top`'s run was killed; its release run failed on that item alone, with
+  29 checks passed (S-8R).
+* `eba_pool-1ghz`: **SIGNOFF PASS** (29 passed, `record` and `goals` among them), also with
+  `--release`.
+* `eba_top-1ghz`: SIGNOFF OPEN on the DRC tool item (865 markers of M4.W.3, every one on a pool
+  memory) and on the bench, coverage, mutant and gate-level items of run B-3, with 25 checks
+  passed, slack, clocks, equivalence, LVS, IR, `levels`, `goals` and `record` among them.
+  **The grade's top is not signed off.**
+* Own checks: 12 of 12, 5 of 5 on the ECO'd top, and 12 of 12 on the grade, flat timing over both
+  levels at 1.0 ns among them.
+
+`signoff run --release` gave **SIGNOFF PASS** for both pools and SIGNOFF FAIL for the three tops,
+each on its open items alone (S-8R). `make handoff` wrote the views of 1.2 into `build/handoff/`
+and those of the grade into `build/handoff/1ghz/` (139 s, both manifests naming 8b83bce as clean).
+
+| Figure | Target of the grade | 1.2 at 900 MHz | 1.3 grade at 1 GHz | Runs |
+|---|---|---|---|---|
+| Pool setup slack, SS | at least 0 | +104.4 ps | +58.3 ps | C-1, S-8 |
+| Pool hold slack, FF | at least 0 | +14.0 ps | +1.6 ps | C-1, S-8 |
+| Top setup slack, SS | at least 0 | +60.4 ps | +23.7 ps (core reset bound); +38.7 ps next (`egr_ready` into the release unit) | C-6, S-8 |
+| Top hold slack, FF | at least 0 | +9.6 ps | +5.3 ps | C-6, S-8 |
+| Flat setup and hold over both levels | at least 0 | +60.4 ps, +11.2 ps | +26.0 ps, +3.1 ps | C-6, S-8 |
+| Core-clock skew across the hierarchy, SS | at most 90 ps | 68.9 ps | 56.0 ps (42.5 ps at FF) | C-6, S-8 |
+| SLVT cells, pool and top | at most 25% of cells | 0%, 0% | 0%, 2.9% | C-1, C-6, S-8 |
+| Hold buffers, pool and top | under 3% of cell area | 2.74%, 2.04% | 2.88%, 1.13% (delay cells included) | C-1, C-6, S-8 |
+| Cell area, pool and top | at most 2,528 and 5,853 um2 | 2,298.4, 5,321.1 um2 | 2,298.9, 5,256.3 um2 | C-1, C-6, S-8 |
+| Standard-cell power of the block on the workload | at most 32.6 mW | 26.67 mW | 29.37 mW (pool 3.75, top 14.38) | S-8 |
+| Top static drop | within its 2.0% share | 1.61% | 1.71% VDD, 1.80% VSS | S-8 |
+| Pool read cycle, setup at SS (estimate) | | +619.9 ps | +501.2 ps | C-1 (rebanking note) |
+| Pin order, pool and top | 1.1's tables | kept | kept, 658 and 778 pins | C-1, C-6 |
+| Utilization, channels, pin sides, layers, scan chains | as 1.1 | pass | pass, chains of 2,567 flops | S-8 |
+| Bench on the top, patched bench | every run | 12 of 12 | 11 of 12 (B-3) | B-3, S-8 |
+| Mutants, pool | no lower than 1.2 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20; coverage 100% lines and branches | C-1, S-8 |
+| Coverage and mutants, top | no lower than 1.2 | 100%, 99.43%; 29 of 30, 19 of 20 | not run: they need the run of B-3 | B-3 |
+| DRC of the top | M4.W.3 alone | 670 markers | 865 markers, M4.W.3 alone, all on pool memories | S-8 |
+
+Figures through a memory rest on typical-only views and the specification's assumed memory power,
+and are estimates.
 
 ## Release 1.2
 
@@ -208,7 +278,11 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
 the patched bench of release 1.2 on the patched RTL, the pool's layout through detailed placement with its own layout and floorplan checks and its
 early drop run, the equivalence check of that netlist against the RTL, and the early sign-off
-runs of both levels. It takes about 25 minutes on 15 cores. Other targets:
+runs of both levels. Beside these, in a second stream with its log in `build/ci_grade.log`, it
+lays out both levels of the 1 GHz grade through placement and runs their early sign-off runs. The
+main stream holds the steps of release 1.2's CI, which took 27 minutes on 15 cores, and the
+grade's stream ended well before it in a check of 292d4b4. That check took 37 minutes in all,
+with a sign-off run and two layout trials beside it on the same machine. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -217,11 +291,15 @@ runs of both levels. It takes about 25 minutes on 15 cores. Other targets:
 | `make place-pool`, `make place-top` | synthesis and layout through detailed placement |
 | `make timing-pool`, `make timing-top` | placed timing at both corners |
 | `make final-pool views-pool`, `make final-top` | both levels to GDS, and the pool's hand-off views |
-| `make signoff` | every level to GDS and the ECO of release 1.2, the sign-off command on the pool, the top and the ECO'd top, then `make own-checks` and `make own-checks-eco` |
+| `make signoff` | every level to GDS, the ECO of release 1.2 and the 1 GHz grade, the sign-off command on all five configurations, then `make own-checks`, `make own-checks-eco` and `make own-checks-1ghz` |
+| `make grade-1ghz` | both levels of the 1 GHz grade to GDS; `make place-pool-1ghz`, `make place-top-1ghz`, `make timing-pool-1ghz` and the like take one level to one stage |
+| `make signoff-1ghz`, `make own-checks-1ghz` | the sign-off command on the grade's two configurations; the own checks on the grade |
+| `make read-path-pool-1ghz`, `make path-classes-top-1ghz` | the grade pool's read path; the worst path of each class of the grade's top |
+| `make bench-error-capture-periods` | the patched bench's run `error_capture` at several core periods (run B-3) |
 | `make eco` | the ECO of release 1.2 on the routed top, to GDS (`make eco-patch` counts the patch alone) |
 | `make bench-eco`, `make eco-bench-released` | the patched bench on the patched RTL; the released bench on the patched RTL |
 | `make own-checks-eco`, `make eco-layers`, `make picture-eco` | the own checks of the ECO'd top; the layers that the ECO changed; its picture |
-| `make handoff` | the hand-off views of the pool and the ECO'd top in `build/handoff/`, with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
+| `make handoff` | the hand-off views of the pool and the ECO'd top in `build/handoff/`, and those of the 1 GHz grade in `build/handoff/1ghz/`, each with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
 | `make check-pin-order-pool`, `make check-pin-order-top` | each level's final pins against its pin-order table in `flow/` |
 | `make read-path-pool`, `make read-path-top` | the slot read path of each routed level at SS and FF, for the rebanking note |
 | `make exception-endpoints-top` | the endpoints that each exception and case analysis of the top's constraints covers on the routed netlist, for the integration notes |
