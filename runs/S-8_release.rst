@@ -25,6 +25,9 @@ grade's top in the working copy, four heavy runs together, and memory use reache
 them. Its release run on the same build (below) ran every check to its end. Nothing in the
 frozen top changed in this release, and its layout is that of 1.1.
 
+A first run, S-8a on b2dfc4d with the top of C-3b, was stopped after the pool's run, when flat
+timing read that top 0.1 ps short of hold at FF (C-4 to C-6 followed).
+
 All five layouts came out as before, DEF for DEF: the pool and the frozen top as in S-6 and S-7,
 the ECO'd top as in E-2, the grade's pool as in C-1 and the grade's top as in C-6.
 
