@@ -267,6 +267,7 @@ doc/images/eba_pool_route.png: $(POOL_RESULTS)/6_final.def flow/scripts/save_pic
 
 # Release 1.2: the ECO of the routed top
 -include eco/eco.mk
+-include eco/sweep.mk
 
 # Release 1.3: the 1 GHz speed grade of both levels
 -include flow/grade_1ghz.mk

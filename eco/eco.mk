@@ -20,14 +20,17 @@ $(ECO_RTL_STAMP): eco/rtl.patch $(shell find rtl -type f)
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < eco/rtl.patch
 	touch $@
 
-$(ECO_TB_STAMP): eco/tb.patch $(shell find tb -type f)
+# The bench takes eco/tb.patch, then eco/tb_sweep.patch of release 1.3.1 (the error-capture sweep
+# at any ratio of the two clocks, run B-4), in that order.
+$(ECO_TB_STAMP): eco/tb.patch eco/tb_sweep.patch $(shell find tb -type f)
 	rm -rf $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r tb $(ECO_SRC)/tb
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < eco/tb.patch
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < eco/tb_sweep.patch
 	touch $@
 
 # The patched bench on the patched RTL. Mutants run in make signoff alone.
 bench-eco: $(ECO_RTL_STAMP) $(ECO_TB_STAMP)
-	signoff run signoff/eba_top-eco.toml --only lock,design,bench,coverage --out build/signoff_bench/eba_top-eco
+	signoff run signoff/eba_top-eco.toml --only lock,design,bench,coverage $(BENCH_JOBS) --out build/signoff_bench/eba_top-eco
 
 # RTL of the patched top, as its design description lists it
 ECO_TOP_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eba_top-eco.json"))["files"]))')

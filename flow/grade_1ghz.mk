@@ -148,33 +148,6 @@ read-path-pool-$(GRADE):
 path-classes-top-$(GRADE): eco-sources
 	$(GRADE_MAKE) $(GRADE_TOP_VARS) REPORTS_DIR=build/reports/$(GRADE) path-classes-top
 
-# The patched bench's run error_capture at several core periods, for run B-3: its sweep waits for
-# a phase of the two clocks that a 1.0 ns core period never gives. Each run's verdict is printed;
-# the target fails only if a run could not be started.
-GRADE_BENCH_DIR     := build/eco/patched_bench
-GRADE_BENCH_PERIODS ?= 1.111 1.001 1.0 0.999
-GRADE_BENCH_BIN     := $(GRADE_BENCH_DIR)/sim/eba_tb
-
-$(GRADE_BENCH_DIR)/files.f: $(ECO_RTL_STAMP) $(ECO_TB_STAMP) designs/eba_top-$(GRADE).json
-	mkdir -p $(@D)
-	$(PYTHON) -c 'import json; d = json.load(open("designs/eba_top-$(GRADE).json")); \
-	  print("\n".join(d["files"] + d["bench"]["files"]))' | cat <(printf '%s\n' $(wildcard rtl/macros/*.sv)) - > $@
-
-$(GRADE_BENCH_BIN): $(GRADE_BENCH_DIR)/files.f
-	mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) -CFLAGS -O0 -Mdir $(@D)/obj -o ../eba_tb -f $< > $(@D)/build.log 2>&1 \
-	  || { tail -30 $(@D)/build.log; exit 1; }
-
-.PHONY: bench-error-capture-periods
-bench-error-capture-periods: $(GRADE_BENCH_BIN)
-	@for period in $(GRADE_BENCH_PERIODS); do \
-	  log=$(GRADE_BENCH_DIR)/error_capture_$$period.log; \
-	  timeout 1200 $(GRADE_BENCH_BIN) +test=error_capture +seed=1 +period_ns=$$period > $$log 2>&1; \
-	  status=$$?; [ $$status -eq 124 ] && echo "time-out" >> $$log; \
-	  echo "== core period $$period ns: $$(grep -m1 -o 'BENCH PASS\|BENCH FAIL\|time-out' $$log || echo 'no verdict')"; \
-	  grep "ERROR" $$log | head -2; \
-	done
-
 # the grade's own scripts among the stages' prerequisites
 $(GRADE_TOP_RESULTS)/4_cts.odb: flow/eba_top-$(GRADE)/cts_repair.tcl
 $(GRADE_POOL_RESULTS)/2_floorplan.odb: flow/eba_pool-$(GRADE)/pins.tcl flow/eba_pool-$(GRADE)/pin_places.txt
