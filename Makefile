@@ -282,74 +282,116 @@ include scripts/signoff/checks.mk
 # ---------------------------------------------------------------------------
 # testbench, models, continuous integration and sign-off
 
-# The bench passes, so mutants and coverage run with it.
+# The bench passes, so mutants and coverage run with it. BENCH_CORES, if set, caps the cores of
+# each sign-off run (CI runs three side by side).
 BENCH_CHECKS := lock,design,bench,coverage,mutants
+BENCH_CORES  ?=
+BENCH_JOBS    = $(if $(BENCH_CORES),-j $(BENCH_CORES))
 
 bench: bench-pool bench-top
 
 bench-pool:
-	signoff run signoff/eba_pool.toml --only $(BENCH_CHECKS) --out build/signoff_bench/eba_pool
+	signoff run signoff/eba_pool.toml --only $(BENCH_CHECKS) $(BENCH_JOBS) --out build/signoff_bench/eba_pool
 
 bench-top:
-	signoff run signoff/eba_top.toml --only $(BENCH_CHECKS) --out build/signoff_bench/eba_top
+	signoff run signoff/eba_top.toml --only $(BENCH_CHECKS) $(BENCH_JOBS) --out build/signoff_bench/eba_top
 
 model:
 	$(MAKE) -C model
 
-# What CI runs on every landing: the benches at both levels and the patched bench of release 1.2
-# on the patched RTL, the pool's layout through detailed placement with its checks and its early
-# drop run, equivalence with the RTL, and the early sign-off run at both levels; beside them, in a
-# second stream with a log of its own, the early sign-off runs of the 1 GHz grade's two levels.
-# Every step runs, and any that failed fails the whole.
-CI_STEPS := bench-pool bench-top bench-eco place-pool layout-checks-pool check-floorplan-pool \
-            check-floorplan-pool-refuses equivalence-pool early-pool early-drop-pool early-top
-CI_GRADE_STEPS := early-pool-1ghz early-top-1ghz
-CI_GRADE_LOG   := build/ci_grade.log
+# What CI runs on every landing, in seven streams side by side, each step in turn within its
+# stream: the benches of both levels with coverage and mutants; the patched bench of release 1.2
+# on the patched RTL; the error-capture sweep of release 1.3.1 at 34 core periods and two seeds;
+# the same sweep on its two inverted rules; the pool's layout through detailed placement with its checks and its early
+# drop run, equivalence with the RTL, and the early sign-off runs of both levels; the early
+# sign-off runs of the 1 GHz grade's two levels. Every step runs, each stream keeps its log in
+# build/ci/, and any step that failed fails the whole. The closing table gives each step's time.
+CI_STREAMS       := pool top eco sweep mutants layout grade
+CI_STEPS_pool    := bench-pool
+CI_STEPS_top     := bench-top
+CI_STEPS_eco     := bench-eco
+CI_STEPS_sweep   := bench-error-capture-periods
+CI_STEPS_mutants := bench-error-capture-mutants
+CI_STEPS_layout  := place-pool layout-checks-pool check-floorplan-pool check-floorplan-pool-refuses \
+                    equivalence-pool early-pool early-drop-pool early-top
+CI_STEPS_grade   := early-pool-1ghz early-top-1ghz
+CI_STEPS         := $(foreach stream,$(CI_STREAMS),$(CI_STEPS_$(stream)))
+CI_BENCH_CORES   ?= 4
+CI_LOGS          := build/ci_logs
 
-# $(1) steps; prints a line "ci: N passed, M failed" last
+# $(1) stream; runs its steps, prints "== STEP passed|failed in N s" for each
 define ci_stream
-	passed=0; failed=0; \
-	for step in $(1); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"
+	for step in $(CI_STEPS_$(1)); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step BENCH_CORES=$(CI_BENCH_CORES); then verdict=passed; else verdict=failed; fi; \
+	  echo "== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done
 endef
 
-# The platform copy and the patched sources are made first, since both streams read them.
+# The platform copy and the patched sources are made first, since every stream reads them.
 ci:
 	$(MAKE) --no-print-directory platform eco-sources
-	@mkdir -p $(dir $(CI_GRADE_LOG)); \
-	( $(call ci_stream,$(CI_GRADE_STEPS)) ) > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
-	$(call ci_stream,$(CI_STEPS)) | tee build/ci_main.log; \
-	wait $$grade; \
-	echo "== the 1 GHz grade's steps, from $(CI_GRADE_LOG)"; cat $(CI_GRADE_LOG); \
-	main=$$(tail -1 build/ci_main.log); second=$$(tail -1 $(CI_GRADE_LOG)); \
-	echo "ci: main $${main#ci: }; grade $${second#ci: }"; \
-	[ "$$main" = "ci: $(words $(CI_STEPS)) passed, 0 failed" ] && [ "$$second" = "ci: $(words $(CI_GRADE_STEPS)) passed, 0 failed" ]
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); start=$$(date +%s); \
+	$(foreach stream,$(CI_STREAMS),( $(call ci_stream,$(stream)) ) > $(CI_LOGS)/$(stream).log 2>&1 & ) \
+	wait; \
+	for stream in $(CI_STREAMS); do echo "==== stream $$stream, from $(CI_LOGS)/$$stream.log"; cat $(CI_LOGS)/$$stream.log; done; \
+	echo "==== step times (s), in $$(( $$(date +%s) - start )) s in all"; \
+	grep -h "^== .* \(passed\|failed\) in [0-9]* s$$" $(foreach stream,$(CI_STREAMS),$(CI_LOGS)/$(stream).log); \
+	passed=$$(cat $(CI_LOGS)/*.log | grep -c "^== .* passed in [0-9]* s$$"); \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"; \
+	[ $$passed -eq $(words $(CI_STEPS)) ]
 
-# Every level to GDS, the pool first since the top reads its views, then the ECO of release 1.2
-# on the routed top and the 1 GHz grade of both levels, the sign-off command on the five
-# configurations, and the project's own checks of both levels, of the ECO'd top and of the grade.
-# Each step after the layouts runs even if one before it failed; any failure fails the whole.
-# The top's steps name the hand-off views, which did not exist yet when this make started, so
-# that they do not inherit its choice of the placed pool's abstract. Each top's run reads its
-# pool's run, so the runs go one at a time, each pool ahead of its tops.
+# Every level to GDS, the sign-off command on the five configurations, and the project's own
+# checks, in two streams side by side, each with its log in build/signoff_logs/:
+#   base   both levels of 1.2 to GDS, the pool first since the top reads its views, and the ECO of
+#          1.2 on the routed top; sign-off of the pool, then of the frozen and the ECO'd top side
+#          by side; the own checks of both levels and of the ECO'd top
+#   grade  both levels of the 1 GHz grade to GDS (make grade-1ghz); sign-off of its pool, then of
+#          its top; the own checks of the grade
+# Each top's run reads its pool's run, so each pool's run goes ahead of its tops. Sign-off runs
+# of a top take SIGNOFF_CORES cores each, so that the three tops' runs share the machine, and those
+# of a pool SIGNOFF_POOL_CORES. Every step after the layouts runs even if one before it failed;
+# any failure fails the whole. The top's steps name the hand-off views, which did not exist yet
+# when this make started, so that they do not inherit its choice of the placed pool's abstract.
+# The platform copy and the patched sources, which both streams read, are made first.
+SIGNOFF_CORES      ?= 5
+SIGNOFF_POOL_CORES ?= 7
+SIGNOFF_LOGS  := build/signoff_logs
+
 signoff:
+	$(MAKE) platform eco-sources
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	( $(MAKE) --no-print-directory signoff-base ) > $(SIGNOFF_LOGS)/base.log 2>&1 & base=$$!; \
+	( $(MAKE) --no-print-directory signoff-grade ) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	status=0; wait $$base || status=1; wait $$grade || status=1; \
+	for stream in base grade; do \
+	  echo "==== $$stream, from $(SIGNOFF_LOGS)/$$stream.log"; \
+	  grep "^SIGNOFF \|^own checks\|^make.*Error\|Killed" $(SIGNOFF_LOGS)/$$stream.log; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-base signoff-grade
+signoff-base:
+	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) final-pool views-pool
 	$(MAKE) pool-handoff-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) final-top gds-top TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
 	$(MAKE) eco-sources eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
-	$(MAKE) grade-1ghz
 	@status=0; \
-	signoff run signoff/eba_pool.toml || status=1; \
-	signoff run signoff/eba_top.toml || status=1; \
-	signoff run signoff/eba_top-eco.toml || status=1; \
-	signoff run signoff/eba_pool-1ghz.toml || status=1; \
-	signoff run signoff/eba_top-1ghz.toml || status=1; \
+	signoff run signoff/eba_pool.toml -j $(SIGNOFF_POOL_CORES) || status=1; \
+	signoff run signoff/eba_top.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/eba_top.log 2>&1 & top=$$!; \
+	signoff run signoff/eba_top-eco.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/eba_top-eco.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/eba_top.log $(SIGNOFF_LOGS)/eba_top-eco.log; \
 	$(MAKE) --no-print-directory own-checks TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
+	exit $$status
+
+signoff-grade:
+	$(MAKE) grade-1ghz
+	@status=0; \
+	signoff run signoff/eba_pool-1ghz.toml -j $(SIGNOFF_POOL_CORES) || status=1; \
+	signoff run signoff/eba_top-1ghz.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
 

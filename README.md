@@ -275,14 +275,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels,
-the patched bench of release 1.2 on the patched RTL, the pool's layout through detailed placement with its own layout and floorplan checks and its
-early drop run, the equivalence check of that netlist against the RTL, and the early sign-off
-runs of both levels. Beside these, in a second stream with its log in `build/ci_grade.log`, it
-lays out both levels of the 1 GHz grade through placement and runs their early sign-off runs. The
-main stream holds the steps of release 1.2's CI, which took 27 minutes on 15 cores, and the
-grade's stream ended well before it in a check of 292d4b4. That check took 37 minutes in all,
-with a sign-off run and two layout trials beside it on the same machine. Other targets:
+It runs, in seven streams side by side with their logs in `build/ci_logs/`: the sign-off
+command's lock, design, bench, coverage and mutant checks on each level; the patched bench of
+release 1.2 on the patched RTL; the error-capture sweep at 34 core periods and two seeds; the same
+sweep on the two inverted rules for a clear and an error in one cycle; the pool's layout through
+detailed placement with its own layout and floorplan checks, its early drop run, the equivalence
+check of that netlist against the RTL and the early sign-off runs of both levels; and the early
+sign-off runs of both levels of the 1 GHz grade. Each sign-off run of a bench takes four cores. It
+ends with a table of each step's time, and fails if any step failed. CI's time is in the record
+of release 1.3.1 (run S-9). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -291,11 +292,12 @@ with a sign-off run and two layout trials beside it on the same machine. Other t
 | `make place-pool`, `make place-top` | synthesis and layout through detailed placement |
 | `make timing-pool`, `make timing-top` | placed timing at both corners |
 | `make final-pool views-pool`, `make final-top` | both levels to GDS, and the pool's hand-off views |
-| `make signoff` | every level to GDS, the ECO of release 1.2 and the 1 GHz grade, the sign-off command on all five configurations, then `make own-checks`, `make own-checks-eco` and `make own-checks-1ghz` |
+| `make signoff` | every level to GDS, the ECO of release 1.2 and the 1 GHz grade, the sign-off command on all five configurations, and `make own-checks`, `make own-checks-eco` and `make own-checks-1ghz`, in two streams side by side (1.2 and its ECO; the grade), logs in `build/signoff_logs/` |
 | `make grade-1ghz` | both levels of the 1 GHz grade to GDS; `make place-pool-1ghz`, `make place-top-1ghz`, `make timing-pool-1ghz` and the like take one level to one stage |
 | `make signoff-1ghz`, `make own-checks-1ghz` | the sign-off command on the grade's two configurations; the own checks on the grade |
 | `make read-path-pool-1ghz`, `make path-classes-top-1ghz` | the grade pool's read path; the worst path of each class of the grade's top |
-| `make bench-error-capture-periods` | the patched bench's run `error_capture` at several core periods (run B-3) |
+| `make bench-error-capture-periods` | the patched bench's run `error_capture` alone at 34 core periods and two seeds; with `SWEEP_BENCH=build/eco/sweep/before/eba_tb`, the bench of 1.2 without the sweep's fix (runs B-3, B-4) |
+| `make bench-error-capture-mutants` | the same run on a copy of the patched RTL whose rule for a clear and an error beat in one cycle is inverted two ways, where it must fail (run B-4) |
 | `make eco` | the ECO of release 1.2 on the routed top, to GDS (`make eco-patch` counts the patch alone) |
 | `make bench-eco`, `make eco-bench-released` | the patched bench on the patched RTL; the released bench on the patched RTL |
 | `make own-checks-eco`, `make eco-layers`, `make picture-eco` | the own checks of the ECO'd top; the layers that the ECO changed; its picture |
