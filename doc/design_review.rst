@@ -8,7 +8,8 @@ case, and the plan was fixed before the RTL. Rows DR-1 to DR-10 come from that r
 to R-18 were found later, by the project's own work and by the protocol models, and had the same
 treatment. Rows R-19 to R-22 come from a second reading of the plan after RTL freeze, and rows
 R-23 to R-26 from a review of the plan's amendment that answered it (the weight budget,
-``RECLAIM`` and the register port around resets). The fixes are part of the Zither-EBA
+``RECLAIM`` and the register port around resets). Row R-27 is a fault of the bench, found when
+the 1 GHz grade's top ran it (runs B-3 and B-4); its fix is in the bench alone. The fixes are part of the Zither-EBA
 specification, whose section RTL freeze records the RTL change that they needed.
 
 .. list-table::
@@ -261,6 +262,23 @@ specification, whose section RTL freeze records the RTL change that they needed.
      - None needed: already closed by R-12. The credit check is made in ingress before
        steering, so a message without credit never takes a slot.
      - ``nocredit_framing`` (phase ``nocredit_full``), ``reclaim``
+   * - R-27
+     - medium
+     - The bench's check of a clearing write of ``ECC_ERR_AT`` and an error beat in one core
+       cycle (run ``ecc,error_capture``) compares steps in which the beat is taken a number of
+       core edges after the access's address phase. Each step waited for an address phase 0.25 to
+       0.55 ns after a core edge, a window that fitted a 1.111 ns core period. At 1.0 ns no
+       address phase falls in it and the run stops at the watchdog; at 0.96, 0.98, 0.99, 0.999,
+       1.001 and 1.01 ns the steps cross the clocks in different numbers of core edges and
+       disagree, and at 1.25 ns the run stops again. The design is not at fault; the check
+       could not be run at the 1 GHz grade.
+     - The bench's sweep chooses, from the two periods, one order of fabric and core edges over
+       its span, and every step waits for an address phase that meets that order, with every
+       edge of the span clear of a core edge. Steps then cross alike at any ratio of the two
+       periods, on the RTL and on both netlists.
+     - ``make bench-error-capture-periods`` (34 core periods from 0.95 to 1.25 ns, two seeds),
+       ``make bench-error-capture-mutants`` (the rule inverted two ways, at 1.0 and 1.111 ns),
+       ``ecc,error_capture`` on ``eba_top-eco`` and ``eba_top-1ghz`` (runs B-3, B-4)
 
 Cases that were worked through and found sound: a release and an eviction of one slot in the
 same cycle (the pool takes them in one order), weight changes while a peer has messages in
