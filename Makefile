@@ -316,7 +316,7 @@ CI_STEPS_layout  := place-pool layout-checks-pool check-floorplan-pool check-flo
                     equivalence-pool early-pool early-drop-pool early-top
 CI_STEPS_grade   := early-pool-1ghz early-top-1ghz
 CI_STEPS         := $(foreach stream,$(CI_STREAMS),$(CI_STEPS_$(stream)))
-CI_BENCH_CORES   ?= 4
+CI_BENCH_CORES   ?= 8
 CI_LOGS          := build/ci_logs
 
 # $(1) stream; runs its steps, prints "== STEP passed|failed in N s" for each

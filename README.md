@@ -281,7 +281,7 @@ release 1.2 on the patched RTL; the error-capture sweep at 34 core periods and t
 sweep on the two inverted rules for a clear and an error in one cycle; the pool's layout through
 detailed placement with its own layout and floorplan checks, its early drop run, the equivalence
 check of that netlist against the RTL and the early sign-off runs of both levels; and the early
-sign-off runs of both levels of the 1 GHz grade. Each sign-off run of a bench takes four cores. It
+sign-off runs of both levels of the 1 GHz grade. Each sign-off run of a bench takes eight cores. It
 ends with a table of each step's time, and fails if any step failed. CI's time is in the record
 of release 1.3.1 (run S-9). Other targets:
 
