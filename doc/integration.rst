@@ -527,7 +527,7 @@ Every open sign-off item stands in ``tb/pending`` with its figure.
      - Reason
    * - DRC rule M4.W.3, 670 markers
      - ``eba_top``, and the ECO'd top of release 1.2
-     - open, a limit of the sign-off command (T-9, T-12, T-14, E-2, S-7)
+     - open, a limit of the sign-off command (T-9, T-12, T-14, E-2, S-7, S-9)
      - Every marker is an M4 landing of the pool's M4-to-M5 supply vias on a memory's supply
        bar. The memories have no layout, and the top's run takes only the top's own memories as
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
@@ -535,16 +535,18 @@ Every open sign-off item stands in ``tb/pending`` with its figure.
        bar of their own net (S-4, S-5, T-14).
    * - DRC rule M4.W.3 on the grade's top
      - ``eba_top-1ghz``
-     - open, a limit of the sign-off command (F-1, C-2, S-8)
+     - open, a limit of the sign-off command (F-1, C-2, S-8, S-9)
      - The same item as above, on the grade's pool. The own check ``memory-landings`` passes on
        the grade's pool too (3,130 of 3,130).
    * - The patched bench's run ``ecc,error_capture`` at 1.0 ns, and with it coverage, mutants
        and its gate-level runs
      - ``eba_top-1ghz``
-     - open, a fault of the frozen bench (run B-3)
-     - The run's sweep waits for a phase between the two clocks that a 1.0 ns core period never
-       gives, and near 1.0 ns its steps cross in different numbers of core edges. The other 11
-       runs pass at 1.0 ns. The bench is frozen, so the grade's top is not signed off.
+     - closed in release 1.3.1 (runs B-3, B-4, S-9)
+     - The run's sweep waited for a phase between the two clocks that a 1.0 ns core period never
+       gives, and near 1.0 ns its steps crossed in different numbers of core edges. The sweep
+       now chooses one order of fabric and core edges from the two periods and holds every step
+       to it, and passes at 34 core periods from 0.95 to 1.25 ns; the grade's top passes every
+       bench run, coverage, mutants and gate-level run at 1.0 ns.
    * - Eviction-list mutant, ``match[22]`` of ``u_pool1``
      - ``eba_top``
      - closed, caught by ``slow_matcher`` (run B-1)

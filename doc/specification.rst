@@ -979,7 +979,10 @@ that it covers. A phase starts once its run has settled and its final checks hav
      - double-bit errors through ``INJECT`` in matched and evicted messages, in slots 511 and 0,
        before and after clears and with no access between a clear and the error beats, then a
        read and a clearing write of ``ECC_ERR_AT`` while an error beat waits at egress and is let
-       go at each core edge across the access, and fabric and core resets (added in release 1.2)
+       go at each core edge across the access, and fabric and core resets (added in release 1.2);
+       every step of that sweep starts its access where the fabric and core edges come in one
+       order over the sweep's span, chosen from the two periods, so that it runs at any ratio of
+       them (release 1.3.1)
      - capture, hold against later errors, clear, capture after a clear, the clear that meets an
        error beat in one cycle (at each offset exactly one of the read and the clear holds the
        beat), a clear cut by a fabric reset done in full or not at all, a core reset clearing it,

@@ -95,3 +95,7 @@ C-6,eba_top-1ghz,sign-off slack,23.7,0,5.3,0,,5256.3,8b83bce,"C-4 and a delay ce
 S-8a,all,sign-off,,,,,,,b2dfc4d,"first clean make signoff of release 1.3 on the layout of C-3b; stopped after the pool's run when flat timing read the grade's top 0.1 ps short of hold"
 S-8,all,sign-off,23.7,0,5.3,0,865,5256.3,8b83bce,"release run of 1.3: clean make signoff in a fresh clone with the lock beside it; all five layouts equal to P-7, T-14, E-2, C-1 and C-6; eba_pool PASS, eba_top-eco OPEN on the DRC tool item, eba_pool-1ghz PASS (record and goals), eba_top-1ghz OPEN on the DRC tool item (865 markers) and the four items of B-3 (25 passed); eba_top's run killed when memory ran out with four heavy runs on the machine, so make exited 1; figures are the grade's top; handoff 139 s, clean"
 S-8R,all,release,23.7,0,5.3,0,865,5256.3,8b83bce,"signoff run --release on S-8's build: both pools PASS; eba_top FAIL on the DRC tool item alone (29 passed), eba_top-eco FAIL on it alone (30 passed), eba_top-1ghz FAIL on it and the items of B-3"
+B-3,eba_top-1ghz,bench,,,,,,,2df750e,"patched bench of 1.2 at a 1.0 ns core period: ecc,error_capture stops at the watchdog (the sweep's phase window never met); at 0.999 and 1.001 ns the sweep's steps disagree; passes at 1.111 ns; the other 11 runs pass"
+B-4,both tops,bench,,,,,,,925902b,"sweep of error_capture fixed (eco/tb_sweep.patch): one order of fabric and core edges chosen from the two periods; 34 core periods 0.95 to 1.25 ns, two seeds: 68 of 68 pass (bench of 1.2: 52 of 68); inverted same-cycle rule (capture, clear-first) fails 4 of 4 at 1.0 and 1.111 ns; on S-8's layouts eba_top-1ghz passes bench, coverage 100%/99.43%, mutants 29 of 30 and 19 of 20, gatesim"
+CI-1,all,ci,,,,,,,829f666,"make ci in seven streams, nothing else on the machine, benches at four cores each: 1,803 s, 15 of 15 steps passed; bench-top 1,801 s, bench-eco 1,453, bench-pool 1,363, sweep 873 and 829, layout stream 366 in all, grade stream 311; load average 4 to 9"
+S-9,all,sign-off,23.7,0,5.3,0,865,5256.3,b598d5a,"release run of 1.3.1: clean make signoff in two streams, fresh clone, lock beside it, nothing else on the machine: exit 0 in 8,272 s, memory peak 38.7 GB; all five layouts equal to P-7, T-14, E-2, C-1 and C-6; eba_pool and eba_pool-1ghz PASS; eba_top, eba_top-eco and eba_top-1ghz OPEN on the DRC tool item alone (670, 670, 865 markers; 29, 30, 29 passed); own checks 12/12, 5/5, 12/12; figures are the grade's top; handoff 168 s, clean"
