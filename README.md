@@ -18,24 +18,29 @@ release 1.2 added (E-2).
 
 ## Status
 
-`eba_pool` is signed off: **SIGNOFF PASS**. `eba_top` is **not signed off**: SIGNOFF OPEN on one
-item of the pending list, which is a limit of the sign-off command. The same holds for the top
-of release 1.2, `eba_top-eco`, which adds `ECC_ERR_AT` by an ECO on the routed top of 1.1 and is
-the top that the hand-off carries. Timing, clocks, crossings,
-the RTL and netlist comparisons, routing, LVS, power, static IR drop, gate-level simulation,
-coverage, mutants and the goals of release 1.1 pass at the top. DRC rule M4.W.3 marks 670 M4
-landings of the pool's supply vias on its memories' supply bars. The memories have no layout, and
-the top's run takes only the top's own memories as their LEF pins, so there each landing stands
-alone. The own check `memory-landings` stands in for this item: every one of the pool's 3,130 such
-landings lies on a bar of its own net. Every open item stands in `tb/pending` with its
-figure.
+From the release run of 1.3.1 (run S-9, commit b598d5a, `make signoff` exit 0):
 
-The 1 GHz grade of release 1.3: its pool `eba_pool-1ghz` is signed off, **SIGNOFF PASS**. Its top
-`eba_top-1ghz` is **not signed off**: besides the same DRC tool item, the patched bench's run
-`ecc,error_capture` cannot run its sweep at a 1.0 ns core period (run B-3), which fails that run,
-coverage, mutants and its gate-level runs. The bench is frozen, so these stand in `tb/pending`.
+* `eba_pool` and the 1 GHz grade's pool `eba_pool-1ghz` are signed off: **SIGNOFF PASS**, also
+  with `--release` (S-9R).
+* The three tops are **not signed off**. `eba_top` (release 1.1), `eba_top-eco` (release 1.2,
+  which adds `ECC_ERR_AT` by an ECO on the routed top of 1.1 and is the top that the hand-off
+  carries) and the grade's top `eba_top-1ghz` are each SIGNOFF OPEN on one item of the pending
+  list alone, which is a limit of the sign-off command: DRC rule M4.W.3 (670, 670 and 865
+  markers). Timing, clocks, crossings, the RTL and netlist comparisons, routing, LVS, power, static
+  IR drop, the bench, gate-level simulation, coverage, mutants, `record` and the goals pass at
+  each top (29, 30 and 29 checks).
+* Every M4.W.3 marker is an M4 landing of the pool's supply vias on a memory's supply bar. The
+  memories have no layout, and a top's run takes only the top's own memories as their LEF pins, so
+  there each landing stands alone. The own check `memory-landings` stands in for this item: every
+  one of the pool's 3,130 such landings lies on a bar of its own net, on both pools. The item
+  stands in `tb/pending` with its figure for each top, and was tried again in S-9.
+* Own checks: 12 of 12 on both levels, 5 of 5 on the ECO'd top, 12 of 12 on the grade.
 
-Known weaknesses: the top's hold slack (+9.0 ps at FF) is thin, and its hold buffers rose from
+Known weaknesses: the 1 GHz grade's hold slack is thin (pool +1.6 ps at an input port, top
++5.3 ps, flat +3.1 ps over both levels), the remaining gap being the router's extraction against
+sign-off's on long clock branches, and the grade's pool has hold buffers at 2.88% of its cell area
+against the 3% limit (runs C-1, C-6). No level has spare cells. The error-capture sweep holds every
+step to one order of clock edges; it does not sweep the phase itself. Release 1.1's top: its hold slack (+9.0 ps at FF) is thin, and its hold buffers rose from
 0.62% to 2.05% of its cell area in release 1.1, half of that with the new supply grid over the
 pools (run T-13). The slot allocator's state and the
 eviction list's unlisted bitmap stay ungated, about 0.4 mW in each pool, because their gates hid
@@ -47,6 +52,52 @@ the credit unit and the register block, followed a second review of the plan: a 
 sum of the weights, the `RECLAIM` register and the register port's answers around resets. The
 second put clock gates on the register banks that hold their value in nearly every cycle, with
 the power breakdown of run W-1 as its reason. Both levels were laid out again from it.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit b598d5a. It mends the fault of the patched bench that kept the 1 GHz
+grade's top from sign-off in 1.3, and changes no layout: all five layouts come out DEF for DEF as
+in 1.3.
+
+The sweep of the run `ecc,error_capture`, which checks a clearing write of `ECC_ERR_AT` against an
+error beat in its own core cycle, waited for a phase of the two clocks that fitted a 1.111 ns core
+period alone. Each of its steps now waits for an address phase that meets one order of fabric and
+core edges over the sweep's span, chosen from the two periods, so that it runs at any ratio; the
+fix is `eco/tb_sweep.patch`, applied after `eco/tb.patch`, and the released bench is unchanged. It
+passes at 34 core periods from 0.95 to 1.25 ns with two seeds (the bench of 1.2 failed 16 of those
+68 runs) and fails on the design's same-cycle rule inverted either way (run B-4).
+
+`make signoff` ran on it in a fresh clone with the lock beside it, an empty build folder, an
+empty environment and nothing else on the machine, and exited 0 after 138 minutes, with memory in
+use peaking at 38.7 GB (run S-9). It now lays out and signs off release 1.2 and the grade in two
+streams side by side. All five layouts came out as in 1.3, DEF for DEF, and so did their figures.
+
+* `eba_pool` and `eba_pool-1ghz`: **SIGNOFF PASS** (29 passed each).
+* `eba_top-1ghz`: SIGNOFF OPEN on the DRC tool item alone (865 markers of M4.W.3, every one on a
+  pool memory; `memory-landings` passes), with 29 checks passed: bench (all twelve runs at 1.0 ns,
+  `ecc,error_capture` among them), gate-level runs on both netlists, coverage, mutants, slack,
+  clocks, equivalence, LVS, IR, `levels`, `goals` and `record` among them. **The grade's top is
+  not signed off**, on the tool item alone.
+* `eba_top` and `eba_top-eco`: SIGNOFF OPEN on the same DRC tool item alone (670 markers each), as
+  in 1.2, with 29 and 30 checks passed.
+* Own checks: 12 of 12, 5 of 5 on the ECO'd top, 12 of 12 on the grade.
+
+`signoff run --release` gave **SIGNOFF PASS** for both pools and SIGNOFF FAIL for the three
+tops, each on the DRC tool item alone, since a release admits no open item (S-9R). `make handoff` wrote the views of 1.2 into `build/handoff/` and those of the grade
+into `build/handoff/1ghz/` (168 s, both manifests naming b598d5a as clean).
+
+| Figure | Target | 1.3 (S-8) | 1.3.1 (S-9) | Runs |
+|---|---|---|---|---|
+| Layouts of the five configurations | as 1.3 | P-7, T-14, E-2, C-1, C-6 | the same, DEF for DEF | S-9 |
+| Bench on the grade's top at 1.0 ns | every run | 11 of 12 | 12 of 12, on the RTL and both netlists | B-4, S-9 |
+| Coverage, grade's top | no lower than `eba_top-eco` | not run | 100% lines, 99.43% branches | S-9 |
+| Mutants, grade's top | at least 29 of 30, 19 of 20 | not run | 29 of 30, 19 of 20 | S-9 |
+| Bench, coverage and mutants of `eba_top-eco` | as 1.2 | 12 of 12; 100%, 99.43%; 29 of 30, 19 of 20 | the same | S-9 |
+| The sweep alone, 34 core periods, two seeds | every run | 52 of 68 | 68 of 68 | B-4 |
+| The sweep on the inverted rules, 1.0 and 1.111 ns | every run fails | | 4 of 4 fail | B-4 |
+| The grade's slack, area, power, drop, skew | as 1.3 | see Release 1.3 | unchanged (same layouts) | S-9 |
+| DRC of the three tops | M4.W.3 alone | 670, 670, 865 markers | 670, 670, 865 markers, M4.W.3 alone | S-9 |
+| CI on 15 cores, nothing else running | about 20 minutes | 42 minutes (landing of 1.3) | S9_CI | S-9 |
 
 ## Release 1.3
 
