@@ -136,4 +136,27 @@ The load average stayed at 4 to 9 of 15 cores while the three benches ran their 
 time, so each bench's run now takes eight cores (b598d5a). CI of 1.2 and 1.3 ran the same checks
 one after another in 27 to 42 minutes.
 
-CI_2
+CI-2, on 587ddfe (the code of b598d5a, each bench's run at eight cores), the same way: 994 s,
+15 of 15 steps passed.
+
+.. code-block:: text
+
+   stream    step                            time (s)
+   pool      bench-pool                           720
+   top       bench-top                            992
+   eco       bench-eco                            884
+   sweep     bench-error-capture-periods          814
+   mutants   bench-error-capture-mutants          783
+   layout    place-pool                            31
+             layout-checks-pool                    60
+             check-floorplan-pool                   5
+             check-floorplan-pool-refuses           3
+             equivalence-pool                       5
+             early-pool                            50
+             early-drop-pool                        6
+             early-top                            198
+   grade     early-pool-1ghz                       74
+             early-top-1ghz                       217
+
+CI now takes 17 minutes on this machine with nothing else running, bench-top the longest stream.
+No check was dropped; the two steps of the sweep were added.

@@ -100,3 +100,4 @@ B-4,both tops,bench,,,,,,,925902b,"sweep of error_capture fixed (eco/tb_sweep.pa
 CI-1,all,ci,,,,,,,829f666,"make ci in seven streams, nothing else on the machine, benches at four cores each: 1,803 s, 15 of 15 steps passed; bench-top 1,801 s, bench-eco 1,453, bench-pool 1,363, sweep 873 and 829, layout stream 366 in all, grade stream 311; load average 4 to 9"
 S-9,all,sign-off,23.7,0,5.3,0,865,5256.3,b598d5a,"release run of 1.3.1: clean make signoff in two streams, fresh clone, lock beside it, nothing else on the machine: exit 0 in 8,272 s, memory peak 38.7 GB; all five layouts equal to P-7, T-14, E-2, C-1 and C-6; eba_pool and eba_pool-1ghz PASS; eba_top, eba_top-eco and eba_top-1ghz OPEN on the DRC tool item alone (670, 670, 865 markers; 29, 30, 29 passed); own checks 12/12, 5/5, 12/12; figures are the grade's top; handoff 168 s, clean"
 S-9R,all,release,23.7,0,5.3,0,865,5256.3,b598d5a,"signoff run --release on S-9's build, each in its own folder, after S-9: both pools PASS; eba_top FAIL on the DRC tool item alone (29 passed), eba_top-eco on it alone (30), eba_top-1ghz on it alone (29); three tops side by side at eight cores (memory 42.5 GB), then the pools; 96 min in all"
+CI-2,all,ci,,,,,,,587ddfe,"make ci in seven streams, nothing else on the machine, benches at eight cores each: 994 s, 15 of 15 steps passed; bench-top 992 s, bench-eco 884, bench-pool 720, sweep 814 and 783, layout stream 358, grade stream 291"

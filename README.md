@@ -97,7 +97,7 @@ into `build/handoff/1ghz/` (168 s, both manifests naming b598d5a as clean).
 | The sweep on the inverted rules, 1.0 and 1.111 ns | every run fails | | 4 of 4 fail | B-4 |
 | The grade's slack, area, power, drop, skew | as 1.3 | see Release 1.3 | unchanged (same layouts) | S-9 |
 | DRC of the three tops | M4.W.3 alone | 670, 670, 865 markers | 670, 670, 865 markers, M4.W.3 alone | S-9 |
-| CI on 15 cores, nothing else running | about 20 minutes | 42 minutes (landing of 1.3) | S9_CI | S-9 |
+| CI on 15 cores, nothing else running | about 20 minutes | 42 minutes (landing of 1.3) | 17 minutes (994 s), 15 of 15 steps, in seven streams | CI-2 in S-9 |
 
 ## Release 1.3
 
