@@ -979,9 +979,9 @@ module eba_tb;
         bench_error($sformatf("AHB %s of 0x%03h answered %0.2f ns after its address phase, above the bound of %0.2f ns (150 core and 8 fabric cycles)",
                               direction(write), addr, answer_ns - address_ns, ahb_answer_bound_ns()));
     end
-    // From the assertion of core_rst_n until the table clear is done, every access gets ERROR.
-    // A slave still in its own reset ignores the transfer, which then shows no wait state.
-    if (model.access_must_fail(access_address_cyc) && !(waits == 0 && !error && fcyc <= fabric_release_edge + 4)) begin
+    // From the assertion of core_rst_n until the table clear is done, every access gets ERROR,
+    // the first ones after a fabric reset too.
+    if (model.access_must_fail(access_address_cyc)) begin
       accesses_in_clear++;
       if (!error)
         bench_error($sformatf("AHB %s of 0x%03h at core cycle %0d, during the core reset or the table clear (reset ended at %0d), answered OKAY",
@@ -2714,7 +2714,7 @@ module eba_tb;
   endtask
 
   // first accesses after a fabric reset: in the first fabric cycle after the input rises, and
-  // once the synchronizer has let the slave go; only the latter must be carried out
+  // a few cycles later; each gets its own answer
   task automatic first_access_after_fabric_reset(input bit core_too = 0);
     logic [31:0] data;
     bit error, aborted;
@@ -2723,8 +2723,8 @@ module eba_tb;
     ahb_lock();
     ahb_transfer(0, REG_ID, 0, 3'd2, data, error, waits, aborted, 0, 0);
     if (!error && !aborted && data !== ID_VALUE)
-      $display("note: read of ID in the first fabric cycle after the reset was ignored (0x%08h)", data);
-    // from the third edge after the rise the synchronized reset has let the slave go
+      bench_error($sformatf("read of ID in the first fabric cycle after the reset gave 0x%08h with OKAY", data));
+    // and again from the third edge after the rise
     while (fcyc < fabric_release_edge + 1) @(posedge fabric_clk);
     ahb_transfer(0, REG_ID, 0, 3'd2, data, error, waits, aborted);
     ahb_busy = 0;
@@ -3767,13 +3767,13 @@ module eba_tb;
   endtask
 
   // Accesses back to back from the first fabric cycle after the reset input rises: a read of ID,
-  // a read of WATERMARK or a refused weight write. After a fabric reset the slave ignores them
-  // (no wait state, OKAY, no effect) until its own synchronized reset ends, and the first one
-  // that it takes must get its own answer, which after a core reset is ERROR.
+  // a read of WATERMARK or a refused weight write. After a fabric reset none may be ignored with
+  // a zero-wait OKAY; one refused at once with ERROR has no effect, and the first one that the
+  // slave takes must get its own answer, which after a core reset is ERROR.
   task automatic rr_first_access(int which, int kind);
     logic [11:0] addr;
     logic [31:0] value, data, expected;
-    bit write, error, aborted, ignored, taken;
+    bit write, error, aborted, ignored, refused, taken;
     int waits;
     write = kind % 3 == 2;
     addr = kind % 3 == 0 ? REG_ID : kind % 3 == 1 ? REG_WATERMARK : peer_address(RR_IDLE);
@@ -3785,12 +3785,14 @@ module eba_tb;
       if (write) write_begin(addr, value);
       ahb_transfer(write, addr, value, 3'd2, data, error, waits, aborted, 1, 0);
       ignored = which == 1 && !error && !aborted && waits == 0;
+      refused = which == 1 && error && !aborted && waits <= 1;
       if (write) begin
-        if (ignored) model.weight_write_end(RR_IDLE, WRITE_VOID);
+        if (ignored || refused) model.weight_write_end(RR_IDLE, WRITE_VOID);
         else write_end(addr, value, error, aborted);
       end
       ahb_busy = 0;
-      if (ignored) begin
+      if (ignored) bench_error($sformatf("reg_resets: access to 0x%03h after a fabric reset ignored with a zero-wait OKAY", addr));
+      if (ignored || refused) begin
         rr_ignored++;
         continue;
       end
@@ -3867,7 +3869,7 @@ module eba_tb;
     for (int which = 0; which < 2; which++)
       $display("reg_resets: %s reset: weight writes %0d answered before it, %0d ERROR or cut; RECLAIM %0d and %0d",
                reset_name(which), rr_answered[which][0], rr_cut[which][0], rr_answered[which][1], rr_cut[which][1]);
-    $display("reg_resets: %0d accesses right after a fabric reset ignored by the slave still in its reset", rr_ignored);
+    $display("reg_resets: %0d accesses right after a fabric reset refused at once or ignored", rr_ignored);
     if (rr_cut[1][0] == 0 || rr_cut[0][0] == 0 || rr_cut[1][1] == 0 || rr_cut[0][1] == 0)
       bench_error("reg_resets: some sweep never cut its access");
     rr_setup(1);
