@@ -265,9 +265,10 @@ doc/images/eba_pool_route.png: $(POOL_RESULTS)/6_final.def flow/scripts/save_pic
 
 -include flow/eba_top/top.mk
 
-# Release 1.2: the ECO of the routed top
+# Releases 1.2 and 1.4: the patched RTL, its top and its benches
 -include eco/eco.mk
 -include eco/sweep.mk
+-include eco/fabric_reset.mk
 
 # Release 1.3: the 1 GHz speed grade of both levels
 -include flow/grade_1ghz.mk
@@ -299,19 +300,22 @@ bench-top:
 model:
 	$(MAKE) -C model
 
-# What CI runs on every landing, in seven streams side by side, each step in turn within its
-# stream: the benches of both levels with coverage and mutants; the patched bench of release 1.2
-# on the patched RTL; the error-capture sweep of release 1.3.1 at 34 core periods and two seeds;
-# the same sweep on its two inverted rules; the pool's layout through detailed placement with its checks and its early
-# drop run, equivalence with the RTL, and the early sign-off runs of both levels; the early
-# sign-off runs of the 1 GHz grade's two levels. Every step runs, each stream keeps its log in
-# build/ci/, and any step that failed fails the whole. The closing table gives each step's time.
-CI_STREAMS       := pool top eco sweep mutants layout grade
+# What CI runs on every landing, in eight streams side by side, each step in turn within its
+# stream: the benches of both levels with coverage and mutants; the patched bench on the patched
+# RTL; the error-capture sweep of release 1.3.1 at 34 core periods and two seeds; the same sweep
+# on its two inverted rules; the runs resets and reg_resets of the patched bench on the RTL before
+# the mend of release 1.4, which must fail; the pool's layout through detailed placement with its
+# checks and its early drop run, equivalence with the RTL, and the early sign-off runs of both
+# levels; the early sign-off runs of the 1 GHz grade's two levels. Every step runs, each stream
+# keeps its log in build/ci_logs/, and any step that failed fails the whole. The closing table
+# gives each step's time.
+CI_STREAMS       := pool top eco sweep mutants reset layout grade
 CI_STEPS_pool    := bench-pool
 CI_STEPS_top     := bench-top
 CI_STEPS_eco     := bench-eco
 CI_STEPS_sweep   := bench-error-capture-periods
 CI_STEPS_mutants := bench-error-capture-mutants
+CI_STEPS_reset   := bench-fabric-reset-before
 CI_STEPS_layout  := place-pool layout-checks-pool check-floorplan-pool check-floorplan-pool-refuses \
                     equivalence-pool early-pool early-drop-pool early-top
 CI_STEPS_grade   := early-pool-1ghz early-top-1ghz
@@ -343,9 +347,10 @@ ci:
 
 # Every level to GDS, the sign-off command on the five configurations, and the project's own
 # checks, in two streams side by side, each with its log in build/signoff_logs/:
-#   base   both levels of 1.2 to GDS, the pool first since the top reads its views, and the ECO of
-#          1.2 on the routed top; sign-off of the pool, then of the frozen and the ECO'd top side
-#          by side; the own checks of both levels and of the ECO'd top
+#   base   both levels of 1.1 to GDS, the pool first since the top reads its views, and the top of
+#          release 1.4 (eba_top-eco) on the same pool views; sign-off of the pool, then of the
+#          frozen top and of eba_top-eco side by side; the own checks of both levels and of
+#          eba_top-eco
 #   grade  both levels of the 1 GHz grade to GDS (make grade-1ghz); sign-off of its pool, then of
 #          its top; the own checks of the grade
 # Each top's run reads its pool's run, so each pool's run goes ahead of its tops. Sign-off runs
