@@ -1,7 +1,8 @@
 # Hold repair of the routed top as a stage of its own (flow variant hold), in laypnr: the routed
 # database without its fillers, the constraints read again on the extracted routes, laypnr's repair
-# on the detailed routes to the top's margins with every round that gains kept, then fill. Writes
-# 6_1_fill.odb and .sdc for the flow's final report and GDS stages.
+# on the detailed routes to the top's route margins (TOP_ROUTE_HOLD_MARGIN, TOP_ROUTE_SETUP_MARGIN
+# of its settings) with every round that gains kept, then fill. Writes 6_1_fill.odb and .sdc for
+# the flow's final report and GDS stages.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_START_DB)
@@ -23,7 +24,7 @@ report_worst_slack -min -digits 4
 
 # Repair on the detailed routes, keeping every round that gains, with the HB delay cells freed
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_routed_timing -setup_margin $::env(HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN) -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] -all_gains -more_rounds
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
