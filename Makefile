@@ -264,6 +264,7 @@ doc/images/eba_pool_route.png: $(POOL_RESULTS)/6_final.def flow/scripts/save_pic
 # the top level's flow
 
 -include flow/eba_top/top.mk
+-include flow/hold_stage.mk
 
 # Releases 1.2 and 1.4: the patched RTL, its top and its benches
 -include eco/eco.mk
@@ -396,7 +397,7 @@ signoff-grade:
 	$(MAKE) grade-1ghz
 	@status=0; \
 	signoff run signoff/eba_pool-1ghz.toml -j $(SIGNOFF_POOL_CORES) || status=1; \
-	signoff run signoff/eba_top-1ghz.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/eba_top-1ghz.toml -j $(SIGNOFF_CORES) $(GRADE_TOP_LAYOUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
 

@@ -47,9 +47,9 @@ ECO_TOP_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 # on fabric_clk; its scripts stay in this folder, outside the build.
 ECO_TOP_DIR  := build/eba_top-eco
 ECO_TOP_VARS  = TOP_DIR=$(ECO_TOP_DIR) TOP_FILES='$(ECO_TOP_FILES)' TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS)
-ECO_RESULTS  := $(ECO_TOP_DIR)/orfs/results/asap7/eba_top/base
-ECO_REPORTS  := $(ECO_TOP_DIR)/orfs/reports/asap7/eba_top/base
-ECO_LOGS     := $(ECO_TOP_DIR)/orfs/logs/asap7/eba_top/base
+ECO_RESULTS  := $(ECO_TOP_DIR)/orfs/results/asap7/eba_top/hold
+ECO_REPORTS  := $(ECO_TOP_DIR)/orfs/reports/asap7/eba_top/hold
+ECO_LOGS     := $(ECO_TOP_DIR)/orfs/logs/asap7/eba_top/hold
 ECO_NETLIST  := $(ECO_TOP_DIR)/synth/eba_top.v
 ECO_MAKE      = $(MAKE) --no-print-directory $(ECO_TOP_VARS)
 
@@ -60,20 +60,28 @@ eco-synth: eco-sources
 eco-place eco-cts eco-grt: eco-sources
 	$(ECO_MAKE) $(@:eco-%=%-top)
 
-# The top to GDS, on the pool views that the frozen top reads
+# The top to GDS, on the pool views that the frozen top reads, then its hold stage
+# (flow/hold_stage.mk; run E-3)
 eco: eco-sources
 	$(ECO_MAKE) final-top gds-top
+	$(ECO_MAKE) hold-top
 
 # The project's own checks on this top: flat timing and skew across the hierarchy on the
 # sign-off run's extraction, hold buffers, scan shift through every chain, pin order and layers,
 # and the four-state reset of the patched RTL.
+# The hold stage's log joins those of the flow for the hold buffer check.
 ECO_SIGNOFF    := build/signoff/eba_top-eco
+ECO_HOLD_LOGS  := $(ECO_TOP_DIR)/hold_logs
 ECO_OWN_CHECKS := flat-timing hold-buffers scan-shift-top pin-order four-state-reset
 ECO_OWN_VARS    = $(ECO_TOP_VARS) OWN_DIR=build/own_checks/eco \
+                  OWN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v OWN_TOP_DEF=$(ECO_RESULTS)/6_final.def \
+                  TOP_REPORTS=$(ECO_REPORTS) TOP_LOGS=$(ECO_HOLD_LOGS) \
                   OWN_FLAT_TOP=$(ECO_SIGNOFF)/layout/final.v OWN_FLAT_TOP_SPEF=$(ECO_SIGNOFF)/parasitics/CORNER.spef
 
 .PHONY: own-checks-eco
 own-checks-eco: eco-sources
+	rm -rf $(ECO_HOLD_LOGS) && mkdir -p $(ECO_HOLD_LOGS)
+	ln -s $(abspath $(wildcard $(ECO_TOP_DIR)/orfs/logs/asap7/eba_top/base/*.log) $(ECO_LOGS)/6_0_hold.log) $(ECO_HOLD_LOGS)/
 	@passed=0; failed=0; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  echo "== $$check, top of release 1.4"; \

@@ -62,11 +62,24 @@ synth-top-$(GRADE) place-top-$(GRADE) timing-top-$(GRADE) cts-top-$(GRADE) grt-t
 final-top-$(GRADE) gds-top-$(GRADE): eco-sources
 	$(GRADE_MAKE) $(GRADE_TOP_VARS) $(@:-$(GRADE)=)
 
-# Both levels to GDS, the pool first since the top reads its views
+# Both levels to GDS, the pool first since the top reads its views; then the top's hold stage
+# (flow/hold_stage.mk, release 1.4, run C-7), whose layout the grade's top is judged and handed off
+# on: the grade's sign-off configuration names the layout before it, and make gives the run
+# -D layout= with the stage's.
+GRADE_HOLD_RESULTS := $(GRADE_TOP_DIR)/orfs/results/asap7/eba_top/hold
+GRADE_HOLD_REPORTS := $(GRADE_TOP_DIR)/orfs/reports/asap7/eba_top/hold
+GRADE_HOLD_LOGS    := $(GRADE_TOP_DIR)/orfs/logs/asap7/eba_top/hold
+GRADE_TOP_LAYOUT   := -D layout=$(GRADE_HOLD_RESULTS)/6_final
+
+.PHONY: hold-top-$(GRADE)
+hold-top-$(GRADE): eco-sources
+	$(GRADE_MAKE) $(GRADE_TOP_VARS) hold-top
+
 grade-$(GRADE):
 	$(GRADE_MAKE) final-pool-$(GRADE) views-pool-$(GRADE)
 	$(GRADE_MAKE) pool-handoff-top-$(GRADE)
 	$(GRADE_MAKE) final-top-$(GRADE) gds-top-$(GRADE)
+	$(GRADE_MAKE) hold-top-$(GRADE)
 
 # Sign-off of the grade's two configurations. The top's run reads the pool's run for its levels
 # and power, so the pool goes first and alone.
@@ -78,7 +91,7 @@ GRADE_SIGNOFF_TOP  := build/signoff/eba_top-$(GRADE)
 signoff-$(GRADE):
 	@status=0; \
 	signoff run signoff/eba_pool-$(GRADE).toml || status=1; \
-	signoff run signoff/eba_top-$(GRADE).toml || status=1; \
+	signoff run signoff/eba_top-$(GRADE).toml $(GRADE_TOP_LAYOUT) || status=1; \
 	exit $$status
 
 # The project's own checks on the grade: the same checks as on release 1.1's layouts, on the
@@ -87,6 +100,9 @@ signoff-$(GRADE):
 GRADE_OWN_VARS = $(GRADE_TOP_VARS) OWN_DIR=build/own_checks/$(GRADE)$(if $(filter 1,$(OWN_PLACED)),_placed) \
   'OWN_HOLD_NAME_PATTERN=$(OWN_HOLD_NAME_PATTERN_1GHZ)' 'OWN_HOLD_LOG_PATTERN=$(OWN_HOLD_LOG_PATTERN_1GHZ)'
 ifneq ($(OWN_PLACED),1)
+# the top after its hold stage, whose log joins the flow's for the hold buffer check
+GRADE_OWN_VARS += OWN_TOP_NETLIST=$(GRADE_HOLD_RESULTS)/6_final.v OWN_TOP_DEF=$(GRADE_HOLD_RESULTS)/6_final.def \
+  TOP_REPORTS=$(GRADE_HOLD_REPORTS) TOP_LOGS=$(GRADE_TOP_DIR)/hold_logs
 GRADE_OWN_VARS += OWN_SIGNOFF_NETLISTS='$(GRADE_SIGNOFF_POOL)/layout/final.v $(GRADE_SIGNOFF_TOP)/layout/final.v' \
   OWN_FLAT_POOL=$(GRADE_SIGNOFF_POOL)/layout/final.v OWN_FLAT_TOP=$(GRADE_SIGNOFF_TOP)/layout/final.v \
   OWN_FLAT_POOL_SPEF=$(GRADE_SIGNOFF_POOL)/parasitics/CORNER.spef \
@@ -94,6 +110,9 @@ GRADE_OWN_VARS += OWN_SIGNOFF_NETLISTS='$(GRADE_SIGNOFF_POOL)/layout/final.v $(G
 endif
 
 own-checks-$(GRADE): eco-sources
+	rm -rf $(GRADE_TOP_DIR)/hold_logs && mkdir -p $(GRADE_TOP_DIR)/hold_logs
+	ln -s $(abspath $(wildcard $(GRADE_TOP_DIR)/orfs/logs/asap7/eba_top/base/*.log) $(GRADE_HOLD_LOGS)/6_0_hold.log) \
+	  $(GRADE_TOP_DIR)/hold_logs/
 	$(GRADE_MAKE) $(GRADE_OWN_VARS) own-checks
 
 # Hand-off views of the grade, in a folder of their own beside those of release 1.2
@@ -101,7 +120,7 @@ GRADE_HANDOFF_DIR := build/handoff/$(GRADE)
 
 # With HANDOFF_AS_BUILT=1 the layouts and the pool's views are taken as they stand, as for 1.2.
 GRADE_POOL_RESULTS := $(GRADE_POOL_DIR)/orfs/results/asap7/eba_pool/base
-GRADE_TOP_RESULTS  := $(GRADE_TOP_DIR)/orfs/results/asap7/eba_top/base
+GRADE_TOP_RESULTS  := $(GRADE_HOLD_RESULTS)
 GRADE_HANDOFF_BUILT := $(addprefix $(GRADE_POOL_DIR)/views/eba_pool,.lef .v .sdc .def .gds _pins.txt \
                          $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef)) \
                        $(GRADE_POOL_RESULTS)/6_final.def $(GRADE_POOL_RESULTS)/6_final.gds \
@@ -149,7 +168,7 @@ path-classes-top-$(GRADE): eco-sources
 	$(GRADE_MAKE) $(GRADE_TOP_VARS) REPORTS_DIR=build/reports/$(GRADE) path-classes-top
 
 # the grade's own scripts among the stages' prerequisites
-$(GRADE_TOP_RESULTS)/4_cts.odb: flow/eba_top-$(GRADE)/cts_repair.tcl
+$(GRADE_TOP_DIR)/orfs/results/asap7/eba_top/base/4_cts.odb: flow/eba_top-$(GRADE)/cts_repair.tcl
 $(GRADE_POOL_RESULTS)/2_floorplan.odb: flow/eba_pool-$(GRADE)/pins.tcl flow/eba_pool-$(GRADE)/pin_places.txt
 
 # picture of the grade's routed top, scaled down to a small file
@@ -159,7 +178,7 @@ picture-top-$(GRADE): doc/images/eba_top-$(GRADE)_route.png
 GRADE_PICTURE_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILES) $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                      $(call macro_lefs,$(TOP_MACROS)) $(GRADE_TOP_DIR)/pool_handoff/eba_pool.lef
 
-doc/images/eba_top-$(GRADE)_route.png: $(GRADE_TOP_RESULTS)/6_final.def flow/scripts/save_picture.tcl
+doc/images/eba_top-$(GRADE)_route.png: $(GRADE_HOLD_RESULTS)/6_final.def flow/scripts/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(GRADE_PICTURE_LEFS)' PICTURE_DEF=$< \
 	  PICTURE_PNG=$(GRADE_TOP_DIR)/route_full.png openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl \
 	  > $(GRADE_TOP_DIR)/picture.log 2>&1
