@@ -55,35 +55,35 @@ eba_top-1ghz,bench_egress_cycles_per_message,2
 eba_top-1ghz,bench_ingress_cycles_per_message,2
 eba_top-1ghz,bench_release_to_credit_cycles,6
 eba_top-1ghz,bench_release_to_egress_cycles,7
-eba_top-1ghz,cell_area_um2,5256.32
-eba_top-1ghz,cell_power_mw,14.3765
+eba_top-1ghz,cell_area_um2,5309.13
+eba_top-1ghz,cell_power_mw,14.5198
 eba_top-1ghz,core_area_um2,71602.1
 eba_top-1ghz,die_area_um2,72996.6
-eba_top-1ghz,excepted_endpoints,18566
+eba_top-1ghz,excepted_endpoints,18578
 eba_top-1ghz,exceptions,15
-eba_top-1ghz,hold_slack_ns,0.005261
+eba_top-1ghz,hold_slack_ns,0.007506
 eba_top-1ghz,max_delays_ns,13.5
 eba_top-1ghz,period_ns,1
-eba_top-1ghz,power_mw,364.178
-eba_top-1ghz,setup_slack_ns,0.023737
-eba_top-1ghz,synth_cells,21307
-eba_top-1ghz,timed_endpoints,49664
-eba_top-1ghz,wire_length_um,581053
+eba_top-1ghz,power_mw,364.321
+eba_top-1ghz,setup_slack_ns,0.046246
+eba_top-1ghz,synth_cells,21358
+eba_top-1ghz,timed_endpoints,49674
+eba_top-1ghz,wire_length_um,578260
 eba_top-eco,bench_egress_cycles_per_message,2
 eba_top-eco,bench_ingress_cycles_per_message,2
 eba_top-eco,bench_release_to_credit_cycles,6
 eba_top-eco,bench_release_to_egress_cycles,7
-eba_top-eco,cell_area_um2,5321.1
-eba_top-eco,cell_power_mw,13.1477
+eba_top-eco,cell_area_um2,5286.11
+eba_top-eco,cell_power_mw,13.1833
 eba_top-eco,core_area_um2,71602.1
 eba_top-eco,die_area_um2,72996.6
-eba_top-eco,excepted_endpoints,18566
+eba_top-eco,excepted_endpoints,18578
 eba_top-eco,exceptions,15
-eba_top-eco,hold_slack_ns,0.009618
+eba_top-eco,hold_slack_ns,0.010371
 eba_top-eco,max_delays_ns,13.611
 eba_top-eco,period_ns,1.111
-eba_top-eco,power_mw,326.94
-eba_top-eco,setup_slack_ns,0.060379
-eba_top-eco,synth_cells,21331
-eba_top-eco,timed_endpoints,49664
-eba_top-eco,wire_length_um,588596
+eba_top-eco,power_mw,326.975
+eba_top-eco,setup_slack_ns,0.057907
+eba_top-eco,synth_cells,21306
+eba_top-eco,timed_endpoints,49674
+eba_top-eco,wire_length_um,585447
