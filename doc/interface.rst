@@ -9,7 +9,8 @@ Ports
 -----
 
 Every output and every ready is driven from a register. Inputs are sampled on the rising edge
-of their clock. A valid/ready transfer is taken at a rising edge where both are high.
+of their clock. A valid/ready transfer is taken at a rising edge where both are high. Every valid
+output holds its valid and data until the transfer is taken.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +159,8 @@ cycles before, between and after the beats.
 
 Framing errors. A first beat with ``ing_last`` high, a second beat with ``ing_last`` low, or a
 header with ``ing_len`` of 0 or above 64 is a framing error. The beats are taken, nothing is
-stored, no credit is used, and ``FRAME_ERR`` counts one. A first beat with ``ing_last`` high is
+stored, no credit is used, and ``FRAME_ERR`` counts one. A message or a lone first beat counts
+one in ``FRAME_ERR``, whatever faults it has. A first beat with ``ing_last`` high is
 dropped alone. A second beat with ``ing_last`` low ends the message that it belongs to, so the
 next beat is a first beat again.
 
@@ -216,7 +218,9 @@ Egress
 ------
 
 Both beats of a message leave egress back to back, first beat first, with the same sideband. A
-beat holds while ``egr_ready`` is low. Matched messages leave in the order in which their
+beat holds while ``egr_ready`` is low. A release waits in the release register until egress has
+room for its message. Its credit word then comes as in the table of Latency and throughput,
+ahead of beats that wait for ``egr_ready``. Matched messages leave in the order in which their
 releases were taken. Evicted messages are placed between them in any order, and a release
 waiting for the pool's macros or for egress goes ahead of any eviction that has not started.
 
@@ -243,7 +247,7 @@ with the tick count of that moment, so age order holds among ordered entries onl
 
 An evicted slot stays allocated until its release. The eviction frees no credit and no slot.
 
-``egr_epoch`` is bits 2:0 of the tick count when the message arrived.
+``egr_epoch`` is bits 2:0 of the tick count when the message's first beat was taken.
 
 Credits
 -------
@@ -277,16 +281,16 @@ that keeps this budget.
 
 The grant engine issues at most one word every 4 cycles, and in round-robin order it reaches
 every peer below its cap within 256 words while ``free`` is not 0. Under full traffic its words
-take the cycle for which ingress is held (see Latency and throughput), after any waiting register
-access. With no traffic at the ports, every peer below its cap receives a word within
+take a table cycle for which ingress is held (see Latency and throughput), after any waiting
+register access. With no traffic at the ports, every peer below its cap receives a word within
 4 x 256 + 64 = 1,088 cycles of free credits becoming available.
 
 Latency and throughput
 ----------------------
 
 Latency is counted from the edge that takes a release to the edge that takes its first egress
-beat, or to the edge that sees its credit word, with ``egr_ready`` held high and any ingress and
-eviction traffic.
+beat, or to the edge that sees its credit word, with ``egr_ready`` high since egress last had no
+message waiting, and any ingress and eviction traffic.
 
 .. list-table::
    :header-rows: 1
@@ -301,22 +305,30 @@ eviction traffic.
      - 5
      - 6
 
+After an egress stall the waiting messages drain only in the gaps between releases, since both
+run at one message every two cycles. Until they have drained, a release waits behind them, for 9
+to 13 cycles when releases come at the full rate, although ``egr_ready`` is high throughout.
+
 ``rel_ready`` is low for at least one cycle after each taken release, so releases are taken at
 most one every two cycles. With balanced traffic and ``egr_ready`` high, ingress takes a message
-every two cycles and egress sends one every two cycles, apart from a one-cycle hold of ingress
-at most once in 128 cycles while a grant or a register access uses the per-peer table.
+every two cycles and egress sends one every two cycles. A grant or a register access takes one
+cycle of the per-peer table at most once in 128 cycles, and ingress can then be held for up to
+two consecutive cycles, since the arrival whose table cycle it takes waits for the next free one.
+Under full traffic with register reads back to back and three weight writes (the bench's run
+``regs``, 3,200 messages), ingress and egress take 2.0185 cycles a message (run S-10).
 
 Registers
 ---------
 
 The registers are reached through the AHB-Lite port on ``fabric_clk`` and are held on
 ``core_clk``. Only word accesses (``hsize`` 2) are supported. Another size gets an ERROR
-response. Every access inserts wait states while it crosses to ``core_clk`` and back, and an
-access to ``PEER[p]`` or ``RECLAIM`` also waits for its cycle of the per-peer table. Under any
-traffic, every access is answered (``ahb_hreadyout`` high again) within 150 cycles of
-``core_clk`` plus 8 cycles of ``fabric_clk`` from its address phase. Addresses not listed read
-as 0 and ignore writes, with an OKAY response. Resets gives the span in which every access gets
-an ERROR response instead.
+response and has no effect. Every access inserts wait states while it crosses to ``core_clk``
+and back, and an access to ``PEER[p]`` or ``RECLAIM`` also waits for its cycle of the per-peer
+table. Under any traffic, every access is answered (``ahb_hreadyout`` high again) within 150
+cycles of ``core_clk`` plus 8 cycles of ``fabric_clk`` from its address phase. Addresses not
+listed read as 0 and ignore writes, with an OKAY response. A write to an RO register has no
+effect and gets an OKAY response. Resets gives the span in which every access gets an ERROR
+response instead.
 
 .. list-table::
    :header-rows: 1
@@ -475,13 +487,18 @@ domain and used there as a synchronous reset. Each must be held low for at least
 
 Core reset. All core state returns to its reset value: every slot free, notices and egress
 empty, counters and registers at reset values. The per-peer table is then cleared, which takes
-128 cycles. From the assertion of ``core_rst_n`` until the clear is done, ``ing_ready``,
-``rel_ready``, ``egr_valid``, ``ntf_valid`` and ``crd_valid`` are low, and every register access,
+128 cycles. From the third rising edge of ``core_clk`` after ``core_rst_n`` falls (the fourth if
+the first synchronizer flop resolves late) until the clear is done, ``ing_ready``,
+``rel_ready``, ``egr_valid``, ``ntf_valid`` and ``crd_valid`` are low. A transfer taken before
+then is lost with the core's state. From the assertion of ``core_rst_n`` every register access,
 at any address, whose address phase comes before the clear is done gets an ERROR response and
 has no effect. An access whose address phase falls within 1 ns after the clear is done may get
-either answer, and every access from the rise of ``ing_ready`` on is served. A read of ``STATUS``
-that is answered OKAY therefore always shows bit 0 at 1. An access that is waiting for its answer when ``core_rst_n`` is
-asserted ends with an ERROR response, unless its own answer was already on its way back.
+either answer, and every access from the rise of ``ing_ready`` on is served. These spans hold
+with ``fabric_clk`` at 400 MHz. With a slower ``fabric_clk``, an access up to three
+``fabric_clk`` cycles after ``ing_ready`` rises may also get ERROR. A read of ``STATUS`` that is
+answered OKAY always shows bit 0 at 1. An access that is waiting for its answer when
+``core_rst_n`` is asserted ends with an ERROR response, unless its own answer was already on its
+way back.
 
 The matcher must be reset with the block, because every slot is free afterwards. The credits
 that the senders and the transmit side still hold are void too, because every total is then 0
@@ -490,13 +507,18 @@ transmit side must discard their credits, and every message already sent must ha
 While every weight is 0, a message sent on a void credit finds no credit: it is dropped and
 counted in ``NOCREDIT``, takes no slot and sends no notice.
 
-Fabric reset. The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY
-and ignores transfers until the reset ends. The core keeps its registers and its traffic. An
-access that the fabric reset ends is done in full or not at all on the core side, and its
-answer is dropped. A ``PEER[p]`` access or ``RECLAIM`` that is still waiting for its cycle of the
-per-peer table is withdrawn and has no effect; one that the table has taken, and any other
-access, is done in full (a refused weight write is still counted). The first access after the
-fabric reset gets its own answer, within the bound of Registers.
+Fabric reset. While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY,
+held so by the input itself, and the master drives ``ahb_htrans`` IDLE, as AHB-Lite asks of both.
+The core keeps its registers and its traffic. An access that the fabric reset ends is done in
+full or not at all on the core side, and its answer is dropped. A ``PEER[p]`` access or
+``RECLAIM`` that is still waiting for its cycle of the per-peer table is withdrawn and has no
+effect; one that the table has taken, and any other access, is done in full (a refused weight
+write is still counted). Every access from the first rising edge of ``fabric_clk`` after
+``fabric_rst_n`` rises gets its own answer, within the bound of Registers. The slave's own reset
+ends two rising edges after ``fabric_rst_n`` rises (three if the first synchronizer flop resolves
+late). An access whose address phase comes at one of those edges gets wait states until then,
+and is then served as any other. The top of release 1.1 (``eba_top``) ignores an access at those
+edges: it ends at once with OKAY and is not carried out.
 
 Scan
 ----

@@ -200,8 +200,10 @@ file returns the old word when one address is read and written at the same edge.
 therefore replaces the half of the read word that the previous cycle's write mask selected with
 the written value, so back-to-back updates of one peer, and of the two peers that share a word,
 see each other. The table serves releases first, then arrivals, then register accesses, then
-grants. A pending register access or grant takes one cycle by holding ingress, at most once in
-128 cycles. After a core reset the table clear takes the table ahead of every other user.
+grants. A pending register access or grant takes one table cycle at most once in 128 cycles,
+and ingress can then be held for up to two consecutive cycles: the arrival whose table cycle it
+takes waits for the next free one. After a core reset the table clear takes the table ahead of
+every other user.
 
 A weight write is refused if it would take the sum of the weights above 256. The credit unit
 keeps that sum in a register, ``weight_sum``, and at the write's read it registers
@@ -359,7 +361,8 @@ Pool interface
 Every pool port but ``core_clk`` and ``scan_en`` is registered at the pool boundary: inputs go
 into a register before any logic and outputs come straight from a register. The budget outside
 the pool is 0.70 ns in each direction. The pool has no other clock, and it takes a registered
-copy of the core reset.
+copy of the core reset. After ``rst_n`` rises the top sends the pool nothing during the 128
+cycles of the table clear.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +513,8 @@ granted every two cycles. A marked entry leaves the list at its commit, or earli
 release of its slot, so only the oldest entries, at most two, carry a mark. The pool's request
 takes three cycles to show the mark, so the release unit ignores a request that still names the
 slot that it granted in the last three cycles. No slot is granted twice, and the pool's
-forwarding would cancel a second grant in any case.
+forwarding would cancel a second grant in any case. ``st_evict_req`` may be low for up to four
+cycles after a grant or a commit.
 
 Allocation and writes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -535,10 +539,11 @@ Candidates
 the unlisted bitmap if the list is full. A ``wr_list`` for a slot that is no longer held is
 ignored. A commit that frees or evicts a slot removes it from the list, which closes up, or from
 the bitmap. The pool asks to evict its oldest entry without a grant while it has one, and
-either the free slots, the evicted slots and the grants between R1 and their commit together are
-fewer than ``cfg_watermark``, or ``cfg_age_limit`` is not zero and
-``(cfg_time - stamp) mod 256 >= cfg_age_limit`` for that entry. Counting the grants on their way
-keeps the pool from evicting past the watermark.
+either the free slots, the evicted slots and the grants on their way together are fewer than
+``cfg_watermark``, or ``cfg_age_limit`` is not zero and
+``(cfg_time - stamp) mod 256 >= cfg_age_limit`` for that entry. A grant counts while it is in R2
+and R3, whether it then commits or is cancelled. Counting the grants on their way keeps the pool
+from evicting past the watermark.
 
 Floorplan
 ---------
@@ -684,6 +689,19 @@ interface specification, Resets. While a domain is in reset, or while the per-pe
 being cleared after a core reset (128 cycles), no port of that domain accepts or offers a
 transfer.
 
+The register port's two response outputs are the one place where a reset input is used outside
+its synchronizer: while ``fabric_rst_n`` is low it holds ``ahb_hreadyout`` high and ``ahb_hresp``
+OKAY through a gate at each output, as AHB-Lite asks of a slave in reset, and no register samples
+it. The slave's synchronized reset still holds it for two rising edges of ``fabric_clk`` after
+``fabric_rst_n`` rises (three if the first synchronizer flop resolves late), and a master may
+start a transfer at the first of them. The slave takes such an address phase as when idle, with
+wait states, and raises its request to the core only once its reset has ended: a word access
+waits in the state that issues it, marked by two registers for the two edges after it, and
+another size, or an access while the core is in reset or clearing its table, gets its ERROR
+response at once. An access still held when those two edges have passed, which only a fabric
+reset asserted again can cause, is cut like any other that a fabric reset ends. The top of release
+1.1 ignores an access at those edges: it ends at once with OKAY and is not carried out.
+
 The register port answers every access with ERROR from the assertion of the core reset until
 the table clear is done. A weight write taken during the clear could otherwise read a word that
 the clear has not reached yet, and take its stale weight off a ``weight_sum`` that the reset has
@@ -755,8 +773,10 @@ instance. Where synthesis and layout have measured a planned figure, its row giv
      - 64 B every 2 cycles at 900 MHz: 512 bit / 2.222 ns
      - 230 Gb/s each way
    * - Ingress with table holds
-     - one held cycle in 128: 129 cycles for 64 messages
-     - 2.016 cycles a message (limit 2.02)
+     - one table cycle in 128 for a grant or a register access, ingress held for up to two cycles
+       then; measured under full traffic with register reads back to back (bench run ``regs``,
+       run S-10)
+     - 2.0185 cycles a message (limit 2.02)
    * - Latency
      - unloaded 6 and 5, one cycle more behind an eviction grant
      - 7 to first egress beat, 6 to credit word
@@ -904,6 +924,12 @@ register block and the top's wiring alone and leaves the pool as it is. It is ma
 the routed top of release 1.1, so the frozen RTL and bench stay as they are, and the RTL change
 and the bench's new run are patches that make applies to copies of them.
 
+Release 1.4 mends the register port after a fabric reset (the Zither-EBA design review, R-28; see
+Clocking and resets). The change is in the AHB slave and the top's two response outputs, and it is
+a second pair of patches that make applies after the first. The top with both changes is laid out
+anew with the flow of release 1.1 (run E-3), since the mend adds registers on ``fabric_clk``; the
+top of release 1.1 keeps the fault.
+
 Verification
 ------------
 
@@ -996,8 +1022,12 @@ that it covers. A phase starts once its run has settled and its final checks hav
        every credit word and total against the model
    * - ``resets``
      - each reset alone and both together, in mid-traffic and at the minimum length, from a
-       random start state and in each cycle of a crossing
-     - port behaviour in and after reset, first access after each reset
+       random start state and in each cycle of a crossing; then a write and a read of
+       ``WATERMARK`` whose address phase comes at the first and at the second rising edge of
+       ``fabric_clk`` after ``fabric_rst_n`` rises, with the ports idle and under full traffic
+       (release 1.4)
+     - port behaviour in and after reset, first access after each reset, each access after a
+       fabric reset answered with wait states and its own data and carried out
    * - ``budget``
      - weight 2 written to every peer, then weight 1 to every peer while the senders of peers 0
        to 127 spend their credits
