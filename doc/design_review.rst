@@ -9,8 +9,11 @@ to R-18 were found later, by the project's own work and by the protocol models, 
 treatment. Rows R-19 to R-22 come from a second reading of the plan after RTL freeze, and rows
 R-23 to R-26 from a review of the plan's amendment that answered it (the weight budget,
 ``RECLAIM`` and the register port around resets). Row R-27 is a fault of the bench, found when
-the 1 GHz grade's top ran it (runs B-3 and B-4); its fix is in the bench alone. The fixes are part of the Zither-EBA
-specification, whose section RTL freeze records the RTL change that they needed.
+the 1 GHz grade's top ran it (runs B-3 and B-4); its fix is in the bench alone. Row R-28 is a
+fault of the register port after a fabric reset, found by a probe of the released design; its
+fix is the RTL patch of release 1.4 (run B-5), and the top of release 1.1 keeps the fault. The
+fixes are part of the Zither-EBA specification, whose section RTL freeze records the RTL change
+that they needed.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +282,20 @@ specification, whose section RTL freeze records the RTL change that they needed.
      - ``make bench-error-capture-periods`` (34 core periods from 0.95 to 1.25 ns, two seeds),
        ``make bench-error-capture-mutants`` (the rule inverted two ways, at 1.0 and 1.111 ns),
        ``ecc,error_capture`` on ``eba_top-eco`` and ``eba_top-1ghz`` (runs B-3, B-4)
+   * - R-28
+     - high
+     - The slave's reset is ``fabric_rst_n`` through a two-flop synchronizer, so it holds the
+       slave for two rising edges of ``fabric_clk`` after the input rises. A master starts a
+       read of ``ID`` or a write of a weight at the first of them, as AHB-Lite allows. The slave,
+       still in reset, shows ``ahb_hreadyout`` high: the access ends at once with OKAY, a read
+       returns 0 and a write is lost, while the master is told that it was done.
+     - The slave takes an address phase that comes while its synchronized reset still holds it,
+       gives it wait states and raises its request to the core only once the reset has ended;
+       two registers mark such an access for the two edges after it. While ``fabric_rst_n`` is
+       low the top holds ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the input itself.
+     - ``resets`` (``release_accesses``: a write and a read at F1 and F2, ports idle and under
+       full traffic; ``first_access_after_fabric_reset``), ``reg_resets``, and
+       ``make bench-fabric-reset-before``, which must fail on the RTL before the mend (run B-5)
 
 Cases that were worked through and found sound: a release and an eviction of one slot in the
 same cycle (the pool takes them in one order), weight changes while a peer has messages in

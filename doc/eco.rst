@@ -1,10 +1,15 @@
 Zither-EBA late changes by ECO
 ==============================
 
-Release 1.2 adds ``ECC_ERR_AT`` to the routed top of release 1.1 as an ECO, the way a late change
-is made once a design is frozen. The RTL, bench, constraints and layout scripts of release 1.1
-stay as they are, so that make rebuilds the routed top of 1.1 exactly, and the change is made to
-that database. The pool is not touched. Everything that belongs to the change is in ``eco/``.
+Two changes follow release 1.1, whose RTL, bench, constraints and layout scripts stay as they
+are, so that make rebuilds the layouts of 1.1 exactly. Release 1.2 adds ``ECC_ERR_AT``; release
+1.4 mends the register port after a fabric reset. Each is a patch to a copy of ``rtl/`` and one
+to a copy of ``tb/``, in ``eco/``, which make applies after the ones before it. The pool is not
+touched. Release 1.2 carried its change into the routed top of 1.1 by an ECO (below). Release
+1.4 lays the top with both changes out anew (run E-3), with the frozen top's flow, settings,
+constraints and pool views: the mend adds two registers on ``fabric_clk``, and the ECO's scripts
+join new registers to the core clock's leaves and chains alone. That top is ``eba_top-eco``, the
+hand-off at 900 MHz, and the grade's top ``eba_top-1ghz`` is laid out from the same RTL.
 
 Flow
 ----
@@ -17,41 +22,46 @@ Flow
      - What it does
    * - Patched sources
      - ``make eco-sources``
-     - copies ``rtl/`` and ``tb/`` into ``build/eco/src`` and applies ``eco/rtl.patch`` and
-       ``eco/tb.patch``
-   * - Synthesis
-     - ``make eco-synth``
-     - synthesizes the patched RTL with the frozen top's script, constraints and pool views
-   * - Scan netlist
-     - part of ``make eco``
-     - ``eco/prepare_netlist.py`` gives the patched netlist the routed top's scan flops and
-       chains, and joins the new registers to the nearest core chain hop
-   * - Patch count
-     - ``make eco-patch``
-     - carries the netlist into the routed top without placing anything and lists the cells
-       that come and go (run E-1)
+     - copies ``rtl/`` and ``tb/`` into ``build/eco/src``, applies ``eco/rtl.patch`` and
+       ``eco/rtl_fabric_reset.patch`` to the RTL, and ``eco/tb.patch``, ``eco/tb_sweep.patch``
+       and ``eco/tb_fabric_reset.patch`` to the bench
    * - Layout
      - ``make eco``
-     - ``eco/eco_top.tcl`` on the routed top of 1.1, then the flow's final report and GDS
-       stages in the flow variant ``eco``
+     - synthesis and layout of the patched RTL to GDS in ``build/eba_top-eco``, with the frozen
+       top's script, settings, constraints and pool views (``make eco-synth``, ``eco-place``,
+       ``eco-cts`` and ``eco-grt`` stop at a stage)
    * - Sign-off
      - ``signoff run signoff/eba_top-eco.toml``
-     - every check of the top, with the patched RTL and bench and the frozen start
+     - every check of the top, with the patched RTL and bench
    * - Own checks
      - ``make own-checks-eco``
      - flat timing and skew, hold buffers, scan shift, pin order and layers, four-state reset
-   * - Layers changed
-     - ``make eco-layers``
-     - the frozen check with every metal layer held, to list the layers that the ECO rerouted
    * - Released bench
      - ``make eco-bench-released``
-     - the bench of release 1.1, unpatched, on the patched RTL
+     - the bench of release 1.1 as it stands in ``tb/``, unpatched, on the patched RTL
+   * - Bench before the mend
+     - ``make bench-fabric-reset-before``
+     - the patched bench's runs ``resets`` and ``reg_resets`` on the RTL without
+       ``eco/rtl_fabric_reset.patch``, which must fail (run B-5)
+   * - Picture
+     - ``make picture-eco``
+     - ``doc/images/eba_top-eco_route.png``
 
-``make signoff`` runs the ECO and its sign-off after the two levels, and ``make handoff`` hands
-off the ECO'd top.
+``make signoff`` lays out and signs off ``eba_top-eco`` after the two levels of 1.1, and
+``make handoff`` hands it off.
+
+The ECO of release 1.2
+----------------------
+
+The ECO's scripts stay in ``eco/`` and ``tools/`` outside the build: ``eco/eco_top.tcl``,
+``eco/eco_procs.tcl``, ``eco/prepare_netlist.py``, ``eco/patch_report.tcl``,
+``eco/eco_picture.py`` and ``tools/eco_netlist.tcl``. They run at commit b598d5a (release
+1.3.1), where ``make eco`` builds the ECO'd top of 1.2 (run E-2) and ``make eco-patch``,
+``make eco-layers`` and ``make picture-eco`` give run E-1, the layers that it changed and
+``doc/images/eba_top_eco.png``. The rest of this section describes that ECO.
 
 The ECO script
---------------
+~~~~~~~~~~~~~~
 
 ``eco/eco_top.tcl`` reads the routed top of 1.1 and removes its filler cells. The router's
 netlist update then takes the patched netlist in: it keeps every cell that still carries the
@@ -82,7 +92,7 @@ register, the register where the new registers rejoin their scan chain, and the 
 old read data multiplexer that the update removes.
 
 Spare cells
------------
+~~~~~~~~~~~
 
 Release 1.1 has no spare cells, so this ECO places new cells and reroutes on M1 to M7. A
 metal-only change keeps every cell and the lower layers of the base, and needs spare cells placed

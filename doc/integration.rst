@@ -11,9 +11,12 @@ mesh across the whole die.
 Release 1.1 is laid out from the RTL with clock gates on its held register banks (runs P-7 and
 T-14). The pool is signed off. The top has +60.4 ps of setup slack at SS and +9.0 ps of hold slack
 at FF, and passes every sign-off check but one DRC item, which is a limit of the sign-off command
-(Open items below), so the top is not signed off. Release 1.2 adds the register ``ECC_ERR_AT`` by
-an ECO on that routed top (Zither-EBA late changes by ECO), and the hand-off carries the ECO'd
-top. Its ports, pins, outline and pools are those of release 1.1.
+(Open items below), so the top is not signed off. Release 1.2 added the register ``ECC_ERR_AT``
+by an ECO on that routed top, and release 1.4 mends the register port after a fabric reset; the
+top with both changes, ``eba_top-eco``, is laid out anew with the flow of release 1.1 (run E-3;
+Zither-EBA late changes by ECO), and the hand-off carries it. Its ports, pins, outline and pools
+are those of release 1.1. The top of release 1.1 keeps the fault of the register port (Resets
+below).
 What is seen at the ports and registers is given in the Zither-EBA interface. This note covers what the chip around the block has to provide
 and what it receives.
 
@@ -117,8 +120,10 @@ row are listed by the same target.
      - the first stage of each reset's synchronizer
      - Inside one clock, each port's budget being on its own clock. The reset is asynchronous,
        so one cycle of its domain bounds the wire to the synchronizer, and the count shows that
-       the synchronizer's first stage is the only endpoint. The bench run ``resets`` asserts and
-       releases each reset at offsets swept over the clock cycle and checks the block after each.
+       the synchronizer's first stage is the only endpoint. On the tops of release 1.4 the bound
+       from ``fabric_rst_n`` also covers ``ahb_hreadyout`` and ``ahb_hresp``, which it holds
+       through a gate each while it is low. The bench run ``resets`` asserts and releases each
+       reset at offsets swept over the clock cycle and checks the block after each.
    * - ``func``
      - ``set_false_path -hold -from`` both resets
      - 2
@@ -180,9 +185,10 @@ Resets
    * - ``fabric_rst_n``, active low, asynchronous
      - west edge, 4.4 um from the south-west corner, M6
      - the same
-     - a two-flop synchronizer on ``fabric_clk``, then a synchronous reset
-     - The AHB-Lite slave is idle with ``ahb_hreadyout`` high. The core keeps its registers and
-       its traffic.
+     - a two-flop synchronizer on ``fabric_clk``, then a synchronous reset; on the tops of
+       release 1.4 also a gate at ``ahb_hreadyout`` and one at ``ahb_hresp``
+     - The AHB-Lite slave is idle with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, on the tops
+       of release 1.4 from the input itself. The core keeps its registers and its traffic.
 
 The resets may come in any order and at any time, alone or together. Each input is timed only
 to its own synchronizer, within one cycle of its clock.
@@ -196,6 +202,14 @@ answer when ``core_rst_n`` is asserted ends with an ERROR response, unless its o
 already on its way back. A fabric reset withdraws a ``PEER[p]`` or ``RECLAIM`` access that is
 still waiting for its cycle of the per-peer table, and the access has no effect. Any other access
 that the reset ends is done in full on the core side, and its answer is dropped.
+
+A master holds ``ahb_htrans`` IDLE while ``fabric_rst_n`` is low, as AHB-Lite asks, and may start a
+transfer at the first rising edge of ``fabric_clk`` after it rises. On the tops of release 1.4
+that access gets wait states until the slave's synchronized reset has ended (two edges, three if
+the synchronizer resolves late) and is then served. The top of release 1.1 (``eba_top``) ignores
+an access whose address phase comes at the first or the second edge: it ends at once with OKAY
+and is not carried out, so a master there must put its first address phase at the third rising
+edge after the release or later (the fourth if the synchronizer resolves late).
 
 A core reset alone leaves the parts around the block holding state that no longer exists, and the
 block relies on them as follows (Zither-EBA interface, Resets):
@@ -384,8 +398,8 @@ top's figures are those of T-14 and the pool's those of P-7.
 Hand-off files
 --------------
 
-``make handoff`` first brings both layouts and the ECO of release 1.2 up to date and then writes
-the views of the pool and of the ECO'd top into ``build/handoff/``. ``make handoff HANDOFF_AS_BUILT=1`` takes the layouts and the pool's
+``make handoff`` first brings both layouts and the top of release 1.4 up to date and then writes
+the views of the pool and of that top into ``build/handoff/``. ``make handoff HANDOFF_AS_BUILT=1`` takes the layouts and the pool's
 views as they are built, without asking make whether they are older than their sources, because a
 fresh checkout makes every source look newer than a build folder's layouts. It stops if the top was
 laid out with other pool views than the ones it hands off. ``MANIFEST.txt`` gives the commit, the
