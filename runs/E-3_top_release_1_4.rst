@@ -69,3 +69,14 @@ Sign-off slack on the stage's layout: setup +57.9 ps at SS (``ing_valid`` into
 ``u_ingress.ing_ready``), hold +10.4 ps at FF (``ing_data[12]`` into an ingress register), in
 both modes; every check item passed. E-2, the ECO'd top of release 1.2, had +60.4 and +9.6 ps.
 The figures of the whole layout are in S-10.
+
+Flat timing over both levels (the own check, on the sign-off run's extraction of the stage's
+layout and the pool's run) read setup +57.7 ps and hold +39.7 ps at SS, hold +3.9 ps at FF, and
+core-clock skew 55.5 ps at SS and 49.1 ps at FF. The worst flat hold ends are all ingress
+registers fed by ``ing_data`` (+3.94 ps into ``u_ingress.g_entry[2].second_beat[12]``), which read
++10.4 ps at the top alone: their budgets count from the mean clock arrival over every register,
+and flat timing counts the pools' registers in that mean, which the top's view of the pools does
+not. E-2 read +11.2 ps flat. A trial of the stage aimed at 24 ps rather than 16 reached only
++10.32 ps in the router's view (its fourth and fifth rounds gained nothing and were undone) and
+was not kept. The own checks of the top, with the stage's layout, passed 5 of 5; hold buffers are
+1.42% of its cell area.

@@ -101,3 +101,6 @@ CI-1,all,ci,,,,,,,829f666,"make ci in seven streams, nothing else on the machine
 S-9,all,sign-off,23.7,0,5.3,0,865,5256.3,b598d5a,"release run of 1.3.1: clean make signoff in two streams, fresh clone, lock beside it, nothing else on the machine: exit 0 in 8,272 s, memory peak 38.7 GB; all five layouts equal to P-7, T-14, E-2, C-1 and C-6; eba_pool and eba_pool-1ghz PASS; eba_top, eba_top-eco and eba_top-1ghz OPEN on the DRC tool item alone (670, 670, 865 markers; 29, 30, 29 passed); own checks 12/12, 5/5, 12/12; figures are the grade's top; handoff 168 s, clean"
 S-9R,all,release,23.7,0,5.3,0,865,5256.3,b598d5a,"signoff run --release on S-9's build, each in its own folder, after S-9: both pools PASS; eba_top FAIL on the DRC tool item alone (29 passed), eba_top-eco on it alone (30), eba_top-1ghz on it alone (29); three tops side by side at eight cores (memory 42.5 GB), then the pools; 96 min in all"
 CI-2,all,ci,,,,,,,587ddfe,"make ci in seven streams, nothing else on the machine, benches at eight cores each: 994 s, 15 of 15 steps passed; bench-top 992 s, bench-eco 884, bench-pool 720, sweep 814 and 783, layout stream 358, grade stream 291"
+B-5,both tops,bench,,,,,,,23280f1,"accesses right after a fabric reset: the locked bench's restored checks and release_accesses (write and read of WATERMARK at F1 and F2, ports idle and full traffic) fail on the RTL of 1.3.1 (resets and reg_resets, 10 errors each, make bench-fabric-reset-before 2 of 2 fail) and pass on the mended RTL (8 of 8 accesses; sign-off bench of eba_top-eco 16 of 16)"
+E-3,eba_top-eco,layout and hold stage,57.9,0,10.4,0,,5286.1,de9098e,"top of release 1.4 laid out anew with the flow of 1.1: first pass hold -0.42 ps at sign-off (flow's route repair stopped at 4.06 ps); hold stage 354 buffers, router's view +60.7/+16.09 ps; sign-off slack +57.9 ps SS, +10.4 ps FF; flat hold 3.9 ps over both levels; hold buffers 1.42%"
+C-7,eba_top-1ghz,layout and hold stage,46.2,0,7.5,0,,5309.1,de9098e,"grade's top with the mend: first layout setup +46.2 ps, hold +1.7 ps at sign-off; hold stage 347 buffers (second round undone), router's view hold +7.75 ps; sign-off setup +46.2 ps SS, hold +7.5 ps FF; bench 16 of 16 at 1.0 ns"
