@@ -539,19 +539,29 @@ Every open sign-off item stands in ``tb/pending`` with its figure.
      - Level
      - State
      - Reason
-   * - DRC rule M4.W.3, 670 markers
-     - ``eba_top``, and the ECO'd top of release 1.2
-     - open, a limit of the sign-off command (T-9, T-12, T-14, E-2, S-7, S-9)
+   * - DRC rule M4.W.3, 670 markers on ``eba_top``, 670 on ``eba_top-eco``
+     - ``eba_top``, and the top of release 1.4
+     - open, a limit of the sign-off command (T-9, T-12, T-14, E-2, S-7, S-9, S-10)
      - Every marker is an M4 landing of the pool's M4-to-M5 supply vias on a memory's supply
        bar. The memories have no layout, and the top's run takes only the top's own memories as
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
        own check ``memory-landings`` stands in for it. All 3,130 such landings in the pool lie on a
        bar of their own net (S-4, S-5, T-14).
-   * - DRC rule M4.W.3 on the grade's top
+   * - DRC rule M4.W.3 on the grade's top, 670 markers
      - ``eba_top-1ghz``
-     - open, a limit of the sign-off command (F-1, C-2, S-8, S-9)
+     - open, a limit of the sign-off command (F-1, C-2, S-8, S-9, S-10)
      - The same item as above, on the grade's pool. The own check ``memory-landings`` passes on
        the grade's pool too (3,130 of 3,130).
+   * - The register port's answer to an access at the first or the second rising edge of
+       ``fabric_clk`` after ``fabric_rst_n`` rises (R-28): the bench run ``resets,reg_resets``, its
+       gate-level runs, coverage and mutants
+     - ``eba_top`` (release 1.1), and both pools, which the bench tests inside that top
+     - open on ``eba_top`` and both pools, which keep the RTL of release 1.1; mended on
+       ``eba_top-eco`` and ``eba_top-1ghz`` in release 1.4 (B-5, E-3, C-7, S-10)
+     - The slave's reset passes a two-flop synchronizer, and the top of 1.1 answers an access at
+       those edges at once with OKAY without carrying it out. Its RTL is frozen, so the items stand
+       in ``tb/pending``. The pools' own logic is not involved: their design descriptions bench
+       them inside the top of 1.1.
    * - The patched bench's run ``ecc,error_capture`` at 1.0 ns, and with it coverage, mutants
        and its gate-level runs
      - ``eba_top-1ghz``

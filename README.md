@@ -6,40 +6,53 @@ engine where each one landed, sends a message to host DMA when it is matched or 
 when it has waited too long, and returns the senders' credits through the transmit side. It is
 built in ASAP7 for 900 MHz at the slow corner: a top level `eba_top` and one hardened partition
 `eba_pool`, placed four times, with 39 SRAM macros in all. Release 1.3 adds a 1 GHz speed grade of
-both levels on the same outlines and pin orders.
+both levels on the same outlines and pin orders, and release 1.4 mends the register port after a
+fabric reset in both delivered tops.
 
 ![eba_top after routing](doc/images/eba_top_route.png)
 
 The picture is the routed top level of release 1.1 (run T-14 in `runs/`). The four pools sit in a
 row, west to east, with the control units and the three top memories at the west end, ingress and
 steering in the north band and the egress merge in the south band. `doc/images/eba_pool_route.png`
-shows one routed pool (P-7), and `doc/images/eba_top_eco.png` the cells that the ECO of
-release 1.2 added (E-2).
+shows one routed pool (P-7), `doc/images/eba_top-eco_route.png` the routed top of release 1.4
+(E-3), `doc/images/eba_top-1ghz_route.png` the grade's (C-7), and `doc/images/eba_top_eco.png` the
+cells that the ECO of release 1.2 added (E-2).
 
 ## Status
 
-From the release run of 1.3.1 (run S-9, commit b598d5a, `make signoff` exit 0):
+From the release run of 1.4 (run S-10, commit 44d41cf, `make signoff` in a fresh clone, exit 0):
 
-* `eba_pool` and the 1 GHz grade's pool `eba_pool-1ghz` are signed off: **SIGNOFF PASS**, also
-  with `--release` (S-9R).
-* The three tops are **not signed off**. `eba_top` (release 1.1), `eba_top-eco` (release 1.2,
-  which adds `ECC_ERR_AT` by an ECO on the routed top of 1.1 and is the top that the hand-off
-  carries) and the grade's top `eba_top-1ghz` are each SIGNOFF OPEN on one item of the pending
-  list alone, which is a limit of the sign-off command: DRC rule M4.W.3 (670, 670 and 865
-  markers). Timing, clocks, crossings, the RTL and netlist comparisons, routing, LVS, power, static
-  IR drop, the bench, gate-level simulation, coverage, mutants, `record` and the goals pass at
-  each top (29, 30 and 29 checks).
+* **No configuration is signed off.** Every layout was rebuilt from the committed files, DEF for
+  DEF as in the session's builds: the pools and the top of 1.1 as in S-9, `eba_top-eco` as E-3,
+  `eba_top-1ghz` as C-7.
+* `eba_pool` and `eba_pool-1ghz`: SIGNOFF OPEN on four pending items alone, all of one cause: the
+  pools are benched inside the frozen top of release 1.1, which keeps the fault of the register
+  port after a fabric reset (bench run `resets,reg_resets`, its gate-level runs, coverage and
+  mutants). Every other check passes (25 each).
+* `eba_top` (release 1.1): keeps that fault; open on the same four items, on the pools' open
+  `levels`, and on the DRC tool item below.
+* `eba_top-eco` (release 1.4, the hand-off at 900 MHz) and `eba_top-1ghz` (the grade): SIGNOFF
+  OPEN on two items alone, the DRC tool item below (670 markers each) and `levels`, which is open
+  because the pools' own runs are open. 28 checks pass at each: timing in both modes at both
+  corners, clocks, crossings, the RTL and netlist comparisons, routing, LVS, power, static IR drop,
+  the bench, gate-level runs, coverage, mutants, `goals` and `record`. **Neither is signed off.**
 * Every M4.W.3 marker is an M4 landing of the pool's supply vias on a memory's supply bar. The
   memories have no layout, and a top's run takes only the top's own memories as their LEF pins, so
   there each landing stands alone. The own check `memory-landings` stands in for this item: every
   one of the pool's 3,130 such landings lies on a bar of its own net, on both pools. The item
-  stands in `tb/pending` with its figure for each top, and was tried again in S-9.
-* Own checks: 12 of 12 on both levels, 5 of 5 on the ECO'd top, 12 of 12 on the grade.
+  stands in `tb/pending` with its figure for each top, and was tried again in S-10.
+* Own checks: 12 of 12 on both levels of 1.1, 5 of 5 on `eba_top-eco`, 12 of 12 on the grade.
 
-Known weaknesses: the 1 GHz grade's hold slack is thin (pool +1.6 ps at an input port, top
-+5.3 ps, flat +3.1 ps over both levels), the remaining gap being the router's extraction against
-sign-off's on long clock branches, and the grade's pool has hold buffers at 2.88% of its cell area
-against the 3% limit (runs C-1, C-6). No level has spare cells. The error-capture sweep holds every
+Known weaknesses: hold slack is thin on the grade (pool +1.6 ps at an input port, top +7.5 ps,
+C-1, C-7) and, over both levels in flat timing, on `eba_top-eco` (+3.9 ps at the ingress data
+inputs, against +10.4 ps at the top alone and +11.2 ps flat in 1.2): the inputs' budgets count from
+the mean clock arrival over the pools' registers too, which the top's own view of the pools does
+not have. A hold stage aimed 8 ps higher reached less (E-3). The grade's pool has hold buffers at
+2.88% of its cell area against the 3% limit (C-1). A master that drives a transfer in the last two
+rising edges of `fabric_clk` before `fabric_rst_n` rises, against AHB-Lite, has it taken and
+carried out after the reset on the tops of 1.4; one earlier in the reset is dropped. The grade's
+core-clock skew over both levels rose to 89.3 ps at SS (limit 90; 56.0 ps in 1.3) in its new
+layout (S-10). No level has spare cells. The error-capture sweep holds every
 step to one order of clock edges; it does not sweep the phase itself. Release 1.1's top: its hold slack (+9.0 ps at FF) is thin, and its hold buffers rose from
 0.62% to 2.05% of its cell area in release 1.1, half of that with the new supply grid over the
 pools (run T-13). The slot allocator's state and the
@@ -52,6 +65,82 @@ the credit unit and the register block, followed a second review of the plan: a 
 sum of the weights, the `RECLAIM` register and the register port's answers around resets. The
 second put clock gates on the register banks that hold their value in nearly every cycle, with
 the power breakdown of run W-1 as its reason. Both levels were laid out again from it.
+
+## Release 1.4
+
+Release 1.4 is commit 44d41cf; the commits after it change only documents, records and the
+reasons of pending rows. It mends a fault of the register port and corrects the interface
+specification. The
+mend and its bench are patches in `eco/` that make applies after those of 1.2 and 1.3.1
+(`eco/rtl_fabric_reset.patch`, `eco/tb_fabric_reset.patch`); both delivered tops carry it.
+
+The fault: the AHB slave's reset is `fabric_rst_n` through a two-flop synchronizer, which held
+the slave for two rising edges of `fabric_clk` after `fabric_rst_n` rose. An access whose address
+phase came at one of them ended at once with OKAY and was not carried out: a read returned 0 and a
+write was lost (the Zither-EBA design review, R-28). The locked bench now fails on it, in its runs
+`resets` and `reg_resets`. The mend: the slave takes such an address phase, gives it wait states
+and issues it to the core once its reset ends, and the top holds `ahb_hreadyout` high and
+`ahb_hresp` OKAY from `fabric_rst_n` itself while it is low. The patched bench adds a write and a
+read of `WATERMARK` at the first and the second fabric edge after the release, with the ports
+idle and under full traffic; they fail before the mend and pass after it (run B-5), and
+`make bench-fabric-reset-before`, a CI step, shows the failure on the RTL of 1.3.1.
+
+The ECO scripts of 1.2 join new registers to the core clock alone, and the mend adds two on
+`fabric_clk`, so `eba_top-eco`, the hand-off at 900 MHz, is laid out anew from the patched RTL
+with the flow, settings, constraints and pool views of the top of 1.1 (run E-3). The grade's top
+`eba_top-1ghz` is laid out anew from the same RTL with its own flow (C-7). On both, the flow's
+repair on the routes stopped short of its hold margin, and a hold stage on the routed database
+(`make hold-top`, `tools/hold_eco.tcl`) takes it on (E-3, C-7). The ECO's scripts of 1.2
+(`eco/eco_top.tcl`, `eco/eco_procs.tcl`, `eco/prepare_netlist.py`, `eco/patch_report.tcl`,
+`eco/eco_picture.py`, `tools/eco_netlist.tcl`) stay in the tree, outside the build and CI, and
+run at commit b598d5a (release 1.3.1).
+
+**The top of release 1.1 (`eba_top`) keeps the fault and is not signed off on it.** Its RTL is
+frozen; its bench run `resets,reg_resets` fails, and with it that run's gate-level runs, coverage
+and mutants, each listed in `tb/pending`. Both pools are benched where they stand, inside that
+frozen top, as their locked design descriptions name it, so their sign-off runs fail the same
+four items, in the top's AHB slave, which no pool holds; those items are listed too, and the
+pools are no longer signed off. A master on the top of 1.1 must put its first address phase at
+the third rising edge of `fabric_clk` after the release or later.
+
+The interface specification now states the ingress hold as it is (one table cycle in 128 for a
+grant or register access, with ingress held for up to two consecutive cycles; 2.0185 cycles a
+message in the bench's run `regs`), the core ports from the third core edge after `core_rst_n`
+falls, and eleven rules that it left open (Ports, Messages, Egress, Evictions, Latency and
+throughput, Registers, Resets; in the specification, Candidates, Requests and Pool interface).
+
+`make signoff` ran on commit 44d41cf in a fresh clone with the lock beside it, an empty build
+folder and an empty environment (run S-10). Every layout came out DEF for DEF as built in the
+session (the pools and the top of 1.1 as in S-9).
+
+| Figure | Target | 1.3.1 (S-9) | 1.4 | Runs |
+|---|---|---|---|---|
+| Access at F1 or F2 after a fabric reset | its own answer | ends at once with OKAY, not carried out | wait states, then its own answer, write carried out | B-5 |
+| Bench of `eba_top-eco`, patched | every run | 12 of 12 | 12 of 12 (16 of 16 items), `resets` with the accesses at F1 and F2 | E-3, S-10 |
+| Bench of `eba_top-1ghz` at 1.0 ns | every run | 12 of 12 | 12 of 12 (16 of 16 items) | C-7, S-10 |
+| Gate-level runs, both tops of 1.4 | every run | 24 of 24 each | 24 of 24 each | S-10 |
+| Coverage, both tops of 1.4 | 90% | 100% lines, 99.43% branches | 3 of 3 items each; two points uncovered on `eba_top-eco`, none in the AHB slave | S-10 |
+| The RTL before the mend | fails | | `resets` and `reg_resets` fail (2 of 2) | B-5 |
+| `eba_top-eco` setup, hold | goals 41.6 and 7.7 ps | +60.4, +9.6 ps (E-2) | +57.9, +10.4 ps | E-3 |
+| `eba_top-eco` flat hold over both levels | at least 0 | +11.2 ps | +3.9 ps | E-3 |
+| `eba_top-eco` cell area, standard-cell power | at most 5,416.2 um2, 14.54 mW | 5,321.1 um2, 13.15 mW | 5,286.1 um2, 13.18 mW | E-3 |
+| `eba_top-eco` hold buffers | under 3% | 2.04% | 1.42% | E-3 |
+| `eba_top-1ghz` setup, hold | at least 0 | +23.7, +5.3 ps | +46.2, +7.5 ps | C-7 |
+| `eba_top-1ghz` cell area, standard-cell power | at most 5,853 um2, 16.07 mW | 5,256.3 um2, 14.38 mW | 5,309.1 um2, 14.52 mW | C-7 |
+
+| Mutants, both tops of 1.4 | at least 85% and 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (another draw, since the RTL changed) | S-10 |
+| DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone | S-10 |
+| Flat timing of the grade over both levels | at least 0; skew at most 90 ps | +26.0, +3.1 ps; 56.0 ps | +42.6, +7.6 ps; 89.3 ps at SS, 75.2 at FF | S-10 |
+| `make signoff` in a fresh clone | exit 0 | 138 minutes, 38.7 GB | 219 minutes, 33.4 GB | S-10 |
+
+The mutant survivors are `u_regs.u_ahb` capturing the write data in states other than ISSUE
+(AHB-Lite holds `ahb_hwdata` through the data phase, and the core has taken it before the slave
+leaves WAIT, so no legal master sees it) and, as before, the release unit's quiet term (B-1). The
+draw of 1.3.1 had the egress `second_due` survivor in place of the first.
+
+`make signoff` lays out both levels of 1.1, `eba_top-eco` with its hold stage and both levels of
+the grade with the top's hold stage, and signs off all five in two streams; `make handoff` hands
+off the pool and `eba_top-eco`, and the grade in `build/handoff/1ghz/`.
 
 ## Release 1.3.1
 
@@ -326,10 +415,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, in seven streams side by side with their logs in `build/ci_logs/`: the sign-off
-command's lock, design, bench, coverage and mutant checks on each level; the patched bench of
-release 1.2 on the patched RTL; the error-capture sweep at 34 core periods and two seeds; the same
-sweep on the two inverted rules for a clear and an error in one cycle; the pool's layout through
+It runs, in eight streams side by side with their logs in `build/ci_logs/`: the sign-off
+command's lock, design, bench, coverage and mutant checks on each level; the patched bench on the
+patched RTL; the error-capture sweep at 34 core periods and two seeds; the same sweep on the two
+inverted rules for a clear and an error in one cycle; the patched bench's runs `resets` and
+`reg_resets` on the RTL before the mend of release 1.4, where both must fail; the pool's layout through
 detailed placement with its own layout and floorplan checks, its early drop run, the equivalence
 check of that netlist against the RTL and the early sign-off runs of both levels; and the early
 sign-off runs of both levels of the 1 GHz grade. Each sign-off run of a bench takes eight cores. It
@@ -343,16 +433,17 @@ of release 1.3.1 (run S-9). Other targets:
 | `make place-pool`, `make place-top` | synthesis and layout through detailed placement |
 | `make timing-pool`, `make timing-top` | placed timing at both corners |
 | `make final-pool views-pool`, `make final-top` | both levels to GDS, and the pool's hand-off views |
-| `make signoff` | every level to GDS, the ECO of release 1.2 and the 1 GHz grade, the sign-off command on all five configurations, and `make own-checks`, `make own-checks-eco` and `make own-checks-1ghz`, in two streams side by side (1.2 and its ECO; the grade), logs in `build/signoff_logs/` |
+| `make signoff` | every level to GDS (1.1, the top of 1.4 and the 1 GHz grade), the sign-off command on all five configurations, and `make own-checks`, `make own-checks-eco` and `make own-checks-1ghz`, in two streams side by side (1.1 and the top of 1.4; the grade), logs in `build/signoff_logs/` |
 | `make grade-1ghz` | both levels of the 1 GHz grade to GDS; `make place-pool-1ghz`, `make place-top-1ghz`, `make timing-pool-1ghz` and the like take one level to one stage |
 | `make signoff-1ghz`, `make own-checks-1ghz` | the sign-off command on the grade's two configurations; the own checks on the grade |
 | `make read-path-pool-1ghz`, `make path-classes-top-1ghz` | the grade pool's read path; the worst path of each class of the grade's top |
 | `make bench-error-capture-periods` | the patched bench's run `error_capture` alone at 34 core periods and two seeds; with `SWEEP_BENCH=build/eco/sweep/before/eba_tb`, the bench of 1.2 without the sweep's fix (runs B-3, B-4) |
 | `make bench-error-capture-mutants` | the same run on a copy of the patched RTL whose rule for a clear and an error beat in one cycle is inverted two ways, where it must fail (run B-4) |
-| `make eco` | the ECO of release 1.2 on the routed top, to GDS (`make eco-patch` counts the patch alone) |
+| `make eco` | the top of release 1.4 (`eba_top-eco`): the patched RTL, synthesized and laid out to GDS with the flow of 1.1 in `build/eba_top-eco/` (run E-3) |
 | `make bench-eco`, `make eco-bench-released` | the patched bench on the patched RTL; the released bench on the patched RTL |
-| `make own-checks-eco`, `make eco-layers`, `make picture-eco` | the own checks of the ECO'd top; the layers that the ECO changed; its picture |
-| `make handoff` | the hand-off views of the pool and the ECO'd top in `build/handoff/`, and those of the 1 GHz grade in `build/handoff/1ghz/`, each with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
+| `make bench-fabric-reset-before` | the patched bench's runs `resets` and `reg_resets` on the RTL without the mend of release 1.4, where both must fail (run B-5) |
+| `make own-checks-eco`, `make picture-eco` | the own checks of the top of release 1.4; its picture |
+| `make handoff` | the hand-off views of the pool and the top of release 1.4 in `build/handoff/`, and those of the 1 GHz grade in `build/handoff/1ghz/`, each with a manifest (`HANDOFF_AS_BUILT=1` takes the layouts as built) |
 | `make check-pin-order-pool`, `make check-pin-order-top` | each level's final pins against its pin-order table in `flow/` |
 | `make read-path-pool`, `make read-path-top` | the slot read path of each routed level at SS and FF, for the rebanking note |
 | `make exception-endpoints-top` | the endpoints that each exception and case analysis of the top's constraints covers on the routed netlist, for the integration notes |
@@ -380,5 +471,5 @@ README gives their versions and which step each one runs.
 | `doc/design_review.rst` | review findings, their fixes and the runs that cover them |
 | `doc/rebanking.rst` | the payload memory's two banks, the bank mux in the read cycle and its slack |
 | `doc/integration.rst` | what chip integration needs: clocks, resets, budgets, scan, power, hand-off files, open items |
-| `doc/eco.rst` | the ECO flow of release 1.2 on the frozen routed top, and what a metal-only change would need |
+| `doc/eco.rst` | the changes after release 1.1 and how make builds them, the ECO of release 1.2 on the frozen routed top, and what a metal-only change would need |
 | `runs/` | the run table and a record of each run that decided something |
