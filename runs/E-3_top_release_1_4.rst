@@ -31,7 +31,7 @@ The hold stage
 
 ``make hold-top`` (``flow/hold_stage.mk``, ``tools/hold_eco.tcl``) takes the routed database,
 removes its fillers, extracts the routes, reads the constraints again on them so that the port
-budgets count from the final clock arrivals, and runs laypnr's repair on the detailed routes to
+budgets count from the final clock arrivals, and runs the router's repair on the detailed routes to
 the settings' own margins (hold 16 ps, setup 55 ps), keeping every round that gains and allowing
 the extra rounds; then it fills, and the flow's final report and GDS stages run on the result in
 the flow variant ``hold``. It takes about a minute and gives the same DEF on every run at six
