@@ -70,9 +70,9 @@ the power breakdown of run W-1 as its reason. Both levels were laid out again fr
 
 Release 1.4 is commit 44d41cf; the commits after it change only documents, records and the
 reasons of pending rows. It mends a fault of the register port and corrects the interface
-specification. The
-mend and its bench are patches in `eco/` that make applies after those of 1.2 and 1.3.1
-(`eco/rtl_fabric_reset.patch`, `eco/tb_fabric_reset.patch`); both delivered tops carry it.
+specification. The mend and its bench are patches in `eco/` that make applies after those of 1.2
+and 1.3.1 (`eco/rtl_fabric_reset.patch`, `eco/tb_fabric_reset.patch`); both delivered tops carry
+it.
 
 The fault: the AHB slave's reset is `fabric_rst_n` through a two-flop synchronizer, which held
 the slave for two rising edges of `fabric_clk` after `fabric_rst_n` rose. An access whose address
