@@ -74,8 +74,12 @@ Own checks: 12 of 12 on both levels of 1.1, 5 of 5 on ``eba_top-eco`` (flat setu
 +7.6 ps, skew 89.3 ps at SS and 75.2 ps at FF, against 56.0 and 42.5 ps in C-6; hold buffers 2.01%
 of the grade top's cell area).
 
-``make ci`` was not run again on this commit in the session; CI of the landing is the record of
-it.
+CI-3: ``.ci/run`` (``make ci``) on c0c799f in a fresh clone, empty HOME, nothing else running:
+16 of 16 steps passed in 1,530 s. In eight streams: bench-eco 1,526 s, bench-error-capture-periods
+1,388, bench-fabric-reset-before 1,324 (its Verilator build and the two runs, both failing as they
+must), bench-top 1,313 (SIGNOFF OPEN on the pending rows of the top of 1.1), bench-error-capture-
+mutants 1,305, bench-pool 1,264 (OPEN on the pools' rows), the grade's early runs 156 and 439, the
+layout stream 723 in all. CI-2 took 994 s for 15 steps.
 
 Figures of the tops of 1.4 are those recorded in ``runs/signoff.csv`` from the runs of their figure
 checks on the same layouts (E-3, C-7): ``eba_top-eco`` setup +57.9 ps at SS, hold +10.4 ps at FF,

@@ -132,6 +132,7 @@ session (the pools and the top of 1.1 as in S-9).
 | DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone | S-10 |
 | Flat timing of the grade over both levels | at least 0; skew at most 90 ps | +26.0, +3.1 ps; 56.0 ps | +42.6, +7.6 ps; 89.3 ps at SS, 75.2 at FF | S-10 |
 | `make signoff` in a fresh clone | exit 0 | 138 minutes, 38.7 GB | 219 minutes, 33.4 GB | S-10 |
+| `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,530 s, 16 of 16 steps in eight streams | CI-3 in S-10 |
 
 The mutant survivors are `u_regs.u_ahb` capturing the write data in states other than ISSUE
 (AHB-Lite holds `ahb_hwdata` through the data phase, and the core has taken it before the slave
@@ -424,7 +425,7 @@ detailed placement with its own layout and floorplan checks, its early drop run,
 check of that netlist against the RTL and the early sign-off runs of both levels; and the early
 sign-off runs of both levels of the 1 GHz grade. Each sign-off run of a bench takes eight cores. It
 ends with a table of each step's time, and fails if any step failed. CI's time is in the record
-of release 1.3.1 (run S-9). Other targets:
+of release 1.4 (run S-10). Other targets:
 
 | Target | What it does |
 |---|---|
