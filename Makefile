@@ -333,9 +333,11 @@ define ci_stream
 	done
 endef
 
-# The platform copy and the patched sources are made first, since every stream reads them.
+# The platform copy, the patched sources and the sweep's list of files are made first, since
+# several streams read them, and a stream that made one while another read it could read a part
+# (bench-fabric-reset-before failed so once, in 4 s, on a list of the memories' models alone: CI-4).
 ci:
-	$(MAKE) --no-print-directory platform eco-sources
+	$(MAKE) --no-print-directory platform eco-sources $(SWEEP_FILES)
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); start=$$(date +%s); \
 	$(foreach stream,$(CI_STREAMS),( $(call ci_stream,$(stream)) ) > $(CI_LOGS)/$(stream).log 2>&1 & ) \
 	wait; \

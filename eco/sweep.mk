@@ -19,13 +19,16 @@ SWEEP_PERIODS ?= $(shell awk 'BEGIN { for (i = 95; i <= 125; i++) printf "%.2f "
 SWEEP_SEEDS   ?= 1 2
 SWEEP_JOBS    ?= 4
 
-# files of the RTL and the bench, as designs/eba_top-1ghz.json lists them, the memories' models first
+# files of the RTL and the bench, as designs/eba_top-1ghz.json lists them, the memories' models
+# first; three CI streams read this list, so make ci writes it before they start, and the list is
+# written whole under another name and then moved, so that no reader sees a part of it (CI-4)
 SWEEP_FILES := $(SWEEP_DIR)/patched/files.f
 
 $(SWEEP_FILES): $(ECO_RTL_STAMP) $(ECO_TB_STAMP) designs/eba_top-1ghz.json
 	mkdir -p $(@D)
 	$(PYTHON) -c 'import json; d = json.load(open("designs/eba_top-1ghz.json")); \
-	  print("\n".join(d["files"] + d["bench"]["files"]))' | cat <(printf '%s\n' $(wildcard rtl/macros/*.sv)) - > $@
+	  print("\n".join(d["files"] + d["bench"]["files"]))' | cat <(printf '%s\n' $(wildcard rtl/macros/*.sv)) - > $@.part
+	mv $@.part $@
 
 # $(1) files list, $(2) folder of the binary
 define sweep_build
