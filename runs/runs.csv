@@ -106,3 +106,5 @@ E-3,eba_top-eco,layout and hold stage,57.9,0,10.4,0,,5286.1,de9098e,"top of rele
 C-7,eba_top-1ghz,layout and hold stage,46.2,0,7.5,0,,5309.1,de9098e,"grade's top with the mend: first layout setup +46.2 ps, hold +1.7 ps at sign-off; hold stage 347 buffers (second round undone), router's view hold +7.75 ps; sign-off setup +46.2 ps SS, hold +7.5 ps FF; bench 16 of 16 at 1.0 ns"
 S-10,all,sign-off,57.9,0,10.4,0,670,5286.1,44d41cf,"release run of 1.4: clean make signoff in two streams, fresh clone, lock beside it: exit 0 in 13,140 s, memory peak 33.4 GB; all five layouts DEF for DEF (pools and top of 1.1 as in S-9); pools OPEN on the four items of the top of 1.1's fault; eba_top OPEN (bench, coverage, mutants, gatesim, drc, levels); eba_top-eco and eba_top-1ghz OPEN on drc (670 markers each) and levels alone, 28 passed each, mutants 28 of 30 and 19 of 20; own checks 12/12, 5/5, 12/12; grade flat skew 89.3 ps SS"
 CI-3,all,ci,,,,,,,c0c799f,"make ci in eight streams in a fresh clone, nothing else on the machine: 1,530 s, 16 of 16 steps passed; bench-eco 1,526 s, sweep 1,388, bench-fabric-reset-before 1,324, bench-top 1,313 (OPEN on pending), sweep mutants 1,305, bench-pool 1,264 (OPEN on pending)"
+CI-4,all,ci,,,,,,,937a5c7,"make ci in eight streams in a fresh clone, after the landing CI of 31068a7 failed bench-fabric-reset-before in 4 s on a list of files that another stream was writing: the shared list now made before the streams and written whole; 1,358 s, 16 of 16 steps passed (bench-eco 1,355 s, sweep 1,297, sweep mutants 1,245, bench-fabric-reset-before 1,236, bench-top 1,235, bench-pool 1,125), the DRC of S-11 beside it for 15 minutes"
+S-11,three tops,sign-off drc,,,,,670,,937a5c7,"the DRC tool item tried again: signoff run --only drc on the layouts of S-10 under sign-off 1.6d, eba_top 4aa6e117, eba_top-eco e2fe9ee0, eba_top-1ghz fbb4d45f: OPEN, 670 markers of M4.W.3 at each top, as in S-10; 2,094, 2,647 and 2,122 s"

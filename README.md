@@ -40,7 +40,8 @@ From the release run of 1.4 (run S-10, commit 44d41cf, `make signoff` in a fresh
   memories have no layout, and a top's run takes only the top's own memories as their LEF pins, so
   there each landing stands alone. The own check `memory-landings` stands in for this item: every
   one of the pool's 3,130 such landings lies on a bar of its own net, on both pools. The item
-  stands in `tb/pending` with its figure for each top, and was tried again in S-10.
+  stands in `tb/pending` with its figure for each top, and was tried again in S-10 and in S-11
+  (670 markers at each top, as before).
 * Own checks: 12 of 12 on both levels of 1.1, 5 of 5 on `eba_top-eco`, 12 of 12 on the grade.
 
 Known weaknesses: hold slack is thin on the grade (pool +1.6 ps at an input port, top +7.5 ps,
@@ -68,8 +69,9 @@ the power breakdown of run W-1 as its reason. Both levels were laid out again fr
 
 ## Release 1.4
 
-Release 1.4 is commit 44d41cf; the commits after it change only documents, records and the
-reasons of pending rows. It mends a fault of the register port and corrects the interface
+Release 1.4 is commit 44d41cf; the commits after it change only documents, records, the
+reasons of pending rows, and the order in which `make ci` makes the files that its streams share
+(run CI-4). It mends a fault of the register port and corrects the interface
 specification. The mend and its bench are patches in `eco/` that make applies after those of 1.2
 and 1.3.1 (`eco/rtl_fabric_reset.patch`, `eco/tb_fabric_reset.patch`); both delivered tops carry
 it.
@@ -127,12 +129,11 @@ session (the pools and the top of 1.1 as in S-9).
 | `eba_top-eco` hold buffers | under 3% | 2.04% | 1.42% | E-3 |
 | `eba_top-1ghz` setup, hold | at least 0 | +23.7, +5.3 ps | +46.2, +7.5 ps | C-7 |
 | `eba_top-1ghz` cell area, standard-cell power | at most 5,853 um2, 16.07 mW | 5,256.3 um2, 14.38 mW | 5,309.1 um2, 14.52 mW | C-7 |
-
 | Mutants, both tops of 1.4 | at least 85% and 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (another draw, since the RTL changed) | S-10 |
-| DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone | S-10 |
+| DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone; the same in DRC alone again | S-10, S-11 |
 | Flat timing of the grade over both levels | at least 0; skew at most 90 ps | +26.0, +3.1 ps; 56.0 ps | +42.6, +7.6 ps; 89.3 ps at SS, 75.2 at FF | S-10 |
 | `make signoff` in a fresh clone | exit 0 | 138 minutes, 38.7 GB | 219 minutes, 33.4 GB | S-10 |
-| `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,530 s, 16 of 16 steps in eight streams | CI-3 in S-10 |
+| `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,358 s, 16 of 16 steps in eight streams | CI-4 |
 
 The mutant survivors are `u_regs.u_ahb` capturing the write data in states other than ISSUE
 (AHB-Lite holds `ahb_hwdata` through the data phase, and the core has taken it before the slave
@@ -424,8 +425,9 @@ inverted rules for a clear and an error in one cycle; the patched bench's runs `
 detailed placement with its own layout and floorplan checks, its early drop run, the equivalence
 check of that netlist against the RTL and the early sign-off runs of both levels; and the early
 sign-off runs of both levels of the 1 GHz grade. Each sign-off run of a bench takes eight cores. It
-ends with a table of each step's time, and fails if any step failed. CI's time is in the record
-of release 1.4 (run S-10). Other targets:
+ends with a table of each step's time, and fails if any step failed. The files that several
+streams read (the platform copy, the patched sources and the sweep's list of files) are made
+before the streams start. CI's time is in run CI-4. Other targets:
 
 | Target | What it does |
 |---|---|
