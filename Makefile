@@ -213,7 +213,7 @@ check-floorplan-pool-refuses: $(POOL_RESULTS)/3_place.def scripts/check_floorpla
 	grep "^FAIL\|passed," $(POOL_REPORTS)/check_floorplan_broken.txt
 
 # constraints and taps of the placed pool, in every mode and corner
-early-pool: $(POOL_RESULTS)/3_place.def
+early-pool: $(POOL_RESULTS)/3_place.def eco-sources
 	signoff run signoff/eba_pool.toml --early $<
 
 # Early static drop of each supply net on the placed floorplan, whose grid the layout keeps
@@ -292,7 +292,9 @@ BENCH_JOBS    = $(if $(BENCH_CORES),-j $(BENCH_CORES))
 
 bench: bench-pool bench-top
 
-bench-pool:
+# The pool's design descriptions bench it in the patched top of release 1.4 with the patched bench,
+# from the copies that eco-sources writes under build/eco/src.
+bench-pool: eco-sources
 	signoff run signoff/eba_pool.toml --only $(BENCH_CHECKS) $(BENCH_JOBS) --out build/signoff_bench/eba_pool
 
 bench-top:
@@ -302,8 +304,9 @@ model:
 	$(MAKE) -C model
 
 # What CI runs on every landing, in eight streams side by side, each step in turn within its
-# stream: the benches of both levels with coverage and mutants; the patched bench on the patched
-# RTL; the error-capture sweep of release 1.3.1 at 34 core periods and two seeds; the same sweep
+# stream: the benches of both levels with coverage and mutants (the pool's in the patched bench on
+# the patched top, as its design description names them; the frozen top's in its own); the patched
+# bench on the patched RTL; the error-capture sweep of release 1.3.1 at 34 core periods and two seeds; the same sweep
 # on its two inverted rules; the runs resets and reg_resets of the patched bench on the RTL before
 # the mend of release 1.4, which must fail; the pool's layout through detailed placement with its
 # checks and its early drop run, equivalence with the RTL, and the early sign-off runs of both
@@ -395,7 +398,7 @@ signoff-base:
 	$(MAKE) --no-print-directory own-checks-eco TOP_POOL_VIEWS=$(TOP_HANDOFF_VIEWS) || status=1; \
 	exit $$status
 
-signoff-grade:
+signoff-grade: eco-sources
 	$(MAKE) grade-1ghz
 	@status=0; \
 	signoff run signoff/eba_pool-1ghz.toml -j $(SIGNOFF_POOL_CORES) || status=1; \

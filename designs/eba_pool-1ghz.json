@@ -27,22 +27,22 @@
   "bench": {
     "top": "eba_tb",
     "files": [
-      "rtl/eba_sync.sv",
-      "rtl/eba_reset_sync.sv",
-      "rtl/eba_sram_256x34.sv",
-      "rtl/eba_regfile_128x64.sv",
-      "rtl/eba_ingress.sv",
-      "rtl/eba_desc.sv",
-      "rtl/eba_release.sv",
-      "rtl/eba_credit.sv",
-      "rtl/eba_egress.sv",
-      "rtl/eba_notice.sv",
-      "rtl/eba_ahb_slave.sv",
-      "rtl/eba_regs.sv",
-      "rtl/eba_top.sv",
-      "tb/cells/ICGx1_ASAP7_75t_R.sv",
-      "tb/eba_model.sv",
-      "tb/eba_tb.sv"
+      "build/eco/src/rtl/eba_sync.sv",
+      "build/eco/src/rtl/eba_reset_sync.sv",
+      "build/eco/src/rtl/eba_sram_256x34.sv",
+      "build/eco/src/rtl/eba_regfile_128x64.sv",
+      "build/eco/src/rtl/eba_ingress.sv",
+      "build/eco/src/rtl/eba_desc.sv",
+      "build/eco/src/rtl/eba_release.sv",
+      "build/eco/src/rtl/eba_credit.sv",
+      "build/eco/src/rtl/eba_egress.sv",
+      "build/eco/src/rtl/eba_notice.sv",
+      "build/eco/src/rtl/eba_ahb_slave.sv",
+      "build/eco/src/rtl/eba_regs.sv",
+      "build/eco/src/rtl/eba_top.sv",
+      "build/eco/src/tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "build/eco/src/tb/eba_model.sv",
+      "build/eco/src/tb/eba_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_pool0",

@@ -88,7 +88,7 @@ grade-$(GRADE):
 GRADE_SIGNOFF_POOL := build/signoff/eba_pool-$(GRADE)
 GRADE_SIGNOFF_TOP  := build/signoff/eba_top-$(GRADE)
 
-signoff-$(GRADE):
+signoff-$(GRADE): eco-sources
 	@status=0; \
 	signoff run signoff/eba_pool-$(GRADE).toml || status=1; \
 	signoff run signoff/eba_top-$(GRADE).toml $(GRADE_TOP_LAYOUT) || status=1; \
@@ -132,7 +132,7 @@ handoff-$(GRADE): eco-sources
 
 # Early sign-off runs of the grade's placed levels, for CI. The top's early run reads the pool's
 # first views, taken from the grade's pool after its clock tree.
-early-pool-$(GRADE):
+early-pool-$(GRADE): eco-sources
 	$(GRADE_MAKE) $(GRADE_POOL_VARS) place-pool
 	signoff run signoff/eba_pool-$(GRADE).toml --early $(GRADE_POOL_DIR)/orfs/results/asap7/eba_pool/base/3_place.def \
 	  --out build/signoff_early/eba_pool-$(GRADE)
