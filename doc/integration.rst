@@ -555,13 +555,16 @@ Every open sign-off item stands in ``tb/pending`` with its figure.
    * - The register port's answer to an access at the first or the second rising edge of
        ``fabric_clk`` after ``fabric_rst_n`` rises (R-28): the bench run ``resets,reg_resets``, its
        gate-level runs, coverage and mutants
-     - ``eba_top`` (release 1.1), and both pools, which the bench tests inside that top
-     - open on ``eba_top`` and both pools, which keep the RTL of release 1.1; mended on
-       ``eba_top-eco`` and ``eba_top-1ghz`` in release 1.4 (B-5, E-3, C-7, S-10)
+     - ``eba_top`` (release 1.1)
+     - open on ``eba_top``, which keeps the RTL of release 1.1; mended on ``eba_top-eco`` and
+       ``eba_top-1ghz`` in release 1.4 (B-5, E-3, C-7, S-10); closed on both pools, which the
+       bench now tests inside the top of 1.4 (S-12)
      - The slave's reset passes a two-flop synchronizer, and the top of 1.1 answers an access at
        those edges at once with OKAY without carrying it out. Its RTL is frozen, so the items stand
-       in ``tb/pending``. The pools' own logic is not involved: their design descriptions bench
-       them inside the top of 1.1.
+       in ``tb/pending``. The pools' own logic is not involved. Their design descriptions benched
+       them inside the top of 1.1 until S-12, which left both pools open on these four items and
+       every top's ``levels`` open with them; they now bench them inside the patched top of 1.4
+       with the patched bench, where both pools pass every check (S-12).
    * - The patched bench's run ``ecc,error_capture`` at 1.0 ns, and with it coverage, mutants
        and its gate-level runs
      - ``eba_top-1ghz``

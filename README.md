@@ -20,22 +20,23 @@ cells that the ECO of release 1.2 added (E-2).
 
 ## Status
 
-From the release run of 1.4 (run S-10, commit 44d41cf, `make signoff` in a fresh clone, exit 0):
+From the release run of 1.4 (run S-10, commit 44d41cf, `make signoff` in a fresh clone, exit 0) and
+the pools' runs of S-12 (commit 3e49251, on the layouts of S-10):
 
-* **No configuration is signed off.** Every layout was rebuilt from the committed files, DEF for
-  DEF as in the session's builds: the pools and the top of 1.1 as in S-9, `eba_top-eco` as E-3,
-  `eba_top-1ghz` as C-7.
-* `eba_pool` and `eba_pool-1ghz`: SIGNOFF OPEN on four pending items alone, all of one cause: the
-  pools are benched inside the frozen top of release 1.1, which keeps the fault of the register
-  port after a fabric reset (bench run `resets,reg_resets`, its gate-level runs, coverage and
-  mutants). Every other check passes (25 each).
-* `eba_top` (release 1.1): keeps that fault; open on the same four items, on the pools' open
-  `levels`, and on the DRC tool item below.
-* `eba_top-eco` (release 1.4, the hand-off at 900 MHz) and `eba_top-1ghz` (the grade): SIGNOFF
-  OPEN on two items alone, the DRC tool item below (670 markers each) and `levels`, which is open
-  because the pools' own runs are open. 28 checks pass at each: timing in both modes at both
-  corners, clocks, crossings, the RTL and netlist comparisons, routing, LVS, power, static IR drop,
-  the bench, gate-level runs, coverage, mutants, `goals` and `record`. **Neither is signed off.**
+* `eba_pool` and `eba_pool-1ghz`: **SIGNOFF PASS** (29 passed each, S-12). Their design
+  descriptions now bench them inside the patched top of release 1.4 with the patched bench, where
+  every bench run passes, `resets,reg_resets` among them, with gate-level runs, coverage (100% of
+  lines and branches) and mutants (29 of 30, 19 of 20). Until S-12 they benched them inside the
+  frozen top of release 1.1, whose fault below kept both pools open on four items.
+* `eba_top-eco` (release 1.4, the hand-off at 900 MHz) and `eba_top-1ghz` (the grade): open on the
+  DRC tool item below alone (670 markers each). In S-10 they were SIGNOFF OPEN on it and on
+  `levels`, with 28 checks passed at each: timing in both modes at both corners, clocks,
+  crossings, the RTL and netlist comparisons, routing, LVS, power, static IR drop, the bench,
+  gate-level runs, coverage, mutants, `goals` and `record`; `levels` passes at both once the pools
+  pass (S-12). **Neither is signed off.**
+* `eba_top` (release 1.1): keeps the fault of the register port after a fabric reset; open on its
+  four items (bench run `resets,reg_resets`, its gate-level runs, coverage and mutants) and on the
+  DRC tool item below; `levels` passes (S-12).
 * Every M4.W.3 marker is an M4 landing of the pool's supply vias on a memory's supply bar. The
   memories have no layout, and a top's run takes only the top's own memories as their LEF pins, so
   there each landing stands alone. The own check `memory-landings` stands in for this item: every
@@ -70,8 +71,9 @@ the power breakdown of run W-1 as its reason. Both levels were laid out again fr
 ## Release 1.4
 
 Release 1.4 is commit 44d41cf; the commits after it change only documents, records, the
-reasons of pending rows, and the order in which `make ci` makes the files that its streams share
-(run CI-4). It mends a fault of the register port and corrects the interface
+reasons of pending rows, the order in which `make ci` makes the files that its streams share
+(run CI-4), and the bench of both pools, which their design descriptions now take from the
+patched top of 1.4 (run S-12; no RTL, constraint or layout changed). It mends a fault of the register port and corrects the interface
 specification. The mend and its bench are patches in `eco/` that make applies after those of 1.2
 and 1.3.1 (`eco/rtl_fabric_reset.patch`, `eco/tb_fabric_reset.patch`); both delivered tops carry
 it.
@@ -99,10 +101,11 @@ run at commit b598d5a (release 1.3.1).
 
 **The top of release 1.1 (`eba_top`) keeps the fault and is not signed off on it.** Its RTL is
 frozen; its bench run `resets,reg_resets` fails, and with it that run's gate-level runs, coverage
-and mutants, each listed in `tb/pending`. Both pools are benched where they stand, inside that
-frozen top, as their locked design descriptions name it, so their sign-off runs fail the same
-four items, in the top's AHB slave, which no pool holds; those items are listed too, and the
-pools are no longer signed off. A master on the top of 1.1 must put its first address phase at
+and mutants, each listed in `tb/pending`. Both pools are benched where they stand; their design
+descriptions named that frozen top until run S-12, so their sign-off runs failed the same four
+items in the top's AHB slave, which no pool holds. They now name the patched top of 1.4 and the
+patched bench (the copies that `make eco-sources` writes under `build/eco/src/`, which every step
+that hands them to the sign-off command makes first), and both pools pass sign-off (S-12). A master on the top of 1.1 must put its first address phase at
 the third rising edge of `fabric_clk` after the release or later.
 
 The interface specification now states the ingress hold as it is (one table cycle in 128 for a
@@ -132,6 +135,8 @@ session (the pools and the top of 1.1 as in S-9).
 | Mutants, both tops of 1.4 | at least 85% and 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (another draw, since the RTL changed) | S-10 |
 | DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone; the same in DRC alone again | S-10, S-11 |
 | Flat timing of the grade over both levels | at least 0; skew at most 90 ps | +26.0, +3.1 ps; 56.0 ps | +42.6, +7.6 ps; 89.3 ps at SS, 75.2 at FF | S-10 |
+| Sign-off of both pools | SIGNOFF PASS | PASS (S-9) | OPEN on the four items of the frozen top's fault (S-10); **PASS**, benched in the patched top (S-12) | S-10, S-12 |
+| `levels` at the three tops | passes | passes (S-9) | open on the pools (S-10); passes (S-12) | S-10, S-12 |
 | `make signoff` in a fresh clone | exit 0 | 138 minutes, 38.7 GB | 219 minutes, 33.4 GB | S-10 |
 | `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,358 s, 16 of 16 steps in eight streams | CI-4 |
 
@@ -427,7 +432,7 @@ check of that netlist against the RTL and the early sign-off runs of both levels
 sign-off runs of both levels of the 1 GHz grade. Each sign-off run of a bench takes eight cores. It
 ends with a table of each step's time, and fails if any step failed. The files that several
 streams read (the platform copy, the patched sources and the sweep's list of files) are made
-before the streams start. CI's time is in run CI-4. Other targets:
+before the streams start. CI's time is in run CI-5 (1,154 s, 16 of 16 steps). Other targets:
 
 | Target | What it does |
 |---|---|
