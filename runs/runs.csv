@@ -110,3 +110,5 @@ CI-4,all,ci,,,,,,,937a5c7,"make ci in eight streams in a fresh clone, after the 
 S-11,three tops,sign-off drc,,,,,670,,937a5c7,"the DRC tool item tried again: signoff run --only drc on the layouts of S-10 under sign-off 1.6d, eba_top 4aa6e117, eba_top-eco e2fe9ee0, eba_top-1ghz fbb4d45f: OPEN, 670 markers of M4.W.3 at each top, as in S-10; 2,094, 2,647 and 2,122 s"
 S-12,both pools; three tops levels,sign-off,104.4,0,14.0,0,0,2298.4,3e49251,"both pools benched in the patched top of 1.4 (locked design descriptions copied): fresh clone, lock beside it, the build of S-10 copied (no layout run); eba_pool and eba_pool-1ghz SIGNOFF PASS, 29 passed each, side by side at 7 cores, 2,134 s; bench 15/15, gatesim 24/24, coverage 100%/100%, mutants 29 of 30 and 19 of 20 each; figures as S-10 (grade's pool +58.3/+1.6 ps); levels PASS at eba_top, eba_top-eco, eba_top-1ghz (--only levels, 7 s each)"
 CI-5,all,ci,,,,,,,3e49251,"make ci in eight streams in a fresh clone with an empty HOME, nothing else on the machine, the pools benched in the patched top: 1,154 s, 16 of 16 steps passed (bench-pool 1,152 s, now PASS on every item it runs: bench 15/15, coverage, mutants; bench-eco 891, sweep 810, sweep mutants 782, bench-fabric-reset-before 753, bench-top 751, OPEN on its pending rows)"
+S-13,three tops,sign-off,57.9,0,10.4,0,670,5286.1,3e49251,"every check of eba_top, eba_top-eco and eba_top-1ghz (after its hold stage) side by side at 5 cores, after S-12's pools, on the layouts of S-10 (no layout run), memory peak 38.0 GB: eba_top-eco and eba_top-1ghz SIGNOFF OPEN on drc alone (670 markers of M4.W.3, the tool item), 29 passed each, levels passes, mutants 28 of 30 and 19 of 20, coverage 100%/99.62%; eba_top OPEN on its four pending items of the fault of 1.1 and drc, 25 passed; 4,280, 5,897 and 5,720 s"
+S-13R,both pools,release,104.4,0,14.0,0,0,2298.4,3e49251,"signoff run --release on eba_pool and eba_pool-1ghz, each in its own folder, 4 cores each beside S-13: SIGNOFF PASS both, 29 passed each, 4,461 s"

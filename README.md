@@ -21,27 +21,28 @@ cells that the ECO of release 1.2 added (E-2).
 ## Status
 
 From the release run of 1.4 (run S-10, commit 44d41cf, `make signoff` in a fresh clone, exit 0) and
-the pools' runs of S-12 (commit 3e49251, on the layouts of S-10):
+the runs of S-12, S-13 and S-13R (commit 3e49251, every check again on the layouts of S-10, after
+the pools' bench moved into the patched top):
 
-* `eba_pool` and `eba_pool-1ghz`: **SIGNOFF PASS** (29 passed each, S-12). Their design
-  descriptions now bench them inside the patched top of release 1.4 with the patched bench, where
-  every bench run passes, `resets,reg_resets` among them, with gate-level runs, coverage (100% of
-  lines and branches) and mutants (29 of 30, 19 of 20). Until S-12 they benched them inside the
-  frozen top of release 1.1, whose fault below kept both pools open on four items.
-* `eba_top-eco` (release 1.4, the hand-off at 900 MHz) and `eba_top-1ghz` (the grade): open on the
-  DRC tool item below alone (670 markers each). In S-10 they were SIGNOFF OPEN on it and on
-  `levels`, with 28 checks passed at each: timing in both modes at both corners, clocks,
-  crossings, the RTL and netlist comparisons, routing, LVS, power, static IR drop, the bench,
-  gate-level runs, coverage, mutants, `goals` and `record`; `levels` passes at both once the pools
-  pass (S-12). **Neither is signed off.**
-* `eba_top` (release 1.1): keeps the fault of the register port after a fabric reset; open on its
-  four items (bench run `resets,reg_resets`, its gate-level runs, coverage and mutants) and on the
-  DRC tool item below; `levels` passes (S-12).
+* `eba_pool` and `eba_pool-1ghz`: **SIGNOFF PASS** (29 passed each, S-12), and SIGNOFF PASS under
+  the release bars (`signoff run --release`, S-13R). Their design descriptions now bench them
+  inside the patched top of release 1.4 with the patched bench, where every bench run passes,
+  `resets,reg_resets` among them, with gate-level runs, coverage (100% of lines and branches) and
+  mutants (29 of 30, 19 of 20). Until S-12 they benched them inside the frozen top of release 1.1,
+  whose fault below kept both pools open on four items.
+* `eba_top-eco` (release 1.4, the hand-off at 900 MHz) and `eba_top-1ghz` (the grade): SIGNOFF
+  OPEN on one item alone, the DRC tool item below (670 markers each), with 29 checks passed at each
+  (S-13): timing in both modes at both corners, clocks, crossings, the RTL and netlist
+  comparisons, routing, LVS, power, static IR drop, the bench, gate-level runs, coverage, mutants,
+  `levels`, `goals` and `record`. **Neither is signed off.**
+* `eba_top` (release 1.1): keeps the fault of the register port after a fabric reset; SIGNOFF OPEN
+  on its four items (bench run `resets,reg_resets`, its gate-level runs, coverage and mutants) and
+  on the DRC tool item below, with 25 checks passed, `levels` among them (S-13).
 * Every M4.W.3 marker is an M4 landing of the pool's supply vias on a memory's supply bar. The
   memories have no layout, and a top's run takes only the top's own memories as their LEF pins, so
   there each landing stands alone. The own check `memory-landings` stands in for this item: every
   one of the pool's 3,130 such landings lies on a bar of its own net, on both pools. The item
-  stands in `tb/pending` with its figure for each top, and was tried again in S-10 and in S-11
+  stands in `tb/pending` with its figure for each top, and was tried again in S-10, S-11 and S-13
   (670 markers at each top, as before).
 * Own checks: 12 of 12 on both levels of 1.1, 5 of 5 on `eba_top-eco`, 12 of 12 on the grade.
 
@@ -133,10 +134,11 @@ session (the pools and the top of 1.1 as in S-9).
 | `eba_top-1ghz` setup, hold | at least 0 | +23.7, +5.3 ps | +46.2, +7.5 ps | C-7 |
 | `eba_top-1ghz` cell area, standard-cell power | at most 5,853 um2, 16.07 mW | 5,256.3 um2, 14.38 mW | 5,309.1 um2, 14.52 mW | C-7 |
 | Mutants, both tops of 1.4 | at least 85% and 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (another draw, since the RTL changed) | S-10 |
-| DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone; the same in DRC alone again | S-10, S-11 |
+| DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone; the same in DRC alone again and in S-13 | S-10, S-11, S-13 |
 | Flat timing of the grade over both levels | at least 0; skew at most 90 ps | +26.0, +3.1 ps; 56.0 ps | +42.6, +7.6 ps; 89.3 ps at SS, 75.2 at FF | S-10 |
-| Sign-off of both pools | SIGNOFF PASS | PASS (S-9) | OPEN on the four items of the frozen top's fault (S-10); **PASS**, benched in the patched top (S-12) | S-10, S-12 |
-| `levels` at the three tops | passes | passes (S-9) | open on the pools (S-10); passes (S-12) | S-10, S-12 |
+| Sign-off of both pools | SIGNOFF PASS | PASS (S-9) | OPEN on the four items of the frozen top's fault (S-10); **PASS**, benched in the patched top (S-12), and PASS with `--release` (S-13R) | S-10, S-12, S-13R |
+| `levels` at the three tops | passes | passes (S-9) | open on the pools (S-10); passes (S-12, S-13) | S-10, S-12, S-13 |
+| Sign-off of `eba_top-eco`, `eba_top-1ghz` | SIGNOFF PASS | OPEN on the DRC tool item alone | OPEN on the DRC tool item alone, 29 passed each (S-13) | S-13 |
 | `make signoff` in a fresh clone | exit 0 | 138 minutes, 38.7 GB | 219 minutes, 33.4 GB | S-10 |
 | `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,358 s, 16 of 16 steps in eight streams | CI-4 |
 
