@@ -71,13 +71,13 @@ the power breakdown of run W-1 as its reason. Both levels were laid out again fr
 
 ## Release 1.4
 
-Release 1.4 is commit 44d41cf; the commits after it change only documents, records, the
-reasons of pending rows, the order in which `make ci` makes the files that its streams share
-(run CI-4), and the bench of both pools, which their design descriptions now take from the
-patched top of 1.4 (run S-12; no RTL, constraint or layout changed). It mends a fault of the register port and corrects the interface
-specification. The mend and its bench are patches in `eco/` that make applies after those of 1.2
-and 1.3.1 (`eco/rtl_fabric_reset.patch`, `eco/tb_fabric_reset.patch`); both delivered tops carry
-it.
+Release 1.4 is commit 44d41cf; the commits after it change only documents, records, the reasons of
+pending rows, the order in which `make ci` makes the files that its streams share (run CI-4), and
+the bench of both pools, which their design descriptions now take from the patched top of 1.4 (run
+S-12; no RTL, constraint or layout changed). It mends a fault of the register port and corrects the
+interface specification. The mend and its bench are patches in `eco/` that make applies after those
+of 1.2 and 1.3.1 (`eco/rtl_fabric_reset.patch`, `eco/tb_fabric_reset.patch`); both delivered tops
+carry it.
 
 The fault: the AHB slave's reset is `fabric_rst_n` through a two-flop synchronizer, which held
 the slave for two rising edges of `fabric_clk` after `fabric_rst_n` rose. An access whose address
@@ -106,8 +106,9 @@ and mutants, each listed in `tb/pending`. Both pools are benched where they stan
 descriptions named that frozen top until run S-12, so their sign-off runs failed the same four
 items in the top's AHB slave, which no pool holds. They now name the patched top of 1.4 and the
 patched bench (the copies that `make eco-sources` writes under `build/eco/src/`, which every step
-that hands them to the sign-off command makes first), and both pools pass sign-off (S-12). A master on the top of 1.1 must put its first address phase at
-the third rising edge of `fabric_clk` after the release or later.
+that hands them to the sign-off command makes first), and both pools pass sign-off (S-12). A master
+on the top of 1.1 must put its first address phase at the third rising edge of `fabric_clk` after
+the release or later.
 
 The interface specification now states the ingress hold as it is (one table cycle in 128 for a
 grant or register access, with ingress held for up to two consecutive cycles; 2.0185 cycles a
@@ -140,7 +141,7 @@ session (the pools and the top of 1.1 as in S-9).
 | `levels` at the three tops | passes | passes (S-9) | open on the pools (S-10); passes (S-12, S-13) | S-10, S-12, S-13 |
 | Sign-off of `eba_top-eco`, `eba_top-1ghz` | SIGNOFF PASS | OPEN on the DRC tool item alone | OPEN on the DRC tool item alone, 29 passed each (S-13) | S-13 |
 | `make signoff` in a fresh clone | exit 0 | 138 minutes, 38.7 GB | 219 minutes, 33.4 GB | S-10 |
-| `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,358 s, 16 of 16 steps in eight streams | CI-4 |
+| `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,358 s, 16 of 16 steps in eight streams; 1,154 s with the pools in the patched top | CI-4, CI-5 |
 
 The mutant survivors are `u_regs.u_ahb` capturing the write data in states other than ISSUE
 (AHB-Lite holds `ahb_hwdata` through the data phase, and the core has taken it before the slave
