@@ -229,8 +229,10 @@ cycle in which ``crd_valid`` is high, because the credit port has no ready.
 Ports
 -----
 
-Every output and every ready is driven from a register. Every input is timed as driven by
-``BUFx4_ASAP7_75t_R``, and every output into 4 fF. The budgets below are the time outside the
+Every output and every ready is driven from a register, except that on the tops of release 1.4
+``fabric_rst_n`` holds ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY through a gate each while it
+is low, within the bound on ``fabric_rst_n`` in Timing exceptions. Every input is timed as driven
+by ``BUFx4_ASAP7_75t_R``, and every output into 4 fF. The budgets below are the time outside the
 block in the ``func`` mode, counted from the mean clock arrival at the top's registers, with
 minimum delays of 0.
 

@@ -8,9 +8,10 @@ verify the block from its ports. Times are in cycles of ``core_clk`` unless a po
 Ports
 -----
 
-Every output and every ready is driven from a register. Inputs are sampled on the rising edge
-of their clock. A valid/ready transfer is taken at a rising edge where both are high. Every valid
-output holds its valid and data until the transfer is taken.
+Every output and every ready is driven from a register, except that ``fabric_rst_n`` holds
+``ahb_hreadyout`` high and ``ahb_hresp`` OKAY while it is low (Resets). Inputs are sampled on the
+rising edge of their clock. A valid/ready transfer is taken at a rising edge where both are high.
+Every valid output holds its valid and data until the transfer is taken.
 
 .. list-table::
    :header-rows: 1
