@@ -543,7 +543,8 @@ Every open sign-off item stands in ``tb/pending`` with its figure.
      - Reason
    * - DRC rule M4.W.3, 670 markers on ``eba_top``, 670 on ``eba_top-eco``
      - ``eba_top``, and the top of release 1.4
-     - open, a limit of the sign-off command (T-9, T-12, T-14, E-2, S-7, S-9, S-10, S-11, S-13)
+     - open, a limit of the sign-off command (T-9, T-12, T-14, E-2, S-7, S-9, S-10, S-11, S-13,
+       S-14)
      - Every marker is an M4 landing of the pool's M4-to-M5 supply vias on a memory's supply
        bar. The memories have no layout, and the top's run takes only the top's own memories as
        their LEF pins, so each landing stands alone and reads as a wire of the wrong width. The
@@ -551,7 +552,7 @@ Every open sign-off item stands in ``tb/pending`` with its figure.
        bar of their own net (S-4, S-5, T-14).
    * - DRC rule M4.W.3 on the grade's top, 670 markers
      - ``eba_top-1ghz``
-     - open, a limit of the sign-off command (F-1, C-2, S-8, S-9, S-10, S-11, S-13)
+     - open, a limit of the sign-off command (F-1, C-2, S-8, S-9, S-10, S-11, S-13, S-14)
      - The same item as above, on the grade's pool. The own check ``memory-landings`` passes on
        the grade's pool too (3,130 of 3,130).
    * - The register port's answer to an access at the first or the second rising edge of

@@ -112,3 +112,5 @@ S-12,both pools; three tops levels,sign-off,104.4,0,14.0,0,0,2298.4,3e49251,"bot
 CI-5,all,ci,,,,,,,3e49251,"make ci in eight streams in a fresh clone with an empty HOME, nothing else on the machine, the pools benched in the patched top: 1,154 s, 16 of 16 steps passed (bench-pool 1,152 s, now PASS on every item it runs: bench 15/15, coverage, mutants; bench-eco 891, sweep 810, sweep mutants 782, bench-fabric-reset-before 753, bench-top 751, OPEN on its pending rows)"
 S-13,three tops,sign-off,57.9,0,10.4,0,670,5286.1,3e49251,"every check of eba_top, eba_top-eco and eba_top-1ghz (after its hold stage) side by side at 5 cores, after S-12's pools, on the layouts of S-10 (no layout run), memory peak 38.0 GB: eba_top-eco and eba_top-1ghz SIGNOFF OPEN on drc alone (670 markers of M4.W.3, the tool item), 29 passed each, levels passes, mutants 28 of 30 and 19 of 20, coverage 100%/99.62%; eba_top OPEN on its four pending items of the fault of 1.1 and drc, 25 passed; 4,280, 5,897 and 5,720 s"
 S-13R,both pools,release,104.4,0,14.0,0,0,2298.4,3e49251,"signoff run --release on eba_pool and eba_pool-1ghz, each in its own folder, 4 cores each beside S-13: SIGNOFF PASS both, 29 passed each, 4,461 s"
+S-14,three tops,sign-off drc,,,,,670,,be34600,"the DRC tool item tried again: signoff run --only drc on the layouts of S-10 under sign-off 1.6d, side by side at 5 cores, eba_top 4aa6e117, eba_top-eco e2fe9ee0, eba_top-1ghz fbb4d45f: OPEN, 670 markers of M4.W.3 at each top, as in S-10, S-11 and S-13; 2,450, 2,472 and 2,452 s"
+CI-6,all,ci,,,,,,,49e676a,"make ci in eight streams in a fresh clone with an empty HOME, S-14's three DRC runs beside it for its first 25 minutes: 1,679 s, 16 of 16 steps passed (bench-pool 1,678 s, bench-eco 1,263, sweep 1,243, bench-fabric-reset-before 1,145, sweep mutants 1,105, bench-top 1,060, OPEN on its pending rows)"

@@ -42,8 +42,8 @@ the pools' bench moved into the patched top):
   memories have no layout, and a top's run takes only the top's own memories as their LEF pins, so
   there each landing stands alone. The own check `memory-landings` stands in for this item: every
   one of the pool's 3,130 such landings lies on a bar of its own net, on both pools. The item
-  stands in `tb/pending` with its figure for each top, and was tried again in S-10, S-11 and S-13
-  (670 markers at each top, as before).
+  stands in `tb/pending` with its figure for each top, and was tried again in S-10, S-11, S-13
+  and S-14 (670 markers at each top, as before).
 * Own checks: 12 of 12 on both levels of 1.1, 5 of 5 on `eba_top-eco`, 12 of 12 on the grade.
 
 Known weaknesses: hold slack is thin on the grade (pool +1.6 ps at an input port, top +7.5 ps,
@@ -135,13 +135,13 @@ session (the pools and the top of 1.1 as in S-9).
 | `eba_top-1ghz` setup, hold | at least 0 | +23.7, +5.3 ps | +46.2, +7.5 ps | C-7 |
 | `eba_top-1ghz` cell area, standard-cell power | at most 5,853 um2, 16.07 mW | 5,256.3 um2, 14.38 mW | 5,309.1 um2, 14.52 mW | C-7 |
 | Mutants, both tops of 1.4 | at least 85% and 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (another draw, since the RTL changed) | S-10 |
-| DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone; the same in DRC alone again and in S-13 | S-10, S-11, S-13 |
+| DRC of `eba_top-eco`, `eba_top-1ghz` | M4.W.3 alone | 670, 865 markers | 670, 670 markers, M4.W.3 alone; the same in DRC alone again, in S-13 and in DRC alone in S-14 | S-10, S-11, S-13, S-14 |
 | Flat timing of the grade over both levels | at least 0; skew at most 90 ps | +26.0, +3.1 ps; 56.0 ps | +42.6, +7.6 ps; 89.3 ps at SS, 75.2 at FF | S-10 |
 | Sign-off of both pools | SIGNOFF PASS | PASS (S-9) | OPEN on the four items of the frozen top's fault (S-10); **PASS**, benched in the patched top (S-12), and PASS with `--release` (S-13R) | S-10, S-12, S-13R |
 | `levels` at the three tops | passes | passes (S-9) | open on the pools (S-10); passes (S-12, S-13) | S-10, S-12, S-13 |
 | Sign-off of `eba_top-eco`, `eba_top-1ghz` | SIGNOFF PASS | OPEN on the DRC tool item alone | OPEN on the DRC tool item alone, 29 passed each (S-13) | S-13 |
 | `make signoff` in a fresh clone | exit 0 | 138 minutes, 38.7 GB | 219 minutes, 33.4 GB | S-10 |
-| `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,358 s, 16 of 16 steps in eight streams; 1,154 s with the pools in the patched top | CI-4, CI-5 |
+| `make ci` in a fresh clone | about 20 minutes | 994 s, 15 of 15 steps | 1,358 s, 16 of 16 steps in eight streams; 1,154 s with the pools in the patched top; 1,679 s beside three DRC runs | CI-4, CI-5, CI-6 |
 
 The mutant survivors are `u_regs.u_ahb` capturing the write data in states other than ISSUE
 (AHB-Lite holds `ahb_hwdata` through the data phase, and the core has taken it before the slave
